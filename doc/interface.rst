@@ -1,0 +1,192 @@
+=========================
+atyrau-fdeq interface
+=========================
+
+The chip has 64 pads, 16 on each side: 42 signal pads, five VDD and five VSS
+core supply pads, and six IOVDD and six IOVSS pads. Inputs use
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. Every output carries
+a 10 pF board load.
+
+Ports
+=====
+
+==================  =====  ==========  =====================================================
+port                dir    clock       function
+==================  =====  ==========  =====================================================
+``clk``             in                 core clock, 133.3 MHz
+``rst_n``           in                 chip reset, active low, asynchronous
+``sym_clk``         in                 symbol clock, 10.762 MHz, forwarded by the front end
+``sym_valid``       in     sym_clk     symbol valid, travels with I
+``sym_sync``        in     sym_clk     symbol carries no trellis-coded data, travels with I
+``sym_data[9:0]``   in     sym_clk     I after the rising edge, Q after the falling edge
+``llr_clk``         out                forwarded clock, ``clk`` / 8
+``llr_valid``       out    llr_clk     LLR pair valid
+``llr_data[9:0]``   out    llr_clk     ``L(Z2)`` in [9:5], ``L(Z1)`` in [4:0]
+``spi_sck``         in                 SPI clock, at most 20 MHz, runs only inside a frame
+``spi_csn``         in     spi_sck     SPI select, active low
+``spi_mosi``        in     spi_sck     SPI data in
+``spi_miso``        out    spi_sck     SPI data out
+``irq``             out                interrupt, active high, level
+``test_mode``       in                 scan test mode
+``scan_en``         in     clk         scan shift enable
+``scan_in[3:0]``    in     clk         scan chain inputs
+``scan_out[3:0]``   out    clk         scan chain outputs, low outside test mode
+==================  =====  ==========  =====================================================
+
+Pads
+====
+
+Slots are numbered from 1 on each side: from south to north on the west and
+east sides, and from west to east on the north and south sides.
+
+====  ===============  ===============  ===============  ===============
+slot  west             east             north            south
+====  ===============  ===============  ===============  ===============
+1     ``sym_clk``      VSS              IOVSS            IOVDD
+2     ``sym_valid``    VDD              VDD              ``test_mode``
+3     ``sym_sync``     IOVSS            ``clk``          ``scan_en``
+4     ``sym_data[0]``  IOVDD            ``rst_n``        VDD
+5     ``sym_data[1]``  ``llr_clk``      IOVDD            ``scan_in[0]``
+6     ``sym_data[2]``  ``llr_valid``    VSS              ``scan_in[1]``
+7     ``sym_data[3]``  ``llr_data[0]``  ``spi_sck``      IOVSS
+8     ``sym_data[4]``  ``llr_data[1]``  ``spi_csn``      ``scan_in[2]``
+9     ``sym_data[5]``  ``llr_data[2]``  IOVSS            ``scan_in[3]``
+10    ``sym_data[6]``  ``llr_data[3]``  ``spi_mosi``     IOVDD
+11    ``sym_data[7]``  ``llr_data[4]``  ``spi_miso``     VSS
+12    ``sym_data[8]``  ``llr_data[5]``  VDD              ``scan_out[0]``
+13    ``sym_data[9]``  ``llr_data[6]``  ``irq``          ``scan_out[1]``
+14    VDD              ``llr_data[7]``  VSS              IOVSS
+15    VSS              ``llr_data[8]``  IOVDD            ``scan_out[2]``
+16    IOVDD            ``llr_data[9]``  IOVSS            ``scan_out[3]``
+====  ===============  ===============  ===============  ===============
+
+The symbol pads take the 13 southernmost west slots and the LLR pads the 12
+northernmost east slots, with an IOVDD and IOVSS pair beside the LLR outputs.
+
+Symbol input
+============
+
+The front end launches I, ``sym_valid`` and ``sym_sync`` 2 to 18 ns after a
+rising edge of ``sym_clk``, and Q 2 to 18 ns after the falling edge. The chip
+captures I, ``sym_valid`` and ``sym_sync`` on the falling edge that follows,
+in the middle of their valid window, and Q on the next rising edge. A symbol
+is taken when ``sym_valid`` is high with its I. ``sym_sync`` marks a segment
+sync or field sync symbol.
+
+A stream starts with the first symbol after ``sym_valid`` was low, and ends
+at the first rising edge of ``sym_clk`` on which ``sym_valid`` is low. The
+symbols are gathered into blocks of 384 from the start of the stream. A block
+that the end of the stream cuts short is discarded, and so is the block under
+capture when a capture soft reset, a datapath soft reset or an MBIST run
+starts. ``sym_clk`` must keep running for two cycles after a stream ends, so
+that its end reaches the core.
+
+A block's LLRs leave within 107,000 ns of its last symbol as long as the
+symbol rate stays at 10.762 MHz. At a higher rate blocks are dropped whole and
+counted.
+
+LLR output
+==========
+
+``llr_clk`` runs without a break from the end of the chip reset, high for four
+core cycles and low for four. ``llr_valid`` and ``llr_data`` change only with
+the core edge that raises ``llr_clk``, so the M/H decoder samples them on the
+next rising edge of ``llr_clk``. They have 27 ns to reach the pins.
+
+Each block gives one burst, with ``llr_valid`` high for one ``llr_clk`` cycle
+for every data symbol, in symbol order, without a break. Sync symbols give no
+LLR. Bursts are separated by at least one low cycle. A datapath soft reset
+ends a burst at once.
+
+SPI
+===
+
+The SPI slave uses mode 0. ``spi_mosi`` is sampled on the rising edge of
+``spi_sck``, and ``spi_miso`` changes after the rising edge, so the host
+samples it on the next rising edge. A frame is 32 bits, most significant
+first, while ``spi_csn`` is low:
+
+======  ===============================================================
+bits    content
+======  ===============================================================
+31      1 for a read, 0 for a write
+30:24   register address
+23:16   turnaround, ignored; ``spi_miso`` is low
+15:0    write data from the host, or read data from the chip
+======  ===============================================================
+
+The chip fetches the register at the address after the eighth rising edge,
+and shifts its value out from the 16th rising edge on. A write takes effect
+after the 32nd rising edge, whatever ``spi_csn`` does next, because its address
+and data wait in registers that only ``rst_n`` resets until the core has taken
+them. A frame cut short before the 32nd edge writes nothing. ``spi_csn`` must
+stay high for at least one SCK period between frames. ``spi_miso`` is low
+outside the read data bits.
+
+Registers
+=========
+
+Registers are 16 bits wide. An address that is not listed reads as zero and
+ignores writes.
+
+=======  =================  ======  ==========  ==========================================================
+addr     name               access  reset       content
+=======  =================  ======  ==========  ==========================================================
+0x00     ``ID``             R       0xFDE0      chip identifier
+0x01     ``CTRL``           RW      0x0000      [0] ``CAP_RST`` capture soft reset, [1] ``DP_RST``
+                                                datapath soft reset; each holds its path in reset while 1
+0x02     ``STATUS``         R                   [0] stream active, [1] engine busy, [2] slot A in use,
+                                                [3] slot B in use, [4] MBIST busy, [5] ``u_chan``
+                                                initialization busy
+0x03     ``MBIST_CTRL``     RW      0x0000      [0] ``START``, write 1 to start, reads 0;
+                                                [7:4] ``INV_MACRO``; [8] ``INV_EN`` inverts the expected
+                                                data of macro ``INV_MACRO``
+0x04     ``MBIST_STATUS``   R       0x0000      [0] busy, [1] done, [2] fail
+0x05     ``MBIST_FAIL``     R       0x0000      [10:0] sticky fail bit of each macro, in the order
+                                                ``u_cap0``, ``u_cap1``, ``u_bank0`` to ``u_bank3``,
+                                                ``u_spec0``, ``u_spec1``, ``u_chan``, ``u_soft0``,
+                                                ``u_soft1``
+0x06     ``CHAN_INIT``      RW      0x2000      flat channel estimate, real part, 1.0 = 8192
+0x07     ``NOISE_VAR``      RW      0x0100      noise to signal power ratio, 1.0 = 8192
+0x08     ``LMS_STEP``       RW      0x0400      channel update step
+0x09     ``LLR_SCALE``      RW      0x0800      branch cost to LLR scale
+0x0A     ``IRQ_ENABLE``     RW      0x0000      enable of each ``IRQ_STATUS`` bit
+0x0B     ``IRQ_STATUS``     RW1C    0x0000      [0] block done, [1] block dropped, [2] MBIST done,
+                                                [3] FIFO overflow
+0x0C     ``BLOCK_CNT_LO``   R, W    0x0000      blocks whose read-out has ended, bits [15:0]
+0x0D     ``BLOCK_CNT_HI``   R       0x0000      bits [31:16], as captured by the last read of 0x0C
+0x0E     ``DROP_CNT``       R, W    0x0000      blocks dropped
+0x0F     ``BUSY_CNT_LO``    R, W    0x0000      core cycles with an engine step running, bits [15:0]
+0x10     ``BUSY_CNT_HI``    R       0x0000      bits [31:16], as captured by the last read of 0x0F
+=======  =================  ======  ==========  ==========================================================
+
+``irq`` is high while any bit of ``IRQ_STATUS`` is set with its enable.
+
+Requests that meet
+------------------
+
+=============================================  ================================================================
+case                                           outcome
+=============================================  ================================================================
+a status bit is set and cleared in one cycle   the set wins, so no event is lost
+a counter counts while it is read              a read of a ``_LO`` address captures the whole counter in that
+                                               cycle; the ``_HI`` address returns the captured upper half
+a counter counts while it is cleared           a write to its ``_LO`` address (any data) clears it; the clear
+                                               wins over a count in the same cycle
+a register is written while a step uses it     each step copies ``CHAN_INIT``, ``NOISE_VAR``, ``LMS_STEP`` and
+                                               ``LLR_SCALE`` at its start; a write takes effect from the next
+                                               step that starts after it
+``START`` while MBIST runs                     ignored
+``START`` while blocks are in flight           every block is discarded, as by a datapath soft reset; after the
+                                               run ``u_chan`` is initialized and capture restarts with zero
+                                               history
+a datapath soft reset during a burst           ``llr_valid`` falls at the next ``llr_clk`` cycle and the block
+                                               is lost; ``llr_clk`` runs on
+a capture soft reset during a block            the block under capture and a ready block are discarded; blocks
+                                               in slots run to the end; the next block has zero history
+``spi_csn`` rises before the 32nd edge         no write; the SPI logic waits for the next frame
+``spi_csn`` rises right after the 32nd edge    the write takes effect
+both soft resets in one write                  both paths are held in reset together
+a register read in the first frame after a     served; the SPI frame logic leaves reset when ``spi_csn`` falls
+reset
+=============================================  ================================================================

@@ -1,0 +1,554 @@
+===========================
+atyrau-fdeq specification
+===========================
+
+atyrau-fdeq equalizes and decodes the 8-VSB symbol stream of an M/H receiver.
+It sits between the front-end demodulator, which delivers carrier- and
+timing-recovered complex symbols, and the M/H decoder, which takes soft bits.
+Symbols arrive at 10.76 MHz on a 10-bit double-data-rate bus and are gathered
+into blocks of 384. Each block is equalized by 512-point overlap-save in the
+frequency domain and then makes three passes. In every pass the trellis decoder
+turns the equalized symbols into bit LLRs and soft symbols, and from the second
+pass on the soft symbols re-estimate the channel and cancel the interference.
+The LLRs of the last pass leave on a forwarded clock.
+
+The chip is one level, ``atyrau_fdeq``, built in IHP SG13G2 and signed off
+flat. The pad ring and the core module ``fdeq_core`` are instantiated in
+``atyrau_fdeq``. Ports, pads, protocols and registers are given in the
+interface specification.
+
+Units and memories
+==================
+
+======================  ==================  ==================================  ============================================
+unit                    module              macros (instance)                   function
+======================  ==================  ==================================  ============================================
+symbol capture          ``sym_capture``     ``u_cap0``, ``u_cap1`` (1P 256x64)  DDR capture, 16-entry FIFO, sample ring,
+                                                                                block framing, drop rule
+transform engine        ``fft_engine``      ``u_bank0`` to ``u_bank3``          radix-4 FFT and IFFT stages, bank crossbar,
+                                            (2P 256x32)                         ``NUM_MULT`` complex multipliers, twiddle ROM
+per-bin unit            ``bin_unit``        ``u_spec0``, ``u_spec1``,           radix-2 stages, LMS channel update,
+                                            ``u_chan`` (1P 256x64)              reciprocal, MMSE weight, cancellation
+SISO decoder            ``siso_decoder``    ``u_soft0``, ``u_soft1``            max-log-MAP over the 12 trellises,
+                                            (1P 256x32)                         soft-symbol mapper, ``u_soft`` arbiter
+pass sequencer          ``pass_sequencer``                                      block slots, step order, holds, counters,
+                                                                                clock branch enables
+LLR formatter           ``llr_formatter``                                       LLR read-out, core/8 forwarded clock
+SPI register file       ``spi_regs``                                            SPI slave and register file
+memory BIST             ``mbist``                                               March C- controller, one collar per macro
+======================  ==================  ==================================  ============================================
+
+The macros are the kit's ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.5 x 118.8 um),
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.8 x 137.0 um) and
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` (416.6 x 118.8 um), 0.950 mm2 in all. Each
+sits in a wrapper of its type (``sram_1p256x64``, ``sram_2p256x32``,
+``sram_1p256x32``) that registers the read data in a flop beside the macro, on
+the macro's own clock, so a read returns its data two cycles after the
+request. Every macro input comes from a flop. ``A_DLY`` and ``B_DLY`` are tied
+high. The BIST pins are driven by the macro's MBIST collar.
+
+The sizing parameter ``NUM_MULT`` of ``fdeq_core`` (2 or 3) sets the engine's
+complex multipliers and the number of passes ``P`` (equal to ``NUM_MULT``).
+
+Sizes
+=====
+
+One block period is 384 symbols at 10.762 MHz, 35.69 us, or 4,758 core cycles
+at 7.5 ns. The latency limit of three block periods is 107.0 us, or 14,274
+core cycles.
+
+Data formats
+------------
+
+==============  =====================================================================
+item            format
+==============  =====================================================================
+sample          10-bit I and 10-bit Q, two's complement, plus the sync flag
+work point      16-bit real and imaginary parts, bits [31:16] real, [15:0] imaginary
+twiddle         12-bit real and imaginary parts, scaled by 2048
+spectrum bin    16-bit real and imaginary parts (received spectrum ``Y``, channel ``H``)
+channel ``H``   scaled by 8192 (1.0 is 8192)
+z, soft symbol  10-bit two's complement, in the units of the input samples
+LLR             5-bit two's complement, units of one nat, range -15 to 15
+==============  =====================================================================
+
+Memory layout
+-------------
+
+The work banks hold two slots, A (addresses 0 to 127) and B (128 to 255). A
+point with frame index ``n`` (0 to 511, bits ``n[8:0]``) of a slot lies in bank
+``(n[8:7] + n[6:5] + n[4:3] + n[2:1]) mod 4`` at address ``{slot, n[8:3],
+n[0]}``. Every radix-4 butterfly then reads one point from each bank.
+
+The sample ring holds 1,024 samples in ``u_cap0`` and ``u_cap1``. A sample at
+ring position ``p`` lies in ``u_cap{p[7]}`` at address ``{p[9:8], p[6:1]}``,
+bits [20:0] for even ``p`` and [41:21] for odd ``p``. A sample is stored as
+``{sync, I[9:0], Q[9:0]}``. The other bits are written as zero.
+
+``u_spec0`` holds the received spectrum ``Y`` of slot A and ``u_spec1`` that of
+slot B. ``u_chan`` holds the channel estimate ``H``, shared by both slots. Both
+are in the order in which the X sweep visits the bins: word ``{g, d}`` (``g`` 6
+bits, ``d`` 2 bits) holds the two bins formed from frame points ``n = {g, d, 0}``
+and ``{g, d, 1}``, the sum bin in bits [63:32] and the difference bin in bits
+[31:0], each as 16-bit real over 16-bit imaginary.
+
+``u_soft0`` belongs to slot A and ``u_soft1`` to slot B. Word ``j`` (0 to 127)
+holds symbols ``j``, ``j+128`` and ``j+256`` of the block in bits [9:0], [19:10]
+and [29:20]. Words 0 to 127 hold the z of passes before the last, each field
+overwritten by the symbol's soft symbol. Words 128 to 255 hold the z of the
+last pass in the same layout, each field overwritten by the symbol's two LLRs
+(``L(Z2)`` in bits [9:5] of the field, ``L(Z1)`` in bits [4:0]).
+
+The soft-symbol tail is a register file of 64 entries of 10 bits in the
+engine. It holds the last 64 soft symbols of the most recent block that ran
+its last soft-symbol transform.
+
+Transform window
+================
+
+A block is 384 consecutive symbols at the symbol rate, sync symbols included.
+The transform window is centred on the block, with 64 symbols on each side. It
+is stored rotated by 64 positions, so that frame index ``n`` holds:
+
+==============  ========================================================================
+frame index     received samples (F0)                     soft symbols (F2, F3)
+==============  ========================================================================
+0 to 383        the block's own symbols                   the block's soft symbols
+384 to 447      the first 64 symbols of the next block    zero
+448 to 511      the last 64 symbols of the previous       the soft-symbol tail, or zero
+                block, or zero
+==============  ========================================================================
+
+A circular rotation of the window changes only the phase of each bin, which
+the per-bin products cancel, so the equalized outputs 0 to 383 are those of a
+window centred on the block. A two-sided MMSE response therefore equalizes
+both ends of the block with true neighbouring samples. The next block's
+samples are zero where the stream ended before them, and the previous block's
+are zero for a block with zero history.
+
+A block has zero history when it is the first block after ``sym_valid`` rises,
+after a dropped or discarded block, after a capture soft reset, a datapath
+soft reset or an MBIST run. It then also uses zeros in place of the soft-symbol
+tail.
+
+Block schedule
+==============
+
+Each block takes the steps below in order. ``P`` is the number of passes (3
+with three multipliers, 2 with two). Pass ``p`` (1 to ``P``) is
+``X{p}``, ``I{p}``, ``S{p}``, and every pass after the first starts with
+``F{p}``.
+
+=======  ===========  ===================================  ===================================  ====================
+step     unit         source                               sink                                 cycles (3 mult.)
+=======  ===========  ===================================  ===================================  ====================
+F0       engine       ring, two words a cycle              slot                                 4 x 128 + latency
+X1       per-bin      slot, ``u_chan``                     slot, ``u_spec``                     512 + pipeline
+I1       engine       slot                                 ``u_soft`` words 0-127               4 x 128 + latency
+S1       SISO         ``u_soft`` words 0-127               same fields (soft symbols)           about 800
+F2       engine       ``u_soft`` words 0-127, tail         slot                                 4 x 128 + latency
+X2       per-bin      slot, ``u_spec``, ``u_chan``         slot, ``u_chan``                     512 + pipeline
+I2, S2   as I1, S1
+F3, X3   as F2, X2
+I3       engine       slot                                 ``u_soft`` words 128-255             4 x 128 + latency
+S3       SISO         ``u_soft`` words 128-255             same fields (LLRs)                   about 800
+OUT      formatter    ``u_soft`` words 128-255             ``llr_*`` pins                       8 cycles a symbol
+=======  ===========  ===================================  ===================================  ====================
+
+With two passes the steps are F0, X1, I1, S1, F2, X2, I2 (to words 128-255),
+S2 (LLRs) and OUT.
+
+Every step, once started, runs to its end. Each unit serves the oldest block
+that has a step ready for it. The engine and the per-bin unit work at the same
+time on different slots. An X sweep takes one cycle of all four banks' ports
+in every four, and the engine stalls for that cycle.
+
+Holds
+-----
+
+Every version of data that one block reads of another block's is fixed by a
+hold, so the reference model, which processes blocks in stream order, matches
+the chip bit for bit.
+
+=====================  =====================================================================
+shared data            rule
+=====================  =====================================================================
+soft-symbol tail       The last soft-symbol transform of block k (F3, or F2 with two passes)
+                       writes the tail with soft symbols 320 to 383 of block k as it reads
+                       them. F2 of block k+1 waits until that transform has ended, unless
+                       block k+1 has zero history. No step waits on a later block for the
+                       tail.
+channel ``u_chan``     Block k+1 follows block k without a gap when it has no zero history.
+                       Then X1(k+1) waits for the second-last sweep of k (X2, or X1 with
+                       two passes), and the last sweep of k waits for X1(k+1) or for the
+                       news that block k+1 will not come (the stream ended, it was dropped,
+                       or a capture reset discarded it). After a gap X1(k+1) waits for the
+                       last sweep of block k.
+last-pass z            I3(k) (the last I step) waits until the read-out of the block that
+                       used the same slot before, k-2, has ended.
+channel after restart  After a chip reset, a datapath soft reset and an MBIST run the
+                       sequencer writes ``CHAN_INIT`` into every word of ``u_chan`` before
+                       any X sweep.
+=====================  =====================================================================
+
+Slots
+-----
+
+A block is accepted into a slot when the slot is free. A slot is free once its
+previous block has ended its last I step. The first block after a restart goes
+to slot A, and acceptance then alternates. The ``u_soft`` macro of a slot stays
+with its previous block's S and OUT steps on words 128 to 255 while the new
+block uses words 0 to 127.
+
+Single-port arbitration
+-----------------------
+
+===========  ===========================================================================
+macro        priority, highest first
+===========  ===========================================================================
+``u_cap``    ring writer (whenever it holds a full word), then F0 reads
+``u_soft``   LLR formatter (whenever its prefetch buffer has room), then the engine or
+             the SISO, which never use the same slot's macro in the same cycle
+``u_chan``   the X sweep or the initialization, never both
+===========  ===========================================================================
+
+A unit that is refused a cycle stalls its pipeline for that cycle.
+
+Capture, drops and discards
+---------------------------
+
+The ring write position is the stream's symbol count modulo 1,024. At the
+start of a stream it moves forward to the next multiple of 128, so every block
+starts at a multiple of 128. A block is complete after its 384th symbol, and
+ready for acceptance once 64 more symbols have been written or the stream has
+ended. A block that is ready but not accepted is dropped whole, counted in
+``DROP_COUNT`` and flagged in ``IRQ_STATUS``, when the writer reaches 768 ring
+positions past the block's first symbol. That leaves 192 positions (about 2,400
+core cycles) for F0 to read the window before it is overwritten. At most one
+ready block waits. A block that is cut short by ``sym_valid`` falling is
+discarded without a count. A capture soft reset discards every block that has
+not been accepted.
+
+Datapath soft reset and MBIST
+-----------------------------
+
+A datapath soft reset and an MBIST run discard every block: those in slots,
+the ready one and the one under capture. The block framing restarts after
+either ends, with zero history, at the next symbol that reaches the ring
+writer. ``u_chan`` is initialized again before its first sweep.
+
+Datapath arithmetic
+===================
+
+All shifts are arithmetic. ``rnd(x, s)`` is ``(x + 2**(s-1)) >> s``, and
+``sat(x, b)`` limits x to a b-bit two's complement range. Complex products
+are formed as ``re = ar*br - ai*bi``, ``im = ar*bi + ai*br`` in full
+precision before any shift.
+
+Forward transform (F steps)
+---------------------------
+
+The input point is the sample or soft symbol shifted left by 5 (I and Q for
+samples, the soft symbol with zero imaginary part for F2 and F3). Four
+radix-4 decimation-in-frequency stages run with spans ``L`` = 128, 32, 8 and 2.
+For each butterfly with points ``a_v`` at ``n_v = b + v*L`` (``b`` has bits of
+weight ``L`` and ``2L`` clear, ``m = b mod L``)::
+
+    u0 = a0 + a1 + a2 + a3
+    u1 = a0 - j*a1 - a2 + j*a3
+    u2 = a0 - a1 + a2 - a3
+    u3 = a0 + j*a1 - a2 - j*a3
+    y_v = sat(rnd(u_v * tw(v*m*(128/L)), 12), 16)      v = 0..3
+
+where ``tw(t) = (clip(round(2048*cos(2*pi*t/512))), clip(round(-2048*sin(2*pi*t/512))))``
+with ``clip`` limiting to -2048 to 2047, except ``tw(0) = 2048``, which the
+hardware applies as ``y = sat(rnd(u, 1), 16)``. ``round`` rounds half away
+from zero.
+
+Inverse transform (I steps)
+---------------------------
+
+Four radix-4 decimation-in-time stages run with spans ``L`` = 2, 8, 32 and
+128, on the points that the X sweep wrote::
+
+    a'_v = rnd(a_v * conj(tw(v*m*(128/L))), 11)        v = 1..3, kept to 18 bits
+    u0 = a0 + a'1 + a'2 + a'3
+    u1 = a0 + j*a'1 - a'2 - j*a'3
+    u2 = a0 - a'1 + a'2 - a'3
+    u3 = a0 - j*a'1 - a'2 + j*a'3
+    y_v = sat(rnd(u_v, 1), 16)
+
+The last stage's butterfly for ``b = n`` (``n`` 0 to 127) gives outputs
+``n``, ``n+128``, ``n+256`` and ``n+384``. The first three are written as
+``z = sat(rnd(re(y), 5), 10)`` into the three fields of ``u_soft`` word ``n``
+(or ``n + 128`` in the last pass), and the fourth is not kept.
+
+X sweep
+-------
+
+The sweep visits ``g`` = 0 to 63 and ``d`` = 0 to 3. For each pair of points
+``p0`` at ``n = {g, d, 0}`` and ``p1`` at ``{g, d, 1}`` it forms two bins::
+
+    B_sum  = sat(rnd(p0 + p1, 1), 16)
+    B_diff = sat(rnd(p0 - p1, 1), 16)
+
+X1 takes these bins as ``Y``, stores them in ``u_spec`` and uses ``S = 0`` and
+``V = 1024``. Later sweeps take them as ``S`` and read ``Y`` from ``u_spec``.
+``V`` is the block's ``VBAR`` from the previous S step. For each bin::
+
+    E  = sat(Y - sat(rnd(H*S, 13), 16), 16)
+    if not X1:                                        (LMS update)
+        Q  = rnd(E * conj(S), 16)                     17-bit
+        H  = sat(H + rnd(Q * LMS_STEP, 12), 16)       written back to u_chan
+    M  = rnd(re(H)**2 + im(H)**2, 13)
+    D  = max(256, rnd(M * V, 10) + NOISE_VAR)
+    e  = position of the leading one of D            (D in [2**e, 2**(e+1)))
+    R  = RECIP[(D >> (e - 8)) - 256]                  RECIP[i] = round(2**17 / (256 + i))
+    VH = rnd(H * V, 10)                               complex
+    G  = sat(rnd(VH * R, e - 4), 16)                  complex
+    Z  = sat(S + rnd(G * E, 13), 16)
+
+The two results ``Z_sum`` and ``Z_diff`` of a pair go back to the same
+points as ``q0 = sat(Z_sum + Z_diff, 16)`` and ``q1 = sat(Z_sum - Z_diff, 16)``.
+
+SISO decoder
+------------
+
+Position ``j`` of a block (0 to 383) belongs to trellis ``j mod 12``. The
+trellis code is the one of ATSC A/53 Part 2: a 4-state code on ``X1`` with an
+uncoded bit ``Z2``. The state is ``s = 2*s0 + s1``. Input ``y`` (= ``Z1``)
+gives ``Z0 = s1`` and the next state ``2*s1 + (y xor s0)``. The level of a
+symbol is ``x = 2*(4*Z2 + 2*Z1 + Z0) - 7``.
+
+The SISO decodes one trellis at a time over its steps ``t`` (the positions of
+the trellis in increasing order, sync positions left out, at most 32). For a
+step with equalized value ``z`` the cost of level ``x`` is::
+
+    c(x) = (2304*x*x - 96*x*z) >> 7
+
+which is ``(z - 48x)**2 / 128`` less a term that every branch of the step
+shares. The forward metrics start at zero in every state; each step takes the
+minimum over the incoming transitions of ``alpha[s] + min over Z2 of c(x)``,
+subtracts the minimum over the four new states and limits the result to
+16383. The backward metrics run the same way from zero at the last step. For
+each transition ``(s, y, Z2)`` of step ``t``::
+
+    m = alpha_t[s] + c(x) + beta_{t+1}[next state]
+
+and for each bit ``b`` of ``Z2``, ``Z1`` (= ``y``) and ``Z0`` (= ``s1``)::
+
+    Lraw(b) = min of m over b = 0  -  min of m over b = 1
+    L(b)    = clip(rnd(Lraw(b) * LLR_SCALE, 12), -1023, 1023)      eighths of a nat
+
+In every pass but the last, the field of the step's position is overwritten
+with the soft symbol::
+
+    T(b)  = sign(L(b)) * TANH[min(63, |L(b)|)]        TANH[i] = round(64*tanh(i/16))
+    soft  = (48*(4*T(Z2) + 2*T(Z1) + T(Z0)) + 32) >> 6
+    var   = 16*(4096 - T(Z2)**2) + 4*(4096 - T(Z1)**2) + (4096 - T(Z0)**2)
+
+In the last pass the field is overwritten with ``{LLR5(L(Z2)), LLR5(L(Z1))}``,
+where ``LLR5(L) = clip((L + 4) >> 3, -15, 15)``.
+
+After the trellises, in every pass but the last, each sync position gets the
+two-level soft symbol 240 when its ``z`` is zero or more and -240 otherwise.
+``VBAR`` of the block is ``min(1023, (sum of var over the block's data
+symbols) >> 15)``, and goes to the next X sweep.
+
+The register values (``LLR_SCALE``, ``LMS_STEP``, ``NOISE_VAR``, ``CHAN_INIT``)
+are copied at the start of each step that uses them.
+
+Clocks, resets and modes
+========================
+
+=========  ================================  ===========  ========================================
+clock      source                            period       domain
+=========  ================================  ===========  ========================================
+``clk``    pad ``clk``                       7.5 ns       core; 50 ns in both scan modes
+``sym_clk``  pad ``sym_clk``                 92.9 ns      DDR capture and the FIFO's write side
+``spi_sck``  pad ``spi_sck``                 50 ns        SPI shift logic
+``llr_clk``  port ``llr_clk``, ``clk`` / 8   60 ns        forwarded with the LLRs
+=========  ================================  ===========  ========================================
+
+The three pad clocks are asynchronous to each other. The core clock tree has
+an integrated clock gate (``sg13g2_slgcp_1``) at the root of each branch:
+
+==========  =========================================  ===============================================
+branch      loads                                      enabled while
+==========  =========================================  ===============================================
+``eng``     ``u_bank0`` to ``u_bank3``, engine         an engine step or an X sweep runs
+``bin``     ``u_spec0``, ``u_spec1``, ``u_chan``,      an X sweep or the ``u_chan`` initialization runs
+            per-bin unit
+``soft``    ``u_soft0``, ``u_soft1``, SISO             an F2, F3 or I step, an S step or a read-out runs
+``cap``     ``u_cap0``, ``u_cap1``, ring writer        the ring writer has work or F0 runs
+``fmt``     LLR formatter                              a read-out runs
+``bist``    MBIST controller and collars               MBIST runs
+==========  =========================================  ===============================================
+
+MBIST opens every branch. In test mode ``scan_en`` opens every gate. The
+sequencer, the register file, the capture FIFO's read side and the clock and
+reset control run on the ungated clock. Each macro's clock pins hang on the
+branch of the flops that capture its outputs, since a macro's access time at
+the slow corner takes 5.2 to 5.4 ns of the 7.5 ns period.
+
+``rst_n`` resets the chip. It is asserted asynchronously and released through
+a two-flop synchronizer in the core and in the symbol domain. The SPI frame
+logic is reset while ``rst_n`` is low or ``spi_csn`` is high. The SPI write and
+read hand-off registers are reset by ``rst_n`` alone, so that a frame's end
+never clears a write that the core has not yet taken.
+
+================  ============================================================================
+reset             effect
+================  ============================================================================
+``rst_n``         everything, registers included
+capture soft      symbol domain, FIFO, ring writer and framing; blocks not yet accepted are
+reset             discarded; the registers and the slots are untouched
+datapath soft     sequencer, engine, per-bin unit, SISO and formatter; every block is
+reset             discarded; a burst on ``llr_valid`` ends at once; the core/8 divider and the
+                  registers are untouched
+``spi_csn`` high  the SPI bit counter and command state only
+================  ============================================================================
+
+While a domain is in reset its port accepts no transfer: symbols are ignored
+during a capture soft reset, and ``llr_valid`` stays low during a datapath
+soft reset.
+
+In test mode (``test_mode`` = 1) clock muxes give the symbol and SPI domains
+``clk``, the reset synchronizers are bypassed, and ``scan_out`` follows the
+chains. Outside test mode ``scan_out`` is low.
+
+=================  ======================================  ====================
+mode               case analysis                           clocks
+=================  ======================================  ====================
+``func``           ``test_mode`` = 0, ``scan_en`` = 0      all four
+``mbist``          as ``func``, BIST enables 1             all four
+``scan_capture``   ``test_mode`` = 1, ``scan_en`` = 0      ``clk`` at 50 ns
+``scan_shift``     ``test_mode`` = 1, ``scan_en`` = 1      ``clk`` at 50 ns
+=================  ======================================  ====================
+
+Capture is timed at the shift rate because the tester supplies every capture
+pulse and the chip has no on-chip clock controller, so its test is stuck-at.
+
+Test and MBIST
+==============
+
+Every flop is a scan flop, on four chains balanced to within 1 %, stitched by
+placement, with negative-edge flops at the head of their chain. No chain ends
+on a synchronizer's first stage.
+
+MBIST runs March C- on all eleven macros at once, through each macro's BIST
+port (port A; on the two-port banks a final read pass also runs on port B).
+The elements are up or down (w0), up (r0, w1), up (r1, w0), down (r0, w1),
+down (r1, w0), up or down (r0), with the data background 0x5555... for 0 and
+0xAAAA... for 1. A collar beside each macro drives its BIST pins and compares
+the read data itself; a miscompare sets the macro's sticky fail bit. The
+expected-data inversion in ``MBIST_CTRL`` makes one collar compare against the
+wrong background, so that the fail report can be tested.
+
+Unit interfaces
+===============
+
+All units of ``fdeq_core`` run on ``clk`` or one of its gated branches. A
+command is a one-cycle ``start`` pulse with its fields; the unit answers with
+a one-cycle ``done`` pulse after its last write. The sequencer raises a
+branch's enable in the cycle of the ``start`` pulse and drops it the cycle
+after ``done``. Read data from a macro wrapper arrives two cycles after a
+granted request.
+
+Resets inside the core: ``core_rst_n`` (chip reset, synchronized),
+``cap_rst_n`` (chip reset or capture soft reset) and ``dp_rst_n`` (chip reset,
+datapath soft reset or MBIST run). Each is driven by a flop, and in test mode
+by ``rst_n`` directly.
+
+Sequencer and capture
+---------------------
+
+===================  ==========  =======================================================
+signal               direction   meaning
+===================  ==========  =======================================================
+``blk_ready``        cap to seq  a ready block waits (level)
+``blk_zero_hist``    cap to seq  the block has zero history
+``blk_fut_count``    cap to seq  valid symbols after the block, 0 to 64 (7 bits)
+``blk_ring_base``    cap to seq  ring position of the block's first symbol / 128 (3 bits)
+``blk_sync_start``   cap to seq  first sync position of the block (9 bits)
+``blk_sync_len``     cap to seq  sync run length, 0 to 384 (9 bits)
+``blk_accept``       seq to cap  pulse: the ready block is taken into a slot
+``chain_break``      cap to seq  pulse: no block will follow the newest accepted one
+                                 without a gap
+``drop_pulse``       cap to regs a ready block was dropped
+===================  ==========  =======================================================
+
+Sequencer and units
+-------------------
+
+==============================  ================  ===================================================
+signal                          to                fields
+==============================  ================  ===================================================
+``eng_start``, ``eng_done``     engine            ``eng_op`` (0 F0, 1 soft FFT, 2 IFFT), ``eng_slot``,
+                                                  ``eng_ring_base``, ``eng_zero_hist``,
+                                                  ``eng_fut_count``, ``eng_write_tail``,
+                                                  ``eng_last_pass`` (IFFT to words 128-255)
+``x_start``, ``x_done``         per-bin unit      ``x_slot``, ``x_first`` (X1), ``x_vbar`` (11 bits)
+``init_start``, ``init_done``   per-bin unit      writes ``CHAN_INIT`` into all of ``u_chan``
+``siso_start``, ``siso_done``   SISO              ``siso_slot``, ``siso_last_pass``,
+                                                  ``siso_sync_start``, ``siso_sync_len``; answers
+                                                  ``siso_vbar`` (10 bits) with ``siso_done``
+``fmt_start``, ``fmt_done``     formatter         ``fmt_slot``, ``fmt_sync_start``, ``fmt_sync_len``
+==============================  ================  ===================================================
+
+Shared macro ports
+------------------
+
+============================  ==========================================================================
+port                          signals
+============================  ==========================================================================
+ring read (engine to          ``ring_rd_req``, ``ring_rd_addr0``, ``ring_rd_addr1`` (8 bits each, one
+capture)                      word from each macro), ``ring_rd_gnt``, ``ring_rd_data0``,
+                              ``ring_rd_data1`` (64 bits). A request reads both macros; it is refused
+                              when the ring writer uses either.
+soft port (engine to SISO)    ``es_req``, ``es_we``, ``es_slot``, ``es_addr`` (8 bits), ``es_wdata``
+                              (32 bits), ``es_bmask`` (32 bits), ``es_gnt``, ``es_rdata``
+formatter port (formatter     ``fs_req``, ``fs_slot``, ``fs_addr`` (8 bits), ``fs_gnt``,
+to SISO)                      ``fs_rdata``; always granted
+bank port (per-bin unit to    ``xb_phase`` (engine to per-bin: the next cycle's bank ports belong to the
+engine)                       sweep), ``xb_rd_en``, ``xb_rd_addr`` (8 bits, same in all four banks),
+                              ``xb_wr_en``, ``xb_wr_addr``, ``xb_wr_data`` (4 x 32 bits, by bank),
+                              ``xb_rd_data`` (4 x 32 bits, by bank)
+============================  ==========================================================================
+
+The engine gives the sweep one cycle in four while ``x_active`` is high, and
+``xb_phase`` marks the cycle before it. Point ``{g, d, e}`` lies in bank
+``(g[5:4] + g[3:2] + g[1:0] + d) mod 4`` at address ``{slot, g, e}``.
+
+MBIST bus
+---------
+
+The controller drives one bus to every collar: ``bist_active``, ``bist_we``,
+``bist_re``, ``bist_port_b``, ``bist_addr`` (8 bits), ``bist_data_one`` (the
+background polarity), ``bist_cmp`` (compare the data of the read two cycles
+earlier) and ``bist_inv_sel`` (4 bits, with ``bist_inv_en``). Each collar,
+inside its macro's wrapper, answers a sticky ``bist_fail``. Collar numbers
+follow the ``MBIST_FAIL`` bit order.
+
+Wrappers
+--------
+
+=======================  =====================================================================
+module                   ports
+=======================  =====================================================================
+``sram_1p256x64``        ``clk``, ``rst_n``, ``req``, ``we``, ``addr[7:0]``, ``wdata[63:0]``,
+                         ``bmask[63:0]`` (1 writes the bit), ``rdata[63:0]``, ``bist_bus[18:0]``,
+                         ``bist_fail``; parameter ``COLLAR_ID``
+``sram_1p256x32``        the same with 32-bit data
+``sram_2p256x32``        ``clk``, ``rst_n``, read port ``a_req``, ``a_addr[7:0]``,
+                         ``a_rdata[31:0]``, write port ``b_req``, ``b_addr[7:0]``,
+                         ``b_wdata[31:0]``, ``b_bmask[31:0]``, ``bist_bus[18:0]``, ``bist_fail``
+``clk_gate``             ``clk``, ``enable``, ``test_enable``, ``gclk`` (``sg13g2_slgcp_1``)
+``clk_mux``              ``clk_func``, ``clk_test``, ``select``, ``clk_out``
+``sync_2ff``             ``clk``, ``rst_n``, ``d``, ``q``; parameter ``WIDTH``
+``rst_sync``             ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
+=======================  =====================================================================
+
+The MBIST bus is packed as ``[0]`` active, ``[1]`` write, ``[2]`` read,
+``[3]`` port B, ``[11:4]`` address, ``[12]`` background polarity, ``[13]``
+compare, ``[14]`` inversion enable and ``[18:15]`` inversion select.
