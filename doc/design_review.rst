@@ -1,0 +1,194 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it,
+working concrete cases through it and recomputing its budgets. Each finding
+below holds a failing case of the plan, the fix that the specification now
+states and the test or run that covers it. Rows 14 to 18 come from a second
+review of the plan, and rows 19 and later from architecture changes made
+during implementation, which were reviewed the same way.
+
+The status column says whether the covering test exists and what it showed
+at the commit named in the README. "open" means that the test is written but
+has not yet passed on the integrated chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 20 6
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - The next block read equalizer outputs in place of soft symbols: the
+       last-pass z of block k was written over the words that block k+1 read
+       as its overlap tail, before the last pass had replaced them.
+     - serious
+     - Last-pass z goes to words 128 to 255 of ``u_soft``. The tail is block
+       k's pass-2 soft symbols, now copied into a tail register file of its
+       own (row 15).
+     - bench run ``workload`` bit for bit against the model over six or more
+       blocks
+     - open
+   * - 2
+     - The channel estimate and the tail depended on the schedule, so a model
+       that processes blocks in order could not match bit for bit.
+     - moderate
+     - Holds fix every version: the sweep order of the Holds table and the
+       tail rule.
+     - bench runs ``workload`` and ``phase`` (symbol clock phase moved, same
+       LLRs)
+     - open
+   * - 3
+     - The capture FIFO overflowed while F0 read both ring macros for up to
+       171 cycles with an 8-entry FIFO.
+     - serious
+     - 16-entry FIFO, and the ring writer has priority over F0 on ``u_cap``.
+     - FIFO overflow flag in ``IRQ_STATUS`` checked in every run; assertion
+       in ``sym_capture``
+     - open
+   * - 4
+     - The LLR read-out starved on ``u_soft`` while other steps used the
+       macro in long bursts.
+     - serious
+     - The formatter has priority on ``u_soft`` whenever its 8-entry
+       prefetch buffer has room.
+     - bench assertion that ``llr_valid`` never breaks inside a burst, in
+       every run
+     - open
+   * - 5
+     - Unit clock gates stopped macros that another unit was using (X1 on the
+       banks with the engine idle, the read-out with the SISO idle, MBIST).
+     - serious
+     - A branch's enable is the OR of every user of its macros, MBIST opens
+       every branch, BIST clock pins are tied to the functional ones.
+     - bench runs ``workload`` (first block after reset, last block read out
+       after the stream ends) and ``mbist``
+     - open
+   * - 6
+     - ``u_chan`` was read before anything wrote it, after power-up and after
+       MBIST.
+     - serious
+     - The sequencer writes ``CHAN_INIT`` into all of ``u_chan`` after every
+       restart, before any sweep.
+     - bench runs ``reset_chip`` and ``mbist`` (first block after each
+       matches the model)
+     - open
+   * - 7
+     - The first SPI access after reset was lost while the SPI reset was
+       released through a synchronizer on SCK.
+     - serious
+     - The SPI frame logic is reset by ``rst_n`` low or ``spi_csn`` high and
+       leaves reset when ``spi_csn`` falls.
+     - bench runs ``reset_chip`` and ``reset_spi`` (an access in the first
+       frame after each reset)
+     - open
+   * - 8
+     - Sync symbols broke the trellis layout and the LLR framing.
+     - serious
+     - Pad ``sym_sync`` marks them. The equalizer uses a two-level soft
+       symbol for them, the SISO skips them, and no LLR leaves for them.
+     - bench run ``sync`` (segment sync mid-block and across an edge, field
+       sync segment)
+     - open
+   * - 9
+     - The die left out the bond pads and the seal ring.
+     - serious
+     - The floorplan derives the die from the synthesized area and the kit's
+       offsets.
+     - floorplan script and the floorplan check in CI
+     - open
+   * - 10
+     - Latency and slot margins were half the plan's figures at the start of
+       a stream.
+     - serious
+     - A ready block waits in the ring for a slot and is dropped only at its
+       deadline; the latency comes from the cycle model.
+     - cycle model in the reference model, bench figure ``llr_latency_ns``,
+       bench run ``overrun``
+     - open
+   * - 11
+     - After a dropped block the next block took wrong overlap history.
+     - moderate
+     - The block after a drop, a discard or a capture soft reset has zero
+       history for samples and soft symbols.
+     - bench runs ``overrun`` and ``reset_capture``
+     - open
+   * - 12
+     - A datapath soft reset could cut ``llr_clk`` short.
+     - moderate
+     - The core/8 divider takes the chip reset only, and a datapath reset
+       ends a burst.
+     - bench run ``reset_datapath`` with every ``llr_clk`` phase checked
+     - open
+   * - 13
+     - The symbol and LLR pads did not fit in half an edge.
+     - moderate
+     - Symbol pads take the 13 southernmost west slots, LLR pads the 12
+       northernmost east slots.
+     - floorplan check of every signal pad's slot in CI
+     - open
+   * - 14
+     - The overlap was all on the past side, so with a pre-cursor echo 40
+       symbols ahead the last 40 outputs of every block were equalized with
+       wrapped samples of the previous block, and a model written from the
+       same plan matched that error bit for bit.
+     - serious
+     - The window is centred on the block with 64 symbols each side, stored
+       rotated so that frame 0 is the block's first symbol. A block becomes
+       ready 64 symbols after its end.
+     - model test of the equalization error at the block edges with a
+       pre-cursor echo; the ``workload`` case holds a pre-cursor echo
+     - open
+   * - 15
+     - The hold of I1(k+2) on F3(k+1) formed a loop longer than a block
+       period, so the backlog grew until blocks were dropped at an engine
+       load of 79 %.
+     - serious
+     - The tail is copied into its own register file as the last soft-symbol
+       transform reads it; only F2 of the next block waits, and no step waits
+       on a later block.
+     - cycle model over 20 blocks (latency stays bounded), bench run
+       ``workload``
+     - open
+   * - 16
+     - ``spi_csn`` rising 10 ns after the last SCK edge could reset a write
+       before the core took it.
+     - serious
+     - The write address, data and request are reset by ``rst_n`` only and
+       held until the core has taken them. ``spi_csn`` resets only the bit
+       counter and command state.
+     - bench run ``reset_spi`` with ``spi_csn`` rising 10 ns after the 32nd
+       edge
+     - open
+   * - 17
+     - After a datapath soft reset or MBIST with ``sym_valid`` high, the next
+       block waited for a tail that no longer existed, and MBIST overwrote
+       the ring and the tail.
+     - serious
+     - A datapath soft reset and MBIST discard every block, in slots, ready
+       and under capture. Capture restarts with zero history.
+     - bench runs ``reset_datapath`` and ``mbist`` with the stream running
+     - open
+   * - 18
+     - After a short gap the order of X1(k+1) and X3(k) depended on the
+       clock-crossing delay, so the model could not predict the LLRs.
+     - moderate
+     - The order follows the stream: without a gap X3(k) waits for X1(k+1)
+       or for the news that k+1 will not come; after a gap X1(k+1) waits for
+       X3(k).
+     - bench run ``gap`` (a 65-symbol gap) and ``phase``
+     - open
+   * - 19
+     - A step-level rather than stage-level interleave at the engine and a
+       pass-level one at the SISO expose up to 240 cycles of pipeline latency
+       per block.
+     - minor
+     - Accepted: the plan already budgets 240 cycles of exposed latency.
+       Steps run to their end, which keeps the holds simple.
+     - cycle model engine occupancy, bench figure ``block_cycles``
+     - open
