@@ -1,0 +1,87 @@
+import unittest
+
+import numpy as np
+
+from fdeq import chip, schedule
+
+LATENCY_LIMIT = 14274
+
+
+def gapped_stream(lengths):
+    valid = np.concatenate([np.full(length, index % 2 == 0) for index, length in enumerate(lengths)])
+    zero = np.zeros(len(valid), dtype=np.int64)
+    return chip.Stream(valid, zero.astype(bool), zero, zero)
+
+
+class Nominal(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.runs = {passes: schedule.simulate(schedule.continuous_stream(8), passes) for passes in (3, 2)}
+
+    def test_no_drops_and_latency_within_limit(self):
+        for passes, run in self.runs.items():
+            self.assertEqual(run.fates(), {})
+            for state in run.states:
+                self.assertIn('OUT', state.ended)
+                self.assertLess(run.latency(state), LATENCY_LIMIT)
+
+    def test_channel_holds(self):
+        for passes, run in self.runs.items():
+            second_last, last = 'X%d' % (passes - 1), 'X%d' % passes
+            for earlier, later in zip(run.states, run.states[1:]):
+                self.assertGreaterEqual(later.started['X1'], earlier.ended[second_last])
+                self.assertGreaterEqual(earlier.started[last], later.ended['X1'])
+
+    def test_tail_and_slot_holds(self):
+        for passes, run in self.runs.items():
+            last_soft, last_inverse = 'F%d' % passes, 'I%d' % passes
+            for earlier, later in zip(run.states, run.states[1:]):
+                self.assertGreaterEqual(later.started['F2'], earlier.ended[last_soft])
+                self.assertNotEqual(earlier.slot, later.slot)
+            for earlier, later in zip(run.states, run.states[2:]):
+                self.assertGreaterEqual(later.started[last_inverse], earlier.ended['OUT'])
+                self.assertGreaterEqual(later.accepted, earlier.ended[last_inverse])
+
+    def test_units_serve_one_step_at_a_time(self):
+        for run in self.runs.values():
+            for unit in ('engine', 'bin', 'siso', 'fmt'):
+                spans = sorted((state.started[name], state.ended[name]) for state in run.states
+                               for name in state.names if schedule.UNIT_OF[name[0]] == unit)
+                for (_, end), (start, _) in zip(spans, spans[1:]):
+                    self.assertGreaterEqual(start, end)
+
+    def test_steps_take_their_length(self):
+        state = self.runs[3].states[3]
+        self.assertEqual(state.ended['X1'] - state.started['X1'], schedule.SWEEP)
+        self.assertEqual(state.ended['S1'] - state.started['S1'], 2 * 384 + 36)
+        self.assertGreaterEqual(state.ended['I1'] - state.started['I1'], schedule.ENGINE_STEP)
+        self.assertGreaterEqual(state.ended['OUT'] - state.started['OUT'], 8 * 384)
+
+
+class Limits(unittest.TestCase):
+    def test_fast_stream_drops_blocks(self):
+        run = schedule.simulate(schedule.continuous_stream(10), 3, 15.0)
+        dropped = [number for number, fate in run.fates().items() if fate == 'dropped']
+        self.assertTrue(dropped)
+        for number in dropped:
+            self.assertNotIn('F0', run.states[number].started)
+            if number + 1 < len(run.states):
+                self.assertTrue(run.states[number + 1].block.zero_history)
+
+    def test_stream_end_releases_last_sweep(self):
+        run = schedule.simulate(gapped_stream([2 * 384 + 10, 3000]), 3)
+        self.assertEqual(run.fates(), {})
+        self.assertIn('OUT', run.states[1].ended)
+
+    def test_datapath_reset_loses_blocks_in_flight(self):
+        stream = gapped_stream([3 * 384 + 100, 40, 384 + 64, 8])
+        stream.resets = [chip.Reset('datapath', 3 * 384 + 100, 20)]
+        run = schedule.simulate(stream, 3)
+        fates = run.fates()
+        self.assertTrue(any(fate == 'lost' for fate in fates.values()))
+        self.assertIn('OUT', run.states[-1].ended)
+        self.assertEqual(run.states[-1].slot, 0)
+
+
+if __name__ == '__main__':
+    unittest.main()
