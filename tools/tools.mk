@@ -1,0 +1,34 @@
+# the in-house tools and how each stage calls them
+
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# results carry no version stamp, so equal inputs give equal bytes and the stage keys hold
+export EDA_NO_STAMP = 1
+
+# synthesis: $(1) output folder, $(2) RTL files, $(3) constraints, $(4) top parameters
+define synthesize
+	mkdir -p $(1)
+	SYNTH_TOP=$(TOP) SYNTH_OUT_DIR=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_PARAMETERS="$(4)" \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_CELLS="$(SYNTH_KEEP_CELLS)" \
+	$(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -n 20 $(1)/synth.log; false)
+endef
+
+# layout step: $(1) flow script, $(2) stage folder, $(3) log name
+define layout
+	STAGE_DIR=$(2) THREADS=$(THREADS) $(LAYOUT_TOOL) -exit $(1) > $(2)/$(3).log 2>&1 || (tail -n 20 $(2)/$(3).log; false)
+endef
+
+# equivalence of the placed netlist with the RTL: $(1) work folder, $(2) RTL files, $(3) placed netlist,
+# $(4) synthesis stages, $(5) top parameters
+define equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach p,$(5),-G $(p)) \
+		--remove-port scan_out --findings $(1)/findings.txt -o $(1)/in/reference.v $(2) > $(1)/reference.log 2>&1 || (tail -n 20 $(1)/reference.log; false)
+	python3 tools/equiv_job.py --netlist $(3) --stages $(4) --work $(1) --top $(TOP) --findings $(1)/findings.txt \
+		--clocks "$(EQUIV_CLOCKS)" --libs "$(SLOW_LIBS)" --threads $(THREADS)
+	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; tail -n 5 equiv.log; exit $$status
+endef
