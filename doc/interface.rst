@@ -66,12 +66,20 @@ northernmost east slots, with an IOVDD and IOVSS pair beside the LLR outputs.
 Symbol input
 ============
 
-The front end launches I, ``sym_valid`` and ``sym_sync`` 2 to 18 ns after a
-rising edge of ``sym_clk``, and Q 2 to 18 ns after the falling edge. The chip
-captures I, ``sym_valid`` and ``sym_sync`` on the falling edge that follows,
-in the middle of their valid window, and Q on the next rising edge. A symbol
-is taken when ``sym_valid`` is high with its I. ``sym_sync`` marks a segment
-sync or field sync symbol.
+``sym_clk`` runs at 10.762 MHz (92.9 ns) with a 50 % duty cycle. Every
+symbol takes one ``sym_clk`` cycle. All times below are at the pins.
+
+=====================================  =====================================  ===============================
+signal                                 launched by the front end              captured by the chip
+=====================================  =====================================  ===============================
+I on ``sym_data``, ``sym_valid``,      2 to 18 ns after a rising edge         on the falling edge that follows
+``sym_sync``
+Q on ``sym_data``                      2 to 18 ns after a falling edge        on the rising edge that follows
+=====================================  =====================================  ===============================
+
+I therefore has at least 28 ns of setup and 2 ns of hold at its capture
+edge, and so has Q. A symbol is taken when ``sym_valid`` is high with its I.
+``sym_sync`` marks a segment sync or field sync symbol.
 
 A stream starts with the first symbol after ``sym_valid`` was low, and ends
 at the first rising edge of ``sym_clk`` on which ``sym_valid`` is low. The
@@ -89,22 +97,30 @@ LLR output
 ==========
 
 ``llr_clk`` runs without a break from the end of the chip reset, high for four
-core cycles and low for four. ``llr_valid`` and ``llr_data`` change only with
-the core edge that raises ``llr_clk``, so the M/H decoder samples them on the
-next rising edge of ``llr_clk``. They have 27 ns to reach the pins.
+core cycles and low for four (60 ns). All times below are at the pins, into
+the 10 pF board load.
+
+==============================  ==============================================================
+item                            timing
+==============================  ==============================================================
+launch                          ``llr_valid`` and ``llr_data`` change only with the core edge
+                                that raises ``llr_clk``
+capture                         the M/H decoder samples them on the next rising edge of
+                                ``llr_clk``
+output budget                   27 ns of setup before that edge (the outputs settle within
+                                33 ns of the launching edge), 0 ns of hold after it
+==============================  ==============================================================
 
 Each block gives one burst, with ``llr_valid`` high for one ``llr_clk`` cycle
-for every data symbol, in symbol order, without a break. Sync symbols give no
-LLR. Bursts are separated by at least one low cycle. A datapath soft reset
-ends a burst at once.
+for every data symbol, in symbol order, without a break. ``llr_data`` is zero
+while ``llr_valid`` is low. Sync symbols give no LLR. Bursts are separated by
+at least one low cycle. A datapath soft reset ends a burst at once.
 
 SPI
 ===
 
-The SPI slave uses mode 0. ``spi_mosi`` is sampled on the rising edge of
-``spi_sck``, and ``spi_miso`` changes after the rising edge, so the host
-samples it on the next rising edge. A frame is 32 bits, most significant
-first, while ``spi_csn`` is low:
+The SPI slave uses mode 0, with ``spi_sck`` low between frames. A frame is 32
+bits, most significant first, while ``spi_csn`` is low:
 
 ======  ===============================================================
 bits    content
@@ -115,19 +131,47 @@ bits    content
 15:0    write data from the host, or read data from the chip
 ======  ===============================================================
 
+``spi_mosi`` is sampled on the rising edge of ``spi_sck``, and ``spi_miso``
+changes after the rising edge, so the host samples it on the next rising
+edge. Each budget spans a full ``spi_sck`` cycle, from one rising edge to the
+next. All times are at the pins.
+
+==============================  ==============================================================
+item                            timing
+==============================  ==============================================================
+``spi_sck``                     period at least 50 ns (20 MHz at most), 50 % duty cycle
+``spi_mosi``, ``spi_csn``       change 0 to 20 ns after a rising edge of ``spi_sck``, and the
+                                chip samples them on the next rising edge
+``spi_csn`` falling             at least 30 ns before the first rising edge of a frame
+``spi_miso``                    changes after a rising edge, is valid 20 ns before the next
+                                rising edge (within 30 ns at a 50 ns period) and holds until
+                                that edge
+``spi_csn`` high                at least one ``spi_sck`` period between frames
+==============================  ==============================================================
+
 The chip fetches the register at the address after the eighth rising edge,
-and shifts its value out from the 16th rising edge on. A write takes effect
-after the 32nd rising edge, whatever ``spi_csn`` does next, because its address
-and data wait in registers that only ``rst_n`` resets until the core has taken
-them. A frame cut short before the 32nd edge writes nothing. ``spi_csn`` must
-stay high for at least one SCK period between frames. ``spi_miso`` is low
-outside the read data bits.
+and shifts its value out from the 16th rising edge on. The value returned is
+zero if the register's value has not reached the SPI logic by the 16th
+rising edge. A write takes effect after the 32nd rising edge, whatever
+``spi_csn`` does next, because its address and data wait in registers that
+only ``rst_n`` resets until the core has taken them. A frame cut short before
+the 32nd edge writes nothing. Rising edges after the 32nd are ignored until
+``spi_csn`` rises. ``spi_miso`` is low outside the read data bits. In test
+mode the SPI frame logic is reset by ``rst_n`` alone.
+
+Test ports
+==========
+
+In both scan modes the tester drives ``clk`` at 50 ns. Every input changes 0
+to 10 ns after a rising edge of ``clk``, and every output is valid 10 ns
+before the next rising edge and holds until that edge. ``scan_out`` is low
+outside test mode. MBIST is started and read through the registers below.
 
 Registers
 =========
 
 Registers are 16 bits wide. An address that is not listed reads as zero and
-ignores writes.
+ignores writes, and a write to a read-only register is ignored.
 
 =======  =================  ======  ==========  ==========================================================
 addr     name               access  reset       content
@@ -140,12 +184,15 @@ addr     name               access  reset       content
                                                 initialization busy
 0x03     ``MBIST_CTRL``     RW      0x0000      [0] ``START``, write 1 to start, reads 0;
                                                 [7:4] ``INV_MACRO``; [8] ``INV_EN`` inverts the expected
-                                                data of macro ``INV_MACRO``
-0x04     ``MBIST_STATUS``   R       0x0000      [0] busy, [1] done, [2] fail
+                                                data of macro ``INV_MACRO``. A run takes ``INV_MACRO``
+                                                and ``INV_EN`` as they are at its ``START``.
+0x04     ``MBIST_STATUS``   R       0x0000      [0] busy, [1] done, set at the end of a run and cleared at
+                                                the next ``START``, [2] fail, the OR of the bits of
+                                                ``MBIST_FAIL``
 0x05     ``MBIST_FAIL``     R       0x0000      [10:0] sticky fail bit of each macro, in the order
                                                 ``u_cap0``, ``u_cap1``, ``u_bank0`` to ``u_bank3``,
                                                 ``u_spec0``, ``u_spec1``, ``u_chan``, ``u_soft0``,
-                                                ``u_soft1``
+                                                ``u_soft1``, cleared when a run starts
 0x06     ``CHAN_INIT``      RW      0x2000      flat channel estimate, real part, 1.0 = 8192
 0x07     ``NOISE_VAR``      RW      0x0100      noise to signal power ratio, 1.0 = 8192
 0x08     ``LMS_STEP``       RW      0x0400      channel update step
@@ -155,12 +202,14 @@ addr     name               access  reset       content
                                                 [3] FIFO overflow
 0x0C     ``BLOCK_CNT_LO``   R, W    0x0000      blocks whose read-out has ended, bits [15:0]
 0x0D     ``BLOCK_CNT_HI``   R       0x0000      bits [31:16], as captured by the last read of 0x0C
-0x0E     ``DROP_CNT``       R, W    0x0000      blocks dropped
+0x0E     ``DROP_CNT``       R, W    0x0000      blocks dropped, 16 bits
 0x0F     ``BUSY_CNT_LO``    R, W    0x0000      core cycles with an engine step running, bits [15:0]
 0x10     ``BUSY_CNT_HI``    R       0x0000      bits [31:16], as captured by the last read of 0x0F
 =======  =================  ======  ==========  ==========================================================
 
-``irq`` is high while any bit of ``IRQ_STATUS`` is set with its enable.
+The counters wrap. ``irq`` is high while any bit of ``IRQ_STATUS`` is set with
+its enable, and follows them one core cycle later. The length of an MBIST run
+is given in the specification (section MBIST).
 
 Requests that meet
 ------------------
@@ -169,21 +218,35 @@ Requests that meet
 case                                           outcome
 =============================================  ================================================================
 a status bit is set and cleared in one cycle   the set wins, so no event is lost
+``IRQ_STATUS`` is read while an event sets a   the read returns the value before the set, and the bit stays
+bit                                            set
 a counter counts while it is read              a read of a ``_LO`` address captures the whole counter in that
                                                cycle; the ``_HI`` address returns the captured upper half
+a ``_HI`` address is read without a read of    it returns the upper half captured by the last read of the
+its ``_LO`` address                            ``_LO`` address (zero after a chip reset), and a clear through
+                                               the ``_LO`` address does not change it
 a counter counts while it is cleared           a write to its ``_LO`` address (any data) clears it; the clear
                                                wins over a count in the same cycle
+``BLOCK_CNT`` when a block has no data         the block runs every step, its read-out ends without a burst,
+symbols                                        and it counts in ``BLOCK_CNT`` and sets the block-done bit
 a register is written while a step uses it     each step copies ``CHAN_INIT``, ``NOISE_VAR``, ``LMS_STEP`` and
                                                ``LLR_SCALE`` at its start; a write takes effect from the next
                                                step that starts after it
-``START`` while MBIST runs                     ignored
+``START`` while MBIST runs                     ignored, and the run keeps the inversion fields of its own
+                                               ``START``
 ``START`` while blocks are in flight           every block is discarded, as by a datapath soft reset; after the
                                                run ``u_chan`` is initialized and capture restarts with zero
                                                history
+``START`` while a datapath soft reset is held  the run starts and ends as usual, because MBIST takes the chip
+                                               reset alone. The datapath leaves reset once the run has ended
+                                               and ``DP_RST`` is clear, and ``u_chan`` is initialized then.
 a datapath soft reset during a burst           ``llr_valid`` falls at the next ``llr_clk`` cycle and the block
                                                is lost; ``llr_clk`` runs on
 a capture soft reset during a block            the block under capture and a ready block are discarded; blocks
                                                in slots run to the end; the next block has zero history
+a write to ``CTRL`` sets a soft reset while a  the read is served, because the SPI logic and the register file
+register read is in flight                     are in neither soft-reset domain. It returns the value of the
+                                               core cycle in which the read is taken.
 ``spi_csn`` rises before the 32nd edge         no write; the SPI logic waits for the next frame
 ``spi_csn`` rises right after the 32nd edge    the write takes effect
 both soft resets in one write                  both paths are held in reset together

@@ -7,10 +7,11 @@ It sits between the front-end demodulator, which delivers carrier- and
 timing-recovered complex symbols, and the M/H decoder, which takes soft bits.
 Symbols arrive at 10.76 MHz on a 10-bit double-data-rate bus and are gathered
 into blocks of 384. Each block is equalized by 512-point overlap-save in the
-frequency domain and then makes three passes. In every pass the trellis decoder
-turns the equalized symbols into bit LLRs and soft symbols, and from the second
-pass on the soft symbols re-estimate the channel and cancel the interference.
-The LLRs of the last pass leave on a forwarded clock.
+frequency domain and then makes three passes (two in the smaller build). In
+every pass the trellis decoder turns the equalized symbols into bit LLRs and
+soft symbols, and from the second pass on the soft symbols re-estimate the
+channel and cancel the interference. The LLRs of the last pass leave on a
+forwarded clock.
 
 The chip is one level, ``atyrau_fdeq``, built in IHP SG13G2 and signed off
 flat. The pad ring and the core module ``fdeq_core`` are instantiated in
@@ -44,8 +45,14 @@ The macros are the kit's ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.5 x 118.8 um),
 sits in a wrapper of its type (``sram_1p256x64``, ``sram_2p256x32``,
 ``sram_1p256x32``) that registers the read data in a flop beside the macro, on
 the macro's own clock, so a read returns its data two cycles after the
-request. Every macro input comes from a flop. ``A_DLY`` and ``B_DLY`` are tied
-high. The BIST pins are driven by the macro's MBIST collar.
+request. The read-data flop has no reset and loads in every cycle, so its
+output is valid only in that second cycle. Every macro input comes from a
+flop. ``A_DLY`` and ``B_DLY`` are tied high. The BIST pins are driven by the
+macro's MBIST collar.
+
+The single-port wrappers drive ``A_MEN`` with the request, ``A_WEN`` with the
+write flag and ``A_REN`` with its inverse, so a write returns no data. The
+two-port wrapper reads only through port A and writes only through port B.
 
 The sizing parameter ``NUM_MULT`` of ``fdeq_core`` (2 or 3) sets the engine's
 complex multipliers and the number of passes ``P`` (equal to ``NUM_MULT``).
@@ -53,24 +60,25 @@ complex multipliers and the number of passes ``P`` (equal to ``NUM_MULT``).
 Sizes
 =====
 
-One block period is 384 symbols at 10.762 MHz, 35.69 us, or 4,758 core cycles
-at 7.5 ns. The latency limit of three block periods is 107.0 us, or 14,274
-core cycles.
+One block period is 384 symbols at 10.762 MHz, 35.68 us, or 4,758 core cycles
+at 7.5 ns (4,757.5 rounded up, 12.389 cycles a symbol). The latency limit is
+three block periods, 107.0 us or 14,274 core cycles, from a block's last
+symbol at the ``sym_clk`` pin to its last LLR at the ``llr_clk`` pin.
 
 Data formats
 ------------
 
-==============  =====================================================================
+==============  ==========================================================================
 item            format
-==============  =====================================================================
+==============  ==========================================================================
 sample          10-bit I and 10-bit Q, two's complement, plus the sync flag
 work point      16-bit real and imaginary parts, bits [31:16] real, [15:0] imaginary
-twiddle         12-bit real and imaginary parts, scaled by 2048
+twiddle         12-bit real and imaginary parts, scaled by 2048 (13 bits once conjugated)
 spectrum bin    16-bit real and imaginary parts (received spectrum ``Y``, channel ``H``)
 channel ``H``   scaled by 8192 (1.0 is 8192)
 z, soft symbol  10-bit two's complement, in the units of the input samples
 LLR             5-bit two's complement, units of one nat, range -15 to 15
-==============  =====================================================================
+==============  ==========================================================================
 
 Memory layout
 -------------
@@ -94,14 +102,16 @@ and ``{g, d, 1}``, the sum bin in bits [63:32] and the difference bin in bits
 
 ``u_soft0`` belongs to slot A and ``u_soft1`` to slot B. Word ``j`` (0 to 127)
 holds symbols ``j``, ``j+128`` and ``j+256`` of the block in bits [9:0], [19:10]
-and [29:20]. Words 0 to 127 hold the z of passes before the last, each field
-overwritten by the symbol's soft symbol. Words 128 to 255 hold the z of the
-last pass in the same layout, each field overwritten by the symbol's two LLRs
-(``L(Z2)`` in bits [9:5] of the field, ``L(Z1)`` in bits [4:0]).
+and [29:20]. Bits [31:30] are not used, and no write changes them. Words 0 to
+127 hold the z of passes before the last, each field overwritten by the
+symbol's soft symbol. Words 128 to 255 hold the z of the last pass in the same
+layout, each field overwritten by the symbol's two LLRs (``L(Z2)`` in bits
+[9:5] of the field, ``L(Z1)`` in bits [4:0]).
 
 The soft-symbol tail is a register file of 64 entries of 10 bits in the
-engine. It holds the last 64 soft symbols of the most recent block that ran
-its last soft-symbol transform.
+engine, built as a circular shift register that is read and written in frame
+order. It holds the last 64 soft symbols of the most recent block that ran its
+last soft-symbol transform.
 
 Transform window
 ================
@@ -110,14 +120,14 @@ A block is 384 consecutive symbols at the symbol rate, sync symbols included.
 The transform window is centred on the block, with 64 symbols on each side. It
 is stored rotated by 64 positions, so that frame index ``n`` holds:
 
-==============  ========================================================================
+==============  ========================================  ==============================
 frame index     received samples (F0)                     soft symbols (F2, F3)
-==============  ========================================================================
+==============  ========================================  ==============================
 0 to 383        the block's own symbols                   the block's soft symbols
 384 to 447      the first 64 symbols of the next block    zero
 448 to 511      the last 64 symbols of the previous       the soft-symbol tail, or zero
                 block, or zero
-==============  ========================================================================
+==============  ========================================  ==============================
 
 A circular rotation of the window changes only the phase of each bin, which
 the per-bin products cancel, so the equalized outputs 0 to 383 are those of a
@@ -139,21 +149,21 @@ with three multipliers, 2 with two). Pass ``p`` (1 to ``P``) is
 ``X{p}``, ``I{p}``, ``S{p}``, and every pass after the first starts with
 ``F{p}``.
 
-=======  ===========  ===================================  ===================================  ====================
-step     unit         source                               sink                                 cycles (3 mult.)
-=======  ===========  ===================================  ===================================  ====================
-F0       engine       ring, two words a cycle              slot                                 4 x 128 + latency
-X1       per-bin      slot, ``u_chan``                     slot, ``u_spec``                     512 + pipeline
-I1       engine       slot                                 ``u_soft`` words 0-127               4 x 128 + latency
-S1       SISO         ``u_soft`` words 0-127               same fields (soft symbols)           about 800
-F2       engine       ``u_soft`` words 0-127, tail         slot                                 4 x 128 + latency
-X2       per-bin      slot, ``u_spec``, ``u_chan``         slot, ``u_chan``                     512 + pipeline
+=======  ===========  ===================================  ===================================
+step     unit         source                               sink
+=======  ===========  ===================================  ===================================
+F0       engine       ring, two words a cycle              slot
+X1       per-bin      slot, ``u_chan``                     slot, ``u_spec``
+I1       engine       slot                                 ``u_soft`` words 0-127
+S1       SISO         ``u_soft`` words 0-127               same fields (soft symbols)
+F2       engine       ``u_soft`` words 0-127, tail         slot
+X2       per-bin      slot, ``u_spec``, ``u_chan``         slot, ``u_chan``
 I2, S2   as I1, S1
 F3, X3   as F2, X2
-I3       engine       slot                                 ``u_soft`` words 128-255             4 x 128 + latency
-S3       SISO         ``u_soft`` words 128-255             same fields (LLRs)                   about 800
-OUT      formatter    ``u_soft`` words 128-255             ``llr_*`` pins                       8 cycles a symbol
-=======  ===========  ===================================  ===================================  ====================
+I3       engine       slot                                 ``u_soft`` words 128-255
+S3       SISO         ``u_soft`` words 128-255             same fields (LLRs)
+OUT      formatter    ``u_soft`` words 128-255             ``llr_*`` pins
+=======  ===========  ===================================  ===================================
 
 With two passes the steps are F0, X1, I1, S1, F2, X2, I2 (to words 128-255),
 S2 (LLRs) and OUT.
@@ -162,6 +172,40 @@ Every step, once started, runs to its end. Each unit serves the oldest block
 that has a step ready for it. The engine and the per-bin unit work at the same
 time on different slots. An X sweep takes one cycle of all four banks' ports
 in every four, and the engine stalls for that cycle.
+
+Step lengths
+------------
+
+An engine stage issues 128 butterflies, one a cycle with three multipliers
+and two in every three cycles with two. A butterfly reads the banks in cycle
+``t`` and writes them in cycle ``t + 8``, and the next stage reads in the
+cycle after the previous stage's last write. A stage therefore takes 136
+cycles with three multipliers and 200 with two.
+
+The table gives each step's cycles from its ``start`` pulse to its ``done``
+pulse when no cycle is refused. An engine step with an X sweep running
+throughout is longer, because the engine issues nothing in the sweep's cycle.
+Since the read-to-write latency of 8 is a multiple of 4, the write slot of
+that cycle is empty too. With two multipliers two butterflies fit in the other
+three cycles of four.
+
+=====================================  =================  =================
+step                                   cycles (3 mult.)   cycles (2 mult.)
+=====================================  =================  =================
+F0                                     547                799
+soft FFT (F2, F3)                      546                799
+IFFT (I steps)                         547                799
+engine step with an X sweep running    717                1,051
+X sweep                                539                539
+``u_chan`` initialization              257                257
+S step                                 about 800          about 800
+read-out                               8 a data symbol    8 a data symbol
+=====================================  =================  =================
+
+The X sweep's length holds when its first bank cycle is granted in the cycle
+after ``x_start``, and grows by one cycle for every cycle that the grant comes
+later. A read-out takes one ``llr_clk`` period for every data symbol, plus the
+prefetch and the wait for the ``llr_clk`` phase.
 
 Holds
 -----
@@ -212,22 +256,53 @@ macro        priority, highest first
 ``u_chan``   the X sweep or the initialization, never both
 ===========  ===========================================================================
 
-A unit that is refused a cycle stalls its pipeline for that cycle.
+A unit that is refused a cycle stalls its pipeline for that cycle. A refused
+ring or soft-port request of the engine leaves an empty slot in its pipeline
+and is made again at the next free slot, so no access is lost. The writes of
+the last IFFT stage to ``u_soft`` pass through a 12-entry queue, and the
+engine stops issuing while the queue has no room.
 
 Capture, drops and discards
 ---------------------------
 
 The ring write position is the stream's symbol count modulo 1,024. At the
 start of a stream it moves forward to the next multiple of 128, so every block
-starts at a multiple of 128. A block is complete after its 384th symbol, and
-ready for acceptance once 64 more symbols have been written or the stream has
-ended. A block that is ready but not accepted is dropped whole, counted in
-``DROP_COUNT`` and flagged in ``IRQ_STATUS``, when the writer reaches 768 ring
-positions past the block's first symbol. That leaves 192 positions (about 2,400
-core cycles) for F0 to read the window before it is overwritten. At most one
-ready block waits. A block that is cut short by ``sym_valid`` falling is
-discarded without a count. A capture soft reset discards every block that has
-not been accepted.
+starts at a multiple of 128. The ring write position carries on across
+streams and resets. A block is complete after its 384th symbol, and ready for
+acceptance once 64 more symbols have been written or the stream has ended. At
+most one ready block waits.
+
+A block that is ready but not accepted is dropped whole, counted in
+``DROP_CNT`` and flagged in ``IRQ_STATUS``, when the writer reaches 768 ring
+positions past the block's first symbol. A block that is cut short by
+``sym_valid`` falling is discarded without a count. A capture soft reset
+discards every block that has not been accepted, including a complete block
+that is not yet ready.
+
+A block's sync run is its first contiguous run of symbols flagged by
+``sym_sync``. A flagged symbol after that run is treated as data. A block
+that holds no data symbols gives no burst but still counts in
+``BLOCK_CNT``.
+
+The ring size and the drop deadline follow from the window. A window spans
+512 ring positions, from 64 before the block's first symbol to 447 after it,
+and its first sample is overwritten when the writer reaches 960 positions past
+the block's first symbol (1,024 less 64). Between the block becoming ready
+(448 positions) and the drop deadline (768) lie 320 positions, 3,965 core
+cycles, for a slot to free. Between the deadline and the overwrite lie 192
+positions, 2,379 core cycles, for F0 to read the window. F0 reads the whole
+window in its first stage, as 128 requests of two words. A block accepted
+just before its deadline waits at most one engine step (717 cycles, or 1,051
+with two multipliers) before F0 starts, and the first stage then ends within
+171 cycles (256 with two multipliers) even with a sweep running, so more than
+1,000 of the 2,379 cycles remain.
+
+The capture FIFO is sized from the same ring-read burst. Should the ring
+writer be held off for a whole first stage of F0 (171 cycles, 1.28 us), 14
+symbols would arrive, and the FIFO's read pointer reaches the symbol domain
+two ``sym_clk`` cycles late, so 16 entries hold them. The writer has priority
+on ``u_cap`` and waits at most one cycle, so in operation the FIFO holds only
+the few entries in flight across the clock crossing.
 
 Datapath soft reset and MBIST
 -----------------------------
@@ -236,6 +311,62 @@ A datapath soft reset and an MBIST run discard every block: those in slots,
 the ready one and the one under capture. The block framing restarts after
 either ends, with zero history, at the next symbol that reaches the ring
 writer. ``u_chan`` is initialized again before its first sweep.
+
+Cycle budget
+------------
+
+With three multipliers a block takes six engine steps, 3,280 cycles when
+alone. Each of its three X sweeps takes one engine cycle in four for 539
+cycles, about 135 cycles a sweep, so the engine budget is about 3,685 cycles
+a block, 77.5 % of the block period. With two multipliers a block takes four
+engine steps of 799 cycles, 3,196 cycles, and two sweeps add about 270, so the
+budget is about 3,466 cycles, 72.8 %. Cycles refused by the ring writer and
+the formatter add a few cycles to each step. The testbench figure
+``block_cycles``, the engine's busy cycles a block over the sustained
+workload, read through ``BUSY_CNT`` and ``BLOCK_CNT``, must be at most 4,745.
+
+The latency is set by the ``u_chan`` hold. The last sweep of block k waits for
+X1(k+1), and block k+1 is ready 448 symbols (5,550 cycles) after the last
+symbol of block k. F0 and X1 of block k+1 then run, followed by the last
+sweep, the last I step, the last S step and the read-out of block k. For 384
+data symbols this chain takes 5,550 + 547 + 539 + 539 + 547 + 800 + 3,072 =
+11,594 cycles with three multipliers, and 5,550 + 799 + 539 + 539 + 799 +
+800 + 3,072 = 12,098 cycles with two, before the read-out's prefetch and the
+waits for the other slot's steps.
+
+The cycle model of the reference model (``model/fdeq/schedule.py``) applies
+the rules of this section cycle by cycle to a stream of contiguous blocks
+without sync symbols at 10.762 MHz. The figures below are figures of that
+model, printed by ``python3 model/run_model.py schedule`` for 24 blocks. The
+ranges of latency and engine cycles run over the first two blocks and the
+steady state (blocks 4 to 21), and the occupancies over the steady state. The
+latency runs from the core cycle in which a block's last symbol reaches the
+ring writer to the end of its read-out, and the figure in ns adds two symbol
+periods for the capture path. The first drop is the lowest symbol rate at
+which the model drops a block, for streams of 24 and of 120 blocks.
+
+=====================================  ===================  ===================
+figure                                 NUM_MULT 3           NUM_MULT 2
+=====================================  ===================  ===================
+latency, cycles                        12,178 to 12,212     12,034 to 12,061
+worst latency with the capture, ns     91,776               90,643
+acceptance to drop deadline, least     3,964 cycles         3,964 cycles
+F0 end to window overwrite, least      5,784 cycles         5,784 cycles
+engine busy a block, cycles            3,451 to 3,611       2,214 to 2,374
+engine occupancy                       75.8 %               49.8 %
+per-bin unit occupancy                 33.5 %               22.4 %
+SISO occupancy                         50.7 %               33.8 %
+formatter occupancy                    64.7 %               64.7 %
+first drop, 24 blocks                  12.31 MHz (x 1.14)   17.79 MHz (x 1.65)
+first drop, 120 blocks                 11.93 MHz (x 1.11)   16.79 MHz (x 1.56)
+=====================================  ===================  ===================
+
+With three multipliers the worst latency, 91,776 ns, lies 15.2 us inside the
+limit of 107,000 ns. The model times every engine step at 552 cycles, the
+length with three multipliers, for both values of ``NUM_MULT``. Its
+two-multiplier figures therefore leave out about 250 cycles of every engine
+step and understate that engine's load and latency, so the budget and the
+latency chain above apply there instead.
 
 Datapath arithmetic
 ===================
@@ -271,7 +402,7 @@ Inverse transform (I steps)
 Four radix-4 decimation-in-time stages run with spans ``L`` = 2, 8, 32 and
 128, on the points that the X sweep wrote::
 
-    a'_v = rnd(a_v * conj(tw(v*m*(128/L))), 11)        v = 1..3, kept to 18 bits
+    a'_v = rnd(a_v * conj(tw(v*m*(128/L))), 11)        v = 1..3
     u0 = a0 + a'1 + a'2 + a'3
     u1 = a0 + j*a'1 - a'2 - j*a'3
     u2 = a0 - a'1 + a'2 - a'3
@@ -304,12 +435,18 @@ X1 takes these bins as ``Y``, stores them in ``u_spec`` and uses ``S = 0`` and
     D  = max(256, rnd(M * V, 10) + NOISE_VAR)
     e  = position of the leading one of D            (D in [2**e, 2**(e+1)))
     R  = RECIP[(D >> (e - 8)) - 256]                  RECIP[i] = round(2**17 / (256 + i))
-    VH = rnd(H * V, 10)                               complex
+    VH = rnd(conj(H) * V, 10)                         complex
     G  = sat(rnd(VH * R, e - 4), 16)                  complex
     Z  = sat(S + rnd(G * E, 13), 16)
 
-The two results ``Z_sum`` and ``Z_diff`` of a pair go back to the same
+``LMS_STEP``, ``NOISE_VAR`` and ``V`` are unsigned. The two results
+``Z_sum`` and ``Z_diff`` of a pair go back to the same
 points as ``q0 = sat(Z_sum + Z_diff, 16)`` and ``q1 = sat(Z_sum - Z_diff, 16)``.
+
+The forward transform and these bins together give the 512-point DFT of the
+samples at unit scale, within a few LSB of rounding. ``B_sum`` never reaches
+the limit of its ``sat``, because half the sum of two 16-bit values stays in
+range, so only ``B_diff`` can saturate.
 
 SISO decoder
 ------------
@@ -348,7 +485,8 @@ with the soft symbol::
     var   = 16*(4096 - T(Z2)**2) + 4*(4096 - T(Z1)**2) + (4096 - T(Z0)**2)
 
 In the last pass the field is overwritten with ``{LLR5(L(Z2)), LLR5(L(Z1))}``,
-where ``LLR5(L) = clip((L + 4) >> 3, -15, 15)``.
+where ``LLR5(L) = clip((L + 4) >> 3, -15, 15)``. Sync positions keep their z
+in the last pass, since they give no LLR.
 
 After the trellises, in every pass but the last, each sync position gets the
 two-level soft symbol 240 when its ``z`` is zero or more and -240 otherwise.
@@ -358,20 +496,56 @@ symbols) >> 15)``, and goes to the next X sweep.
 The register values (``LLR_SCALE``, ``LMS_STEP``, ``NOISE_VAR``, ``CHAN_INIT``)
 are copied at the start of each step that uses them.
 
+Decoding results
+================
+
+The testbench's workload case holds seven blocks of 8-VSB symbols through a
+channel of six paths, two of them pre-cursors, with noise. It runs with
+``LMS_STEP`` at 0x1000 and ``LLR_SCALE`` at 0x0640, the other registers at
+their reset values. The reference model gives these bit error rates over the
+sent ``Z2`` and ``Z1`` bits, as printed into the case summary by
+``python3 tests/cases/gen_cases.py``:
+
+==================================  ==========  ==========
+decision taken from                 NUM_MULT 3  NUM_MULT 2
+==================================  ==========  ==========
+the input symbols, sliced           0.0615      0.0615
+z of pass 1, sliced                 0.0570      0.0596
+LLRs of pass 1                      0.0082      0.0099
+LLRs of pass 2                      0.0084      0.0097
+LLRs of pass 3                      0.0084
+==================================  ==========  ==========
+
+Passes 2 and 3 do not lower the error rate, because the cancellation
+``Z = S + G * E`` feeds each symbol's own soft symbol back into its estimate.
+The channel estimate settles at about 12 % rms error, because ``Y`` holds the
+next block's 64 samples where ``S`` holds zeros.
+
 Clocks, resets and modes
 ========================
 
-=========  ================================  ===========  ========================================
-clock      source                            period       domain
-=========  ================================  ===========  ========================================
-``clk``    pad ``clk``                       7.5 ns       core; 50 ns in both scan modes
-``sym_clk``  pad ``sym_clk``                 92.9 ns      DDR capture and the FIFO's write side
-``spi_sck``  pad ``spi_sck``                 50 ns        SPI shift logic
-``llr_clk``  port ``llr_clk``, ``clk`` / 8   60 ns        forwarded with the LLRs
-=========  ================================  ===========  ========================================
+Clocks
+------
 
-The three pad clocks are asynchronous to each other. The core clock tree has
-an integrated clock gate (``sg13g2_slgcp_1``) at the root of each branch:
+===========  ================================  ===========  ========================================
+clock        source                            period       domain
+===========  ================================  ===========  ========================================
+``clk``      pad ``clk``                       7.5 ns       core; 50 ns in both scan modes
+``sym_clk``  pad ``sym_clk``                   92.9 ns      DDR capture and the FIFO's write side
+``spi_sck``  pad ``spi_sck``                   50 ns        SPI shift logic
+``llr_clk``  port ``llr_clk``, ``clk`` / 8     60 ns        forwarded with the LLRs
+===========  ================================  ===========  ========================================
+
+The three pad clocks are asynchronous to each other, and every clock has a
+duty cycle of 50 %. Setup is met at the slow corner (1.08 V, 125 C) and hold
+at the slow and fast (1.32 V, -40 C) corners, with a clock uncertainty of
+0.23 ns for setup and 50 ps for hold and 5 % on-chip variation.
+
+Clock gating
+------------
+
+The core clock tree has an integrated clock gate (``sg13g2_slgcp_1``) at the
+root of each branch:
 
 ==========  =========================================  ===============================================
 branch      loads                                      enabled while
@@ -382,36 +556,78 @@ branch      loads                                      enabled while
 ``soft``    ``u_soft0``, ``u_soft1``, SISO             an F2, F3 or I step, an S step or a read-out runs
 ``cap``     ``u_cap0``, ``u_cap1``, ring writer        the ring writer has work or F0 runs
 ``fmt``     LLR formatter                              a read-out runs
-``bist``    MBIST controller and collars               MBIST runs
+``bist``    MBIST controller and collars               MBIST runs, from the ``START`` pulse on
 ==========  =========================================  ===============================================
 
-MBIST opens every branch. In test mode ``scan_en`` opens every gate. The
-sequencer, the register file, the capture FIFO's read side and the clock and
-reset control run on the ungated clock. Each macro's clock pins hang on the
-branch of the flops that capture its outputs, since a macro's access time at
-the slow corner takes 5.2 to 5.4 ns of the 7.5 ns period.
+MBIST opens every branch, since each enable is the OR of its units' enables
+and the MBIST busy flag. The ``cap`` enable also takes the capture unit's own
+request, so the ring writer opens its branch without the sequencer. In test
+mode ``scan_en`` opens every gate through its test enable. The sequencer, the
+register file, the capture FIFO's read side and the clock and reset control
+run on the ungated clock.
+
+Each macro's clock pins (``A_CLK``, ``B_CLK`` and the BIST clocks, tied
+together) hang on the branch of the flops that capture its outputs, since a
+macro's access time at the slow corner takes 5.2 to 5.4 ns of the 7.5 ns
+period.
+
+Between M/H time slices, with ``clk`` running and no stream, the standard
+cells must draw at most 15 % of their power under the sustained workload.
+
+Resets
+------
 
 ``rst_n`` resets the chip. It is asserted asynchronously and released through
-a two-flop synchronizer in the core and in the symbol domain. The SPI frame
+a two-flop synchronizer in the core and in the symbol domain. The symbol
+domain's synchronizer takes ``rst_n`` and, outside test mode, the capture soft
+reset (``rst_n`` and not (``CAP_RST`` and not ``test_mode``)). The SPI frame
 logic is reset while ``rst_n`` is low or ``spi_csn`` is high. The SPI write and
 read hand-off registers are reset by ``rst_n`` alone, so that a frame's end
 never clears a write that the core has not yet taken.
 
+Each reset below can be applied alone. The soft resets are the ``CAP_RST`` and
+``DP_RST`` bits of ``CTRL``, and each holds its path in reset while it is 1.
+
 ================  ============================================================================
 reset             effect
 ================  ============================================================================
-``rst_n``         everything, registers included
-capture soft      symbol domain, FIFO, ring writer and framing; blocks not yet accepted are
-reset             discarded; the registers and the slots are untouched
-datapath soft     sequencer, engine, per-bin unit, SISO and formatter; every block is
-reset             discarded; a burst on ``llr_valid`` ends at once; the core/8 divider and the
-                  registers are untouched
+``rst_n``         everything, registers included. ``llr_clk`` is low during the reset.
+capture soft      symbol domain, FIFO, ring writer and framing. Blocks not yet accepted are
+reset             discarded, and the registers and the slots are untouched.
+datapath soft     sequencer, engine, per-bin unit, SISO and formatter. Every block is
+reset             discarded, and a burst on ``llr_valid`` ends at once. The core/8 divider
+                  and the registers are untouched.
+MBIST run         as a datapath soft reset, from ``START`` to the end of the run
 ``spi_csn`` high  the SPI bit counter and command state only
 ================  ============================================================================
 
-While a domain is in reset its port accepts no transfer: symbols are ignored
-during a capture soft reset, and ``llr_valid`` stays low during a datapath
-soft reset.
+While a domain is in reset its port accepts no transfer. Symbols are ignored
+during a chip reset and a capture soft reset, and the symbols that arrive
+during a datapath soft reset or an MBIST run are taken from the FIFO and
+dropped. ``llr_valid`` stays low during a chip reset, a datapath soft reset
+and an MBIST run.
+
+==============================  ==============================================================
+after the end of                first transfer
+==============================  ==============================================================
+``rst_n``                       The core leaves reset two or three ``clk`` edges after
+                                ``rst_n`` rises, and ``llr_clk`` rises on the next edge. The
+                                symbol domain leaves reset two or three ``sym_clk`` rising
+                                edges after ``rst_n`` rises, and every symbol launched after
+                                that edge is taken. An SPI frame that starts after ``rst_n``
+                                rises is served.
+a capture soft reset            The symbol domain leaves reset two or three ``sym_clk`` rising
+                                edges after ``CAP_RST`` clears, and every symbol launched
+                                after that edge is taken. The first block has zero history.
+a datapath soft reset or an     The next symbol that reaches the ring writer starts a new
+MBIST run                       stream with zero history, and ``u_chan`` is initialized
+                                before the first X sweep.
+``spi_csn`` high                The first rising edge of ``spi_sck`` after ``spi_csn`` falls
+                                shifts bit 31 of a frame.
+==============================  ==============================================================
+
+Modes
+-----
 
 In test mode (``test_mode`` = 1) clock muxes give the symbol and SPI domains
 ``clk``, the reset synchronizers are bypassed, and ``scan_out`` follows the
@@ -429,21 +645,129 @@ mode               case analysis                           clocks
 Capture is timed at the shift rate because the tester supplies every capture
 pulse and the chip has no on-chip clock controller, so its test is stuck-at.
 
+Floorplan
+=========
+
+The core is square and is sized so that cells and macros cover 52 % of it at
+the start of placement, with every flop counted at the area of its scan
+version. Its side is rounded up to the placement grid::
+
+    core side = sqrt((cell area + 0.950 mm2) / 0.52)
+
+Each side of the die adds 360 um to the core: 40 um between the core and the
+pad cells for the core ring and the routes from the pads, the 180 um pad
+cells, the kit's 70 um bond pads outside them and 70 um to the seal ring. The
+die side is therefore the core side plus 720 um, and the 16 pad slots of a
+side divide its length less the two 320 um corners.
+
+.. note::
+
+   The outline follows from the synthesized cell area. The core and die sides
+   are given in the README's table of targets and results.
+
+Five macro rows and three logic bands run east to west across the core.
+Macros are placed in R0 or MX and never rotated. Their pins lie on one long
+edge and face the band that they serve.
+
+==========  ===============================================================  ===========  ==========
+from north  content                                                          orientation  pins
+==========  ===============================================================  ===========  ==========
+row 1       ``u_chan`` (west), ``u_soft0`` and ``u_soft1`` (east)            R0           south
+band A      per-bin unit (west), SPI and register file (centre), SISO and
+            LLR formatter (east)
+row 2       ``u_spec0`` (west), ``u_spec1`` (east)                           MX           north
+row 3       ``u_bank0`` (west), ``u_bank1`` (east), back to back with row 2  R0           south
+band B      transform engine, pass sequencer, MBIST controller
+row 4       ``u_bank2`` (west), ``u_bank3`` (east)                           MX           north
+row 5       ``u_cap0`` (west), ``u_cap1`` (east), back to back with row 4    R0           south
+band C      symbol capture (west), test and clock control
+==========  ===============================================================  ===========  ==========
+
+The macros of each row are flush with the core's west and east edges, which
+leaves a spine in the middle of every row. The buses between bands (engine to
+``u_soft``, engine to the sample ring, engine to the per-bin unit) and the
+clock trunk run through the spine, with a register stage at each end. Metal1
+to Metal4 are blocked over the macros, so signals cross a row only in the
+spine. The spine's width is the core side less the macros of the row:
+
+=========  ======================================================  =======================
+row        macros                                                  spine width
+=========  ======================================================  =======================
+1          784.5 um, 2 x 416.6 um and 10 um between the two        core side - 1,627.7 um
+2 and 5    2 x 784.5 um                                            core side - 1,569.0 um
+3 and 4    2 x 702.8 um                                            core side - 1,405.6 um
+=========  ======================================================  =======================
+
+The rows take 650.4 um of the core's height (their macros' heights and 10 um
+between back-to-back rows). The bands share the rest, 40 % each for bands A
+and B and 20 % for band C. Every channel between a macro's pins and the next
+row or the core edge is at least 40 um. The parts of the spine no wider than
+1.25 times its narrowest part get a soft placement blockage, which keeps logic
+out and leaves room for the bus registers and buffers.
+
+The pads take the slots given in the interface specification (section Pads).
+The symbol pads sit on the 13 southernmost west slots, beside the symbol
+capture in band C, and the LLR pads on the 12 northernmost east slots, beside
+the formatter in band A. The gap between the pad ring and the core is kept
+for the routes from these pads to their logic.
+
+Power
+=====
+
+A core ring on TopMetal1 and TopMetal2 joins the five VDD and five VSS pads.
+A mesh of TopMetal1 (vertical) and TopMetal2 (horizontal) covers the core, and
+the cell rails are on Metal1. Each macro's supply pins are vertical Metal4
+stripes, and Metal5 straps cross every macro to join them to the mesh. Signals
+use Metal1 to Metal5.
+
+Static IR drop must stay at or below 2 % on each rail at 1.25 times the power
+of the sustained workload, which is 1.6 % at the workload's own power, with
+the supply fed only from the pads.
+
+Decap cells fill every free row site that takes one before detailed routing,
+and plain fill cells take the sites left after it. One spare-cell group is
+placed in every 250 um square of the core.
+
 Test and MBIST
 ==============
 
-Every flop is a scan flop, on four chains balanced to within 1 %, stitched by
-placement, with negative-edge flops at the head of their chain. No chain ends
-on a synchronizer's first stage.
+Scan
+----
+
+Every flop is a scan flop, on four chains (``scan_in[i]`` to ``scan_out[i]``)
+balanced to within 1 %, stitched by placement, with negative-edge flops at the
+head of their chain. The two stages of a synchronizer stay together in a
+chain, so no chain ends on a synchronizer's first stage. ``scan_en`` has its
+own buffer tree. The chain order is delivered with the final netlist as a
+hand-off view.
+
+MBIST
+-----
 
 MBIST runs March C- on all eleven macros at once, through each macro's BIST
 port (port A; on the two-port banks a final read pass also runs on port B).
-The elements are up or down (w0), up (r0, w1), up (r1, w0), down (r0, w1),
-down (r1, w0), up or down (r0), with the data background 0x5555... for 0 and
-0xAAAA... for 1. A collar beside each macro drives its BIST pins and compares
-the read data itself; a miscompare sets the macro's sticky fail bit. The
-expected-data inversion in ``MBIST_CTRL`` makes one collar compare against the
-wrong background, so that the fail report can be tested.
+The data background is 0x5555... for 0 and 0xAAAA... for 1.
+
+=======  =========  ==========  ==========================================
+element  direction  operations  port
+=======  =========  ==========  ==========================================
+1        up         w0          A
+2        up         r0, w1      A
+3        up         r1, w0      A
+4        down       r0, w1      A
+5        down       r1, w0      A
+6        up         r0          A
+7        up         r0          B on the banks, A on the single-port macros
+=======  =========  ==========  ==========================================
+
+A run takes 2,823 core cycles (21.2 us): 1,280 writes, 1,280 port-A reads and
+256 reads of the last pass on every macro. A collar beside each macro, inside
+its wrapper, registers the MBIST bus once so that the BIST pins come from
+flops beside the macro, and compares the read data itself two cycles after
+each read. A miscompare sets the macro's sticky fail bit, which the chip reset
+and the start of a run clear. The expected-data inversion in ``MBIST_CTRL``
+makes one collar compare against the wrong background, so that the fail
+report can be tested.
 
 Unit interfaces
 ===============
@@ -458,25 +782,27 @@ granted request.
 Resets inside the core: ``core_rst_n`` (chip reset, synchronized),
 ``cap_rst_n`` (chip reset or capture soft reset) and ``dp_rst_n`` (chip reset,
 datapath soft reset or MBIST run). Each is driven by a flop, and in test mode
-by ``rst_n`` directly.
+by ``rst_n`` directly. The macro wrappers and the MBIST collars take
+``core_rst_n``, not ``dp_rst_n``, because the datapath is held in reset while
+MBIST runs.
 
 Sequencer and capture
 ---------------------
 
-===================  ==========  =======================================================
-signal               direction   meaning
-===================  ==========  =======================================================
-``blk_ready``        cap to seq  a ready block waits (level)
-``blk_zero_hist``    cap to seq  the block has zero history
-``blk_fut_count``    cap to seq  valid symbols after the block, 0 to 64 (7 bits)
-``blk_ring_base``    cap to seq  ring position of the block's first symbol / 128 (3 bits)
-``blk_sync_start``   cap to seq  first sync position of the block (9 bits)
-``blk_sync_len``     cap to seq  sync run length, 0 to 384 (9 bits)
-``blk_accept``       seq to cap  pulse: the ready block is taken into a slot
-``chain_break``      cap to seq  pulse: no block will follow the newest accepted one
-                                 without a gap
-``drop_pulse``       cap to regs a ready block was dropped
-===================  ==========  =======================================================
+===================  ===========  =======================================================
+signal               direction    meaning
+===================  ===========  =======================================================
+``blk_ready``        cap to seq   a ready block waits (level)
+``blk_zero_hist``    cap to seq   the block has zero history
+``blk_fut_count``    cap to seq   valid symbols after the block, 0 to 64 (7 bits)
+``blk_ring_base``    cap to seq   ring position of the block's first symbol / 128 (3 bits)
+``blk_sync_start``   cap to seq   first sync position of the block (9 bits)
+``blk_sync_len``     cap to seq   sync run length, 0 to 384 (9 bits)
+``blk_accept``       seq to cap   pulse: the ready block is taken into a slot
+``chain_break``      cap to seq   pulse: no block will follow the newest accepted one
+                                  without a gap
+``drop_pulse``       cap to regs  a ready block was dropped
+===================  ===========  =======================================================
 
 Sequencer and units
 -------------------
@@ -495,6 +821,10 @@ signal                          to                fields
                                                   ``siso_vbar`` (10 bits) with ``siso_done``
 ``fmt_start``, ``fmt_done``     formatter         ``fmt_slot``, ``fmt_sync_start``, ``fmt_sync_len``
 ==============================  ================  ===================================================
+
+The per-bin unit copies ``CHAN_INIT`` at ``init_start`` and writes the 256
+words of ``u_chan`` in consecutive cycles. When ``init_start`` and ``x_start``
+come in the same cycle the initialization runs first.
 
 Shared macro ports
 ------------------
@@ -517,8 +847,39 @@ engine)                       sweep), ``xb_rd_en``, ``xb_rd_addr`` (8 bits, same
 ============================  ==========================================================================
 
 The engine gives the sweep one cycle in four while ``x_active`` is high, and
-``xb_phase`` marks the cycle before it. Point ``{g, d, e}`` lies in bank
+``xb_phase``, driven by a flop, is high in the cycle before each granted
+cycle. After ``x_active`` rises the first grant can come up to 11 cycles late
+while the engine's writes in flight drain. From then on the grants come in
+exactly every fourth cycle. Point ``{g, d, e}`` lies in bank
 ``(g[5:4] + g[3:2] + g[1:0] + d) mod 4`` at address ``{slot, g, e}``.
+
+F0 reads the ring for each pair of butterflies ``n`` and ``n+1`` (``n`` even)
+with two requests, first frame points ``{n, n+128}`` and then
+``{n+256, n+384}``, each word holding a point and its odd neighbour. The
+engine writes ``u_soft`` with the mask 0x3FFF_FFFF.
+
+X sweep timing
+--------------
+
+The per-bin unit's arithmetic has nine register stages, after one stage that
+forms the bins. Sweep cycle 0 is the first granted bank cycle. The accesses
+of group ``g`` (0 to 63) and of macro word ``j`` (0 to 255) fall in these
+sweep cycles:
+
+=======================================  =====================
+access                                   sweep cycle
+=======================================  =====================
+bank read of group ``g``                 ``8g`` and ``8g + 4``
+bank write of ``q0`` of group ``g``      ``8g + 28``
+bank write of ``q1`` of group ``g``      ``8g + 32``
+``u_chan`` read of word ``j``            ``5 + 2j``
+``u_chan`` write of word ``j``           ``14 + 2j``
+``u_spec`` read of word ``j``            ``6 + 2j``
+``u_spec`` write of word ``j`` (X1)      ``10 + 2j``
+=======================================  =====================
+
+X1 writes ``u_spec`` and never writes ``u_chan``. The later sweeps read
+``u_spec`` and write ``u_chan``.
 
 MBIST bus
 ---------
