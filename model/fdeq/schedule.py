@@ -15,6 +15,12 @@ OVERWRITE_DISTANCE = RING - chip.PAST
 STAGE = 128
 STAGE_LATENCY = 10
 ENGINE_STEP = 4 * (STAGE + STAGE_LATENCY)
+
+
+def engine_step(passes):
+    # two multipliers issue two butterflies every three cycles
+    return 4 * (STAGE * 3 // passes + STAGE_LATENCY)
+
 SWEEP = 512 + 20
 INIT = 256 + 4
 SISO_OVERHEAD = 3
@@ -22,7 +28,7 @@ FORMAT_SYMBOL = 8
 FORMAT_LATENCY = 4
 HANDOFF = 1
 SWEEP_SLOT = 4
-FORMAT_READ = 24
+FORMAT_READ = 8
 
 UNIT_OF = {'F': 'engine', 'I': 'engine', 'X': 'bin', 'S': 'siso', 'O': 'fmt'}
 
@@ -212,7 +218,7 @@ class BlockSchedule:
 
     def step_length(self, state, step):
         if step[0] in 'FI':
-            return ENGINE_STEP
+            return engine_step(self.passes)
         if step[0] == 'X':
             return SWEEP
         if step[0] == 'S':
@@ -273,7 +279,7 @@ class BlockSchedule:
             sweep = self.units['bin'].current
             if sweep is not None and sweep.step != 'init' and (now - sweep.start) % SWEEP_SLOT == SWEEP_SLOT - 1:
                 return True
-            if step == 'F0' and running.remaining > ENGINE_STEP - STAGE - STAGE_LATENCY and now in self.write_cycles:
+            if step == 'F0' and running.remaining > engine_step(self.passes) - STAGE * 3 // self.passes - STAGE_LATENCY and now in self.write_cycles:
                 return True
         if unit.name in ('engine', 'siso') and step != 'F0':
             reader = self.units['fmt'].current
