@@ -1,5 +1,5 @@
 module atyrau_fdeq #(
-  parameter int NUM_MULT = 3
+  parameter int NUM_MULT = 2
 ) (
   input  wire       clk,
   input  wire       rst_n,

@@ -1,5 +1,5 @@
 module fdeq_core #(
-  parameter int NUM_MULT = 3
+  parameter int NUM_MULT = 2
 ) (
   input  logic       clk,
   input  logic       sym_clk,

@@ -5,9 +5,9 @@ design = "$design"
 design = "design.json"
 
 [files]
-synth = "build/flow/mult3/synth/synth.v"
-def = "build/flow/mult3/layout/final.def"
-gds = "build/flow/mult3/layout/final.gds"
+synth = "build/flow/mult2/synth/synth.v"
+def = "build/flow/mult2/layout/final.def"
+gds = "build/flow/mult2/layout/final.gds"
 
 # modes
 
