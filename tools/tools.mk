@@ -22,6 +22,15 @@ define layout
 	STAGE_DIR=$(2) THREADS=$(THREADS) $(LAYOUT_TOOL) -exit $(1) > $(2)/$(3).log 2>&1 || (tail -n 20 $(2)/$(3).log; false)
 endef
 
+# the timer's messages for a name or list in an SDC that matches nothing, each of which fails the
+# constraint check of every mode (README.rst gives their text)
+export SDC_NO_MATCH := STA-0349 STA-0351 STA-0354 STA-0355 STA-0361 STA-0363 STA-0366 STA-0471 STA-0472 STA-0473 STA-3505 STA-9730
+
+# stage checks against the bad inputs of flow/tests: $(1) scratch folder, $(2) stage folder
+define flow_tests
+	python3 flow/test_flow_checks.py --tool "$(LAYOUT_TOOL) -exit" --work $(1) --stages $(2) --threads $(THREADS)
+endef
+
 # equivalence of the placed netlist with the RTL: $(1) work folder, $(2) RTL files, $(3) placed netlist,
 # $(4) synthesis stages, $(5) top parameters
 define equivalence
