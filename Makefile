@@ -1,11 +1,12 @@
 # Layout flow of atyrau_fdeq up to placement. The synthesis, layout and equivalence tools are named in tools/.
 #
-#   make synth | floorplan | place | equiv | check | picture | signoff-early      (NUM_MULT=2 builds the two-multiplier variant)
+#   make synth | floorplan | power | place | check | check-test | check-flow-tests | equiv | picture | signoff-early
+#   make ci      the whole sequence above, as CI runs it      (NUM_MULT=3 builds the three-multiplier variant)
 #
 # Each stage writes into build/flow/mult$(NUM_MULT) and is redone only when the content of one of its inputs changes.
 
 TOP := atyrau_fdeq
-NUM_MULT ?= 3
+NUM_MULT ?= 2
 THREADS := 4
 BUILD := build/flow/mult$(NUM_MULT)
 SIGNOFF_EARLY := build/flow/signoff_early_mult$(NUM_MULT)
@@ -29,6 +30,10 @@ SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_
 SYNTH_KEEP_CELLS := sg13g2_slgcp_1
 EQUIV_CLOCKS := clk sym_clk spi_sck
 
+# constraint modes, each checked as placement starts. Placement is timed in the first.
+MODES := func mbist scan_capture scan_shift
+TIMING_MODE := $(firstword $(MODES))
+
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 PARAMETERS := NUM_MULT=$(NUM_MULT)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -38,7 +43,7 @@ include tools/tools.mk
 
 stamp = python3 flow/stamp.py $@ $(1) --value NUM_MULT=$(NUM_MULT) --value THREADS=$(THREADS)
 
-.PHONY: all synth floorplan place equiv check check-test picture signoff-early counts clean FORCE
+.PHONY: all ci synth floorplan power place equiv check check-test check-flow-tests picture signoff-early counts clean FORCE
 all: place check picture
 
 # synthesis
@@ -63,18 +68,23 @@ $(BUILD)/scan.key: FORCE | $(BUILD)/layout/floorplan.odb
 	@$(call stamp,$(BUILD)/floorplan.key flow/scan_swap.tcl)
 $(BUILD)/layout/scan.odb: $(BUILD)/scan.key
 	$(call layout,flow/scan_swap.tcl,$(BUILD)/layout,scan_swap)
+floorplan: $(BUILD)/layout/scan.odb
 
+# power grid, with every supply pin on its net
 $(BUILD)/power.key: FORCE | $(BUILD)/layout/scan.odb
-	@$(call stamp,$(BUILD)/scan.key flow/power_grid.tcl)
+	@$(call stamp,$(BUILD)/scan.key flow/power_grid.tcl flow/checks.tcl)
 $(BUILD)/layout/power.odb: $(BUILD)/power.key
 	$(call layout,flow/power_grid.tcl,$(BUILD)/layout,power_grid)
-floorplan: $(BUILD)/layout/power.odb
+power: $(BUILD)/layout/power.odb
 
-# placement with scan stitching and timing repair
+# placement: the constraints of every mode first, then scan stitching, timing repair and the macro check
 $(BUILD)/place.key: FORCE | $(BUILD)/layout/power.odb
-	@$(call stamp,$(BUILD)/power.key flow/place.tcl flow/scan_chains.tcl $(CONSTRAINTS))
+	@$(call stamp,$(BUILD)/power.key flow/place.tcl flow/scan_chains.tcl flow/constraints.tcl flow/checks.tcl $(CONSTRAINTS) --value "MODES=$(MODES)")
 $(BUILD)/layout/placed.def: $(BUILD)/place.key
-	SDC=constraints/func.sdc $(call layout,flow/place.tcl,$(BUILD)/layout,place)
+	for mode in $(MODES); do \
+		MODE=$$mode SDC=constraints/$$mode.sdc $(call layout,flow/constraints.tcl,$(BUILD)/layout,constraints_$$mode) || exit 1; \
+	done
+	MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc $(call layout,flow/place.tcl,$(BUILD)/layout,place)
 	@cat $(BUILD)/layout/reports/summary.txt
 place: $(BUILD)/layout/placed.def
 
@@ -87,6 +97,10 @@ check: $(BUILD)/layout/placed.def
 check-test:
 	python3 flow/test_check_floorplan.py
 
+# the stage checks must fail on the bad inputs in flow/tests, run on a copy of the placed design
+check-flow-tests: $(BUILD)/layout/placed.def
+	$(call flow_tests,$(BUILD)/flow_tests,$(BUILD)/layout)
+
 # layout picture
 $(BUILD)/layout/placed.png: $(BUILD)/layout/placed.def flow/picture.tcl
 	DEF=$(BUILD)/layout/placed.def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/layout/picture.log 2>&1
@@ -96,9 +110,26 @@ picture: $(BUILD)/layout/placed.png
 equiv: $(BUILD)/layout/placed.def
 	$(call equivalence,$(BUILD)/equiv,$(RTL_FILES),$(BUILD)/layout/placed.v,$(BUILD)/synth/stages,$(PARAMETERS))
 
+# constraints and taps before routing; only a verdict of PARTIAL (or better) passes
 SIGNOFF_DESIGN ?= design.json
 signoff-early: $(BUILD)/layout/placed.def
-	signoff run signoff/atyrau_fdeq.toml -D design=$(SIGNOFF_DESIGN) --early $(BUILD)/layout/placed.def --out $(SIGNOFF_EARLY)
+	signoff run signoff/atyrau_fdeq.toml -j $(THREADS) -D design=$(SIGNOFF_DESIGN) --early $(BUILD)/layout/placed.def \
+		--out $(SIGNOFF_EARLY) > $(SIGNOFF_EARLY).log 2>&1; status=$$?; \
+	tail -n 12 $(SIGNOFF_EARLY).log; \
+	verdict=$$(tail -n 1 $(SIGNOFF_EARLY).log | cut -d ' ' -f 1-2); \
+	case "$$status $$verdict" in "0 SIGNOFF PARTIAL" | "0 SIGNOFF OPEN" | "0 SIGNOFF PASS") ;; *) echo "signoff-early: exit $$status, $$verdict"; exit 1 ;; esac
+
+# the flow part of CI, stage by stage in this order
+ci:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) power
+	$(MAKE) place
+	$(MAKE) check
+	$(MAKE) check-test
+	$(MAKE) check-flow-tests
+	$(MAKE) equiv
+	$(MAKE) signoff-early
 
 clean:
 	rm -rf $(BUILD)

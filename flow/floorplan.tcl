@@ -65,16 +65,7 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # supplies, so that the pad ring abuts onto named nets
-add_global_connection -net VDD -pin_pattern {^vdd$} -power
-add_global_connection -net VSS -pin_pattern {^vss$} -ground
-add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
-add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+connect_supplies
 
 # pad ring
 make_fake_io_site -name IOLibSite -width 1 -height $pad_depth

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/scan_chains.tcl
+source [file dirname [info script]]/checks.tcl
 set out_dir $::env(STAGE_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -8,13 +9,12 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [corner_libs slow] { read_liberty $lib }
 read_db $out_dir/power.odb
-read_sdc $::env(SDC)
+set block [ord::get_db_block]
+read_mode_constraints $::env(MODE) $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use [concat $pad_masters sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2]
+set_dont_use $dont_use_cells
 set_thread_count $::env(THREADS)
-
-set block [ord::get_db_block]
 
 # cells and macros over the core, pads and bond pads aside
 proc utilization {} {
@@ -71,20 +71,51 @@ detailed_placement
 repair_timing -setup
 detailed_placement
 check_placement
+check_macros
+
+# repair buffers take their supplies
+connect_supplies
+check_supplies
 
 # reports at the slow corner, ideal clocks
 estimate_parasitics -placement
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
 set utilization_end [utilization]
+
+set units [$block getDbUnitsPerMicron]
+set counts {cells 0 macros 0 ring 0}
+set areas {cells 0.0 macros 0.0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units ** 2}]
+    if {[$master isPad] || [$master isCover]} {
+        dict incr counts ring
+    } elseif {[$master isBlock]} {
+        dict incr counts macros
+        dict set areas macros [expr {[dict get $areas macros] + $area}]
+    } else {
+        dict incr counts cells
+        dict set areas cells [expr {[dict get $areas cells] + $area}]
+    }
+}
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
 set report [open $report_dir/summary.txt w]
+puts $report [format "instances %d: %d standard cells, %d macros, %d in the pad ring" \
+    [tcl::mathop::+ {*}[dict values $counts]] [dict get $counts cells] [dict get $counts macros] [dict get $counts ring]]
+puts $report [format "cell area %.0f um2, macro area %.0f um2" [dict get $areas cells] [dict get $areas macros]]
+puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" [expr {[$core dx] / double($units)}] [expr {[$core dy] / double($units)}] \
+    [expr {[$die dx] / double($units)}] [expr {[$die dy] / double($units)}]]
 puts $report [format "utilization at start of placement %.1f %%" $utilization_start]
 puts $report [format "utilization after repair %.1f %%" $utilization_end]
 puts $report [format "setup WNS %.3f ns" [sta::time_sta_ui $wns]]
 puts $report [format "setup TNS %.3f ns" [sta::time_sta_ui $tns]]
 puts $report "scan chains $lengths"
 close $report
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap input_pins nets fanout} > $report_dir/worst_paths.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap input_pins nets fanout} > $report_dir/worst_paths.txt
 report_tns > $report_dir/tns.txt
 report_design_area > $report_dir/area.txt
 

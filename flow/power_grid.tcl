@@ -1,22 +1,15 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/checks.tcl
 set out_dir $::env(STAGE_DIR)
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [corner_libs slow] { read_liberty $lib }
 read_db $out_dir/scan.odb
+set block [ord::get_db_block]
 
 # supply pins, new scan flops included
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-add_global_connection -net VDD -pin_pattern {^vdd$}
-add_global_connection -net VSS -pin_pattern {^vss$}
-add_global_connection -net IOVDD -pin_pattern {^iovdd$}
-add_global_connection -net IOVSS -pin_pattern {^iovss$}
-global_connect
+connect_supplies
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -37,7 +30,6 @@ add_pdn_connect -grid macros -layers {Metal4 Metal5}
 add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 
 write_db $out_dir/power.odb

@@ -39,7 +39,19 @@ proc corner_libs {corner} {
 }
 
 set site CoreSite
-set pad_masters {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner bondpad_*}
+
+# supply pins of cells, pads and macros, and the net of each
+set supply_pins {
+    VDD VDD vdd VDD VDD! VDD VDDARRAY! VDD iovdd IOVDD
+    VSS VSS vss VSS VSS! VSS iovss IOVSS
+}
+proc connect_supplies {} {
+    dict for {pin net} $::supply_pins {
+        set kind [expr {[string match *SS $net] ? "-ground" : "-power"}]
+        add_global_connection -net $net -pin_pattern "^$pin\$" $kind
+    }
+    global_connect
+}
 
 # floorplan
 set target_utilization 0.52
@@ -79,6 +91,7 @@ set back_to_back_gap 10.0
 set macro_side_gap 10.0
 set macro_halo 10.0
 set min_channel 40.0
+set macro_orientations {R0 MX}
 
 # logic bands below rows 1, 3 and 5, as shares of the height the macros leave
 set band_shares {0.40 0.40 0.20}
@@ -97,7 +110,14 @@ set rail_width 0.44
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 
+# macro pins that a mode's case analysis holds
+set mode_macro_pins {
+    mbist {A_BIST_EN 1 B_BIST_EN 1}
+}
+
 # placement
+# cells that repair leaves out, as synthesis does
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
 set placement_density 0.60
