@@ -63,14 +63,16 @@ module fdeq_core #(
   logic fmt_gate_enable;
   logic bist_gate_enable;
 
-  assign eng_gate_enable = en_eng | mbist_busy;
-  assign bin_gate_enable = en_bin | mbist_busy;
-  assign soft_gate_enable = en_soft | mbist_busy;
-  assign cap_gate_enable = en_cap | en_cap_req | mbist_busy;
-  assign fmt_gate_enable = en_fmt | mbist_busy;
+  // each branch also runs while its reset is asserted. A reset that is already low when simulation
+  // starts has no falling edge, so the flops of a closed branch would otherwise keep their start values.
+  assign eng_gate_enable = en_eng | mbist_busy | ~dp_rst_n;
+  assign bin_gate_enable = en_bin | mbist_busy | ~dp_rst_n;
+  assign soft_gate_enable = en_soft | mbist_busy | ~dp_rst_n;
+  assign cap_gate_enable = en_cap | en_cap_req | mbist_busy | ~cap_rst_n;
+  assign fmt_gate_enable = en_fmt | mbist_busy | ~dp_rst_n;
 
   // the controller must see its own start pulse while the branch is still closed
-  assign bist_gate_enable = mbist_busy | mbist_start;
+  assign bist_gate_enable = mbist_busy | mbist_start | ~core_rst_n;
 
   clk_gate u_cg_eng (
     .clk         (clk),

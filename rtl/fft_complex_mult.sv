@@ -16,8 +16,10 @@ module fft_complex_mult (
   logic signed [29:0] real_part;
   logic signed [29:0] imag_part;
   logic signed [29:0] rounding;
+  // verilator lint_off UNUSEDSIGNAL
   logic signed [29:0] sum_re;
   logic signed [29:0] sum_im;
+  // verilator lint_on UNUSEDSIGNAL
 
   // three products: re = tr (ar + ai) - ai (tr + ti), im = tr (ar + ai) + ar (ti - tr);
   // each is kept modulo 2**30, which is exact because the sums fit

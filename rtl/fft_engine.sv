@@ -30,7 +30,9 @@ module fft_engine #(
   output logic [31:0]  es_wdata,
   output logic [31:0]  es_bmask,
   input  logic         es_gnt,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0]  es_rdata,
+  // verilator lint_on UNUSEDSIGNAL
 
   input  logic         x_active,
   output logic         xb_phase,
@@ -111,14 +113,18 @@ module fft_engine #(
   logic       odd_release;
   logic       odd_release_next;
   logic       ring_request_next;
+  // verilator lint_off UNUSEDSIGNAL
   logic [2:0] ring_even_high;
   logic [2:0] ring_odd_high;
+  // verilator lint_on UNUSEDSIGNAL
   logic [1:0] ring_word_high0;
   logic [1:0] ring_word_high1;
   logic [5:0] ring_word_low;
   logic [1:0] ring_first_delay;
+  // verilator lint_off UNUSEDSIGNAL
   logic [63:0] ring_even_data;
   logic [63:0] ring_odd_data;
+  // verilator lint_on UNUSEDSIGNAL
   logic [3:0][19:0] ring_first_hold;
   logic [3:0][19:0] ring_odd_hold;
 
@@ -193,14 +199,18 @@ module fft_engine #(
   endfunction
 
   function automatic logic [17:0] round_half(input logic signed [18:0] value);
+    // verilator lint_off UNUSEDSIGNAL
     logic signed [19:0] rounded;
+    // verilator lint_on UNUSEDSIGNAL
     rounded = 20'(value) + 20'sd1;
     return rounded[18:1];
   endfunction
 
   // z = sat(rnd(y, 5), 10), from bits 15:4 of y
   function automatic logic [9:0] output_field(input logic signed [11:0] value);
+    // verilator lint_off UNUSEDSIGNAL
     logic signed [12:0] rounded;
+    // verilator lint_on UNUSEDSIGNAL
     logic signed [11:0] scaled;
     rounded = 13'(value) + 13'sd1;
     scaled = rounded[12:1];
@@ -271,7 +281,9 @@ module fft_engine #(
     end
   end
 
-  // sweep slots: every fourth cycle while x_active, granted once no engine write is due in it
+  // sweep slots: every fourth cycle while x_active. The first grant waits until no engine write
+  // falls in its cycle or in the one four cycles later, which a read issued just before the
+  // reservation began can still take.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 2'd0;
@@ -282,7 +294,8 @@ module fft_engine #(
       phase <= phase + 1'b1;
       x_active_q <= x_active;
       reserve_next <= phase == 2'd1 && x_active_q;
-      xb_phase <= phase == 2'd1 && x_active_q && !(pipe_valid[6] && !pipe_to_soft[6]);
+      xb_phase <= phase == 2'd1 && x_active_q && !(pipe_valid[6] && !pipe_to_soft[6])
+                  && !(pipe_valid[2] && !pipe_to_soft[2]);
     end
   end
 
@@ -336,7 +349,9 @@ module fft_engine #(
     .slot      (step_slot),
     .span      (stage_span),
     .index     (count_after[6:0]),
+    // verilator lint_off PINCONNECTEMPTY
     .base_bank (),
+    // verilator lint_on PINCONNECTEMPTY
     .address   (issue_address)
   );
 
@@ -457,7 +472,9 @@ module fft_engine #(
     .span      (pipe_span[2]),
     .index     (pipe_index[2]),
     .base_bank (read_base_bank),
+    // verilator lint_off PINCONNECTEMPTY
     .address   ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   always_comb begin
