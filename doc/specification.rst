@@ -560,7 +560,10 @@ branch      loads                                      enabled while
 ==========  =========================================  ===============================================
 
 MBIST opens every branch, since each enable is the OR of its units' enables
-and the MBIST busy flag. The ``cap`` enable also takes the capture unit's own
+and the MBIST busy flag. Each branch also runs while its own reset is
+asserted (the datapath reset for ``eng``, ``bin``, ``soft`` and ``fmt``, the
+capture reset for ``cap``, the chip reset for ``bist``), so that its flops
+see clock edges during the reset and leave it in a known state. The ``cap`` enable also takes the capture unit's own
 request, so the ring writer opens its branch without the sequencer. In test
 mode ``scan_en`` opens every gate through its test enable. The sequencer, the
 register file, the capture FIFO's read side and the clock and reset control
@@ -822,8 +825,11 @@ signal                          to                fields
 ``fmt_start``, ``fmt_done``     formatter         ``fmt_slot``, ``fmt_sync_start``, ``fmt_sync_len``
 ==============================  ================  ===================================================
 
-The per-bin unit copies ``CHAN_INIT`` at ``init_start`` and writes the 256
-words of ``u_chan`` in consecutive cycles. When ``init_start`` and ``x_start``
+The sequencer starts the initialization when the first block after a
+restart is accepted, alongside its F0, so a ``CHAN_INIT`` written after the
+restart and before the stream applies. The per-bin unit copies ``CHAN_INIT``
+at ``init_start`` and writes the 256 words of ``u_chan`` in consecutive
+cycles. When ``init_start`` and ``x_start``
 come in the same cycle the initialization runs first.
 
 Shared macro ports
