@@ -43,7 +43,7 @@ include tools/tools.mk
 
 stamp = python3 flow/stamp.py $@ $(1) --value NUM_MULT=$(NUM_MULT) --value THREADS=$(THREADS)
 
-.PHONY: all ci synth floorplan power place equiv check check-test check-flow-tests picture signoff-early counts clean FORCE
+.PHONY: test all ci synth floorplan power place equiv check check-test check-flow-tests picture signoff-early counts clean FORCE
 all: place check picture
 
 # synthesis
@@ -130,6 +130,10 @@ ci:
 	$(MAKE) check-flow-tests
 	$(MAKE) equiv
 	$(MAKE) signoff-early
+
+# every test of the project, as CI runs it
+test:
+	bash tests/run_all.sh
 
 clean:
 	rm -rf $(BUILD)
