@@ -9,9 +9,9 @@ states and the test or run that covers it. Rows 14 to 18 come from a second
 review of the plan, and rows 19 and later from architecture changes made
 during implementation, which were reviewed the same way.
 
-The status column says whether the covering test exists and what it showed
-at the commit named in the README. "open" means that the test is written but
-has not yet passed on the integrated chip.
+The status column says what the covering test showed at the commit named in
+the README. "closed" means that the test exists and passes on the integrated
+chip; "open" means that the finding still needs work or a later stage.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ has not yet passed on the integrated chip.
        own (row 15).
      - bench run ``workload`` bit for bit against the model over six or more
        blocks
-     - open
+     - closed
    * - 2
      - The channel estimate and the tail depended on the schedule, so a model
        that processes blocks in order could not match bit for bit.
@@ -42,7 +42,7 @@ has not yet passed on the integrated chip.
        tail rule.
      - bench runs ``workload`` and ``phase`` (symbol clock phase moved, same
        LLRs)
-     - open
+     - closed
    * - 3
      - The capture FIFO overflowed while F0 read both ring macros for up to
        171 cycles with an 8-entry FIFO.
@@ -50,7 +50,7 @@ has not yet passed on the integrated chip.
      - 16-entry FIFO, and the ring writer has priority over F0 on ``u_cap``.
      - FIFO overflow flag in ``IRQ_STATUS`` checked in every run; assertion
        in ``sym_capture``
-     - open
+     - closed
    * - 4
      - The LLR read-out starved on ``u_soft`` while other steps used the
        macro in long bursts.
@@ -59,7 +59,7 @@ has not yet passed on the integrated chip.
        prefetch buffer has room.
      - bench assertion that ``llr_valid`` never breaks inside a burst, in
        every run
-     - open
+     - closed
    * - 5
      - Unit clock gates stopped macros that another unit was using (X1 on the
        banks with the engine idle, the read-out with the SISO idle, MBIST).
@@ -68,7 +68,7 @@ has not yet passed on the integrated chip.
        every branch, BIST clock pins are tied to the functional ones.
      - bench runs ``workload`` (first block after reset, last block read out
        after the stream ends) and ``mbist``
-     - open
+     - closed
    * - 6
      - ``u_chan`` was read before anything wrote it, after power-up and after
        MBIST.
@@ -77,7 +77,7 @@ has not yet passed on the integrated chip.
        restart, before any sweep.
      - bench runs ``reset_chip`` and ``mbist`` (first block after each
        matches the model)
-     - open
+     - closed
    * - 7
      - The first SPI access after reset was lost while the SPI reset was
        released through a synchronizer on SCK.
@@ -86,7 +86,7 @@ has not yet passed on the integrated chip.
        leaves reset when ``spi_csn`` falls.
      - bench runs ``reset_chip`` and ``reset_spi`` (an access in the first
        frame after each reset)
-     - open
+     - closed
    * - 8
      - Sync symbols broke the trellis layout and the LLR framing.
      - serious
@@ -94,14 +94,14 @@ has not yet passed on the integrated chip.
        symbol for them, the SISO skips them, and no LLR leaves for them.
      - bench run ``sync`` (segment sync mid-block and across an edge, field
        sync segment)
-     - open
+     - closed
    * - 9
      - The die left out the bond pads and the seal ring.
      - serious
      - The floorplan derives the die from the synthesized area and the kit's
        offsets.
      - floorplan script and the floorplan check in CI
-     - open
+     - closed
    * - 10
      - Latency and slot margins were half the plan's figures at the start of
        a stream.
@@ -110,28 +110,28 @@ has not yet passed on the integrated chip.
        deadline; the latency comes from the cycle model.
      - cycle model in the reference model, bench figure ``llr_latency_ns``,
        bench run ``overrun``
-     - open
+     - closed
    * - 11
      - After a dropped block the next block took wrong overlap history.
      - moderate
      - The block after a drop, a discard or a capture soft reset has zero
        history for samples and soft symbols.
      - bench runs ``overrun`` and ``reset_capture``
-     - open
+     - closed
    * - 12
      - A datapath soft reset could cut ``llr_clk`` short.
      - moderate
      - The core/8 divider takes the chip reset only, and a datapath reset
        ends a burst.
      - bench run ``reset_datapath`` with every ``llr_clk`` phase checked
-     - open
+     - closed
    * - 13
      - The symbol and LLR pads did not fit in half an edge.
      - moderate
      - Symbol pads take the 13 southernmost west slots, LLR pads the 12
        northernmost east slots.
      - floorplan check of every signal pad's slot in CI
-     - open
+     - closed
    * - 14
      - The overlap was all on the past side, so with a pre-cursor echo 40
        symbols ahead the last 40 outputs of every block were equalized with
@@ -143,7 +143,7 @@ has not yet passed on the integrated chip.
        ready 64 symbols after its end.
      - model test of the equalization error at the block edges with a
        pre-cursor echo; the ``workload`` case holds a pre-cursor echo
-     - open
+     - closed
    * - 15
      - The hold of I1(k+2) on F3(k+1) formed a loop longer than a block
        period, so the backlog grew until blocks were dropped at an engine
@@ -154,7 +154,7 @@ has not yet passed on the integrated chip.
        on a later block.
      - cycle model over 20 blocks (latency stays bounded), bench run
        ``workload``
-     - open
+     - closed
    * - 16
      - ``spi_csn`` rising 10 ns after the last SCK edge could reset a write
        before the core took it.
@@ -164,7 +164,7 @@ has not yet passed on the integrated chip.
        counter and command state.
      - bench run ``reset_spi`` with ``spi_csn`` rising 10 ns after the 32nd
        edge
-     - open
+     - closed
    * - 17
      - After a datapath soft reset or MBIST with ``sym_valid`` high, the next
        block waited for a tail that no longer existed, and MBIST overwrote
@@ -173,7 +173,7 @@ has not yet passed on the integrated chip.
      - A datapath soft reset and MBIST discard every block, in slots, ready
        and under capture. Capture restarts with zero history.
      - bench runs ``reset_datapath`` and ``mbist`` with the stream running
-     - open
+     - closed
    * - 18
      - After a short gap the order of X1(k+1) and X3(k) depended on the
        clock-crossing delay, so the model could not predict the LLRs.
@@ -182,7 +182,7 @@ has not yet passed on the integrated chip.
        or for the news that k+1 will not come; after a gap X1(k+1) waits for
        X3(k).
      - bench run ``gap`` (a 65-symbol gap) and ``phase``
-     - open
+     - closed
    * - 19
      - A step-level rather than stage-level interleave at the engine and a
        pass-level one at the SISO expose up to 240 cycles of pipeline latency
@@ -191,4 +191,33 @@ has not yet passed on the integrated chip.
      - Accepted: the plan already budgets 240 cycles of exposed latency.
        Steps run to their end, which keeps the holds simple.
      - cycle model engine occupancy, bench figure ``block_cycles``
+     - closed
+   * - 20
+     - On the shared single-port macros (``u_soft``, ``u_cap``) a grant in the
+       request cycle keeps the two-cycle read latency, but the macro inputs
+       then come from a priority multiplexer of the requesters' flops, not
+       from one flop each.
+     - minor
+     - Accepted: the multiplexer adds 0.8 ns at most in front of the macro
+       pins at the slow corner. Registering it would make every shared read
+       three cycles and change the engine.
+     - placed timing (run 3) and the slack check after the clock tree
+     - open
+   * - 21
+     - A gated branch whose reset is already asserted when the clock starts
+       sees no clock edge, so its flops with a reset found only by an edge in
+       simulation kept their start values (the first IFFT never ended).
+     - serious
+     - Each branch's clock gate is also enabled while that branch's reset is
+       asserted.
+     - bench run ``workload`` and every other run
+     - closed
+   * - 22
+     - The first synthesis counted about 2.7 times the planned 32,000
+       instances, which widens the core from 1,780 um to 2,117 um.
+     - moderate
+     - ``NUM_MULT`` = 2 as the sizing rule asks. The per-bin unit's
+       multipliers and the SISO decoder's register files are the places to
+       reduce; not done yet.
+     - instance count of every synthesis (runs table)
      - open

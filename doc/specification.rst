@@ -7,7 +7,7 @@ It sits between the front-end demodulator, which delivers carrier- and
 timing-recovered complex symbols, and the M/H decoder, which takes soft bits.
 Symbols arrive at 10.76 MHz on a 10-bit double-data-rate bus and are gathered
 into blocks of 384. Each block is equalized by 512-point overlap-save in the
-frequency domain and then makes three passes (two in the smaller build). In
+frequency domain and then makes two passes (three in the larger build). In
 every pass the trellis decoder turns the equalized symbols into bit LLRs and
 soft symbols, and from the second pass on the soft symbols re-estimate the
 channel and cancel the interference. The LLRs of the last pass leave on a
@@ -348,25 +348,37 @@ which the model drops a block, for streams of 24 and of 120 blocks.
 =====================================  ===================  ===================
 figure                                 NUM_MULT 3           NUM_MULT 2
 =====================================  ===================  ===================
-latency, cycles                        12,178 to 12,212     12,034 to 12,061
-worst latency with the capture, ns     91,776               90,643
+latency, cycles                        12,178 to 12,273     12,546 to 12,677
+worst latency with the capture, ns     92,233               95,263
 acceptance to drop deadline, least     3,964 cycles         3,964 cycles
-F0 end to window overwrite, least      5,784 cycles         5,784 cycles
-engine busy a block, cycles            3,451 to 3,611       2,214 to 2,374
-engine occupancy                       75.8 %               49.8 %
+F0 end to window overwrite, least      5,784 cycles         5,525 cycles
+engine busy a block, cycles            3,451 to 3,672       3,240 to 3,499
+engine occupancy                       76.8 %               73.2 %
 per-bin unit occupancy                 33.5 %               22.4 %
 SISO occupancy                         50.7 %               33.8 %
 formatter occupancy                    64.7 %               64.7 %
-first drop, 24 blocks                  12.31 MHz (x 1.14)   17.79 MHz (x 1.65)
-first drop, 120 blocks                 11.93 MHz (x 1.11)   16.79 MHz (x 1.56)
+first drop, 24 blocks                  12.13 MHz (x 1.13)   14.64 MHz (x 1.36)
+first drop, 120 blocks                 11.67 MHz (x 1.08)   14.30 MHz (x 1.33)
 =====================================  ===================  ===================
 
-With three multipliers the worst latency, 91,776 ns, lies 15.2 us inside the
-limit of 107,000 ns. The model times every engine step at 552 cycles, the
-length with three multipliers, for both values of ``NUM_MULT``. Its
-two-multiplier figures therefore leave out about 250 cycles of every engine
-step and understate that engine's load and latency, so the budget and the
-latency chain above apply there instead.
+The model times an engine step at 4 x (128 + 10) cycles with three
+multipliers and 4 x (192 + 10) with two, and stalls the engine one cycle in
+four while a sweep runs and one cycle in eight on the slot whose ``u_soft``
+the formatter reads. With two multipliers, the chip's build, the worst
+latency of 95,263 ns lies 11.7 us inside the limit of 107,000 ns. The
+testbench measures 95,718 ns at the pins in its workload run.
+
+Size and the number of multipliers
+----------------------------------
+
+The first synthesis of the whole chip counted 90,059 instances with three
+multipliers and 87,321 with two, pads and macros included (runs 1 and 2 of
+the runs table). Two multipliers come nearer the planned 32,000 instances, so
+the chip is built with ``NUM_MULT`` = 2 and each block makes two passes. Both
+counts lie far above the plan, because the per-bin unit needs about 19
+multipliers to sweep one bin a cycle and the SISO decoder keeps its metrics in
+register files. The outline therefore follows from the synthesized area, not
+from the plan's estimate.
 
 Datapath arithmetic
 ===================
