@@ -30,7 +30,7 @@ step() {
 
 # the generated cases must be what their generator writes today
 cases_current() {
-  python3 tests/cases/gen_cases.py --out "$logs/cases" && diff -r -x gen_cases.py tests/cases "$logs/cases"
+  mkdir -p "$logs/cases" && python3 tests/cases/gen_cases.py --out "$logs/cases" && diff -r -x gen_cases.py tests/cases "$logs/cases"
 }
 
 # sign-off's function checks: a verdict of FAIL or ERROR exits non-zero
