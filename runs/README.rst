@@ -40,3 +40,13 @@ area at the start of placement, scan flops counted, without macros and pads.
      - not routed
      - 1.453
      - ``r001_first_placement.rst``
+   * - 3
+     - f84b4a2
+     - placement, ``NUM_MULT`` = 2, integrated RTL
+     - +0.364
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 1.435
+     - ``r003_integrated_placement.rst``
