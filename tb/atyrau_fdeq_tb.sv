@@ -14,6 +14,7 @@ module atyrau_fdeq_tb;
   localparam real SYM_PERIOD = 92.9;
   localparam real BLOCK_PERIOD = BLOCK_SYMBOLS * SYM_PERIOD;
   localparam real LATENCY_LIMIT = 107000.0;
+  localparam real TESTER_PERIOD = 50.0;
 
   // register map
   localparam logic [6:0] REG_ID = 7'h00;
@@ -104,6 +105,7 @@ module atyrau_fdeq_tb;
   string test_name = "";
   int error_count = 0;
   real clk_period = 7.5;
+  real core_period = 7.5;
   realtime watchdog_limit = 1.0e6;
 
   function automatic void fail(input string message);
@@ -144,16 +146,19 @@ module atyrau_fdeq_tb;
     if (!$value$plusargs("period_ns=%f", clk_period)) begin
       clk_period = 7.5;
     end
+    core_period = clk_period;
     forever begin
       #(clk_period / 2.0);
       clk = ~clk;
     end
   end
 
-  // symbol clock
+  // symbol clock, held low while sym_clk_hold is set
   real sym_period = SYM_PERIOD;
   real sym_stretch = 0.0;
   real sym_launch = 5.0;
+  bit sym_clk_hold = 1'b0;
+  bit sym_clk_held = 1'b0;
 
   initial begin
     #(1.3);
@@ -163,6 +168,11 @@ module atyrau_fdeq_tb;
       sym_clk = 1'b0;
       #(sym_period / 2.0 + sym_stretch);
       sym_stretch = 0.0;
+      if (sym_clk_hold) begin
+        sym_clk_held = 1'b1;
+        wait (!sym_clk_hold);
+        sym_clk_held = 1'b0;
+      end
     end
   end
 

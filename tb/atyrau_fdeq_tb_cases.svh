@@ -15,6 +15,7 @@
   logic [6:0] case_register_address[MAX_REGISTERS];
   logic [15:0] case_register_value[MAX_REGISTERS];
   int case_resets = 0;
+  real case_symbol_period = SYM_PERIOD;
   string reset_kind[MAX_RESETS];
   int reset_start[MAX_RESETS];
   int reset_length[MAX_RESETS];
@@ -32,8 +33,10 @@
     string word;
     string kind;
     int numbers[6];
+    real period;
     case_registers = 0;
     case_resets = 0;
+    case_symbol_period = SYM_PERIOD;
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("case %s: cannot read %s", case_name, path));
@@ -68,6 +71,13 @@
         reset_end_min[case_resets] = numbers[4];
         reset_end_max[case_resets] = numbers[5];
         case_resets++;
+      end else if (word == "symbol_ns") begin
+        fields = $sscanf(line, "symbol_ns %f", period);
+        if (fields != 1 || period <= 0.0) begin
+          fail($sformatf("case %s: unreadable line in %s: %s", case_name, path, line));
+          continue;
+        end
+        case_symbol_period = period;
       end else begin
         fail($sformatf("case %s: unreadable line in %s: %s", case_name, path, line));
       end
@@ -96,6 +106,12 @@
     end
     if (stream_lines == 0) begin
       fail($sformatf("case %s: no stimulus in %s.stim.hex", name, stem));
+    end
+    last_valid_line = -1;
+    for (int line = 0; line < stream_lines; line++) begin
+      if (stream_mem[line][21]) begin
+        last_valid_line = line;
+      end
     end
 
     expected_blocks = 0;
@@ -126,15 +142,6 @@
       finish_run();
     end
   endtask
-
-  function automatic logic [15:0] case_register(input logic [6:0] address, input logic [15:0] default_value);
-    for (int index = 0; index < case_registers; index++) begin
-      if (case_register_address[index] == address) begin
-        return case_register_value[index];
-      end
-    end
-    return default_value;
-  endfunction
 
   // end of the first blocks and their future symbols
   function automatic int lines_for_blocks(input int count);

@@ -4,6 +4,13 @@
   logic [9:0] feed_q = '0;
   realtime line_zero_edge = 0.0;
 
+  // a stream ends at the rising edge that launches the first low sym_valid, and sym_clk
+  // stops after the two rising edges that the end needs to reach the core
+  localparam int END_EDGES = 2;
+  bit stop_at_end = 1'b0;
+  int last_valid_line = -1;
+  int edges_after_end = -1;
+
   // block framing at the pins
   bit frame_previous_valid = 1'b0;
   int frame_symbols = 0;
@@ -41,6 +48,18 @@
     sym_sync = word[20];
     sym_data = word[19:10];
     feed_q = word[9:0];
+
+    // the end of the fed stream
+    if (edges_after_end >= 0) begin
+      edges_after_end++;
+      if (edges_after_end == END_EDGES) begin
+        feed_stop();
+        sym_clk_hold = 1'b1;
+        edges_after_end = -1;
+      end
+    end else if (stop_at_end && frame_previous_valid && !word[21] && feed_position > last_valid_line) begin
+      edges_after_end = 0;
+    end
     frame_symbol(word[21], edge_time);
   end
 
@@ -60,10 +79,22 @@
   endtask
 
   task automatic wait_feed_done();
-    while (feed_position < feed_end) begin
-      @(posedge sym_clk);
+    while (feed_position < feed_end && !sym_clk_held) begin
+      @(posedge sym_clk or posedge sym_clk_held);
     end
-    repeat (3) @(posedge sym_clk);
+    repeat (3) begin
+      if (!sym_clk_held) begin
+        @(posedge sym_clk or posedge sym_clk_held);
+      end
+    end
+  endtask
+
+  // sym_clk runs again
+  task automatic sym_clk_run();
+    stop_at_end = 1'b0;
+    edges_after_end = -1;
+    sym_clk_hold = 1'b0;
+    wait (!sym_clk_held);
   endtask
 
   task automatic wait_lines(input int line);
@@ -253,12 +284,14 @@
   localparam real HOST_DELAY = 5.0;
   localparam real CSN_RELEASE = 15.0;
   realtime last_sck_edge = 0.0;
+  real csn_lead = CSN_LEAD;
+  real frame_gap = SCK_PERIOD;
 
   task automatic spi_frame(input logic [31:0] frame_out, input int edges, input real release_ns, output logic [31:0] frame_in);
     frame_in = '0;
     spi_mosi = frame_out[31];
     spi_csn = 1'b0;
-    #(CSN_LEAD);
+    #(csn_lead);
     for (int bit_index = 0; bit_index < edges; bit_index++) begin
       frame_in = {frame_in[30:0], spi_miso};
       spi_sck = 1'b1;
@@ -277,7 +310,7 @@
         #(SCK_PERIOD / 2.0);
       end
     end
-    #(SCK_PERIOD);
+    #(frame_gap);
   endtask
 
   task automatic reg_write(input logic [6:0] address, input logic [15:0] value);

@@ -88,13 +88,8 @@
       reg_expect(case_register_address[index], case_register_value[index], 16'hFFFF, "case register setting");
     end
 
-    // the u_chan initialization after a chip reset uses the reset value of CHAN_INIT, so another
-    // value takes a datapath soft reset
-    if (case_register(REG_CHAN_INIT, CHAN_INIT_RESET) != CHAN_INIT_RESET) begin
-      reg_write(REG_CTRL, CTRL_DP_RST);
-      reg_write(REG_CTRL, 16'h0000);
-    end
-    poll_status(REG_STATUS, STATUS_CHAN_INIT, 16'h0000, 50000.0, "u_chan initialization");
+    // the u_chan initialization waits for the first block, so it takes CHAN_INIT as written here
+    reg_expect(REG_STATUS, 16'h0000, STATUS_CHAN_INIT, "no u_chan initialization before the first block");
   endtask
 
   task automatic check_counters(input bit drops_allowed, input string what);
@@ -164,10 +159,6 @@
       // first frame, then the settings again
       reg_expect(REG_ID, CHIP_ID, 16'hFFFF, "first frame after the chip reset");
       write_case_registers();
-      if (case_register(REG_CHAN_INIT, CHAN_INIT_RESET) != CHAN_INIT_RESET) begin
-        reg_write(REG_CTRL, CTRL_DP_RST);
-        reg_write(REG_CTRL, 16'h0000);
-      end
     end else begin
       control = (reset_kind[index] == "capture") ? CTRL_CAP_RST : CTRL_DP_RST;
       wait_until(start_time - WRITE_LEAD, what);
@@ -251,13 +242,21 @@
     $display("%s: %0d bursts compared", what, burst_count - first_burst);
   endtask
 
+  // whole case at its own symbol rate, with sym_clk stopped after the end of the case's last stream
   task automatic run_case(input string name);
     load_case(name);
+    sym_period = case_symbol_period;
     set_watchdog(stream_lines * SYM_PERIOD + 8.0 * BLOCK_PERIOD);
     chip_reset();
     configure();
+    stop_at_end = 1'b1;
     play_case(name);
+    if (!sym_clk_held) begin
+      fail($sformatf("%s: sym_clk still runs after the end of the stream", name));
+    end
     check_counters(1'b0, name);
+    sym_clk_run();
+    sym_period = SYM_PERIOD;
   endtask
 
   task automatic run_gap();
@@ -508,6 +507,10 @@
     reg_write(REG_DROP_CNT, 16'h0000);
     play_blocks((expected_blocks > 2) ? 2 : expected_blocks, "after the overrun");
     check_counters(1'b0, "after the overrun");
+
+    // below the first drop every block is read out; the formatter then refuses the SISO its
+    // u_soft cycles, and a capture soft reset lands while an accepted block waits for its F0
+    run_case("rate");
   endtask
 
   task automatic run_phase();
@@ -585,6 +588,34 @@
       fail($sformatf("read with eight extra edges returned %08h after a write with eight extra edges", frame_in));
     end
     check_counters(1'b0, "reset_spi");
+
+    // clk at the tester's 50 ns, with the next frame starting before the core takes a write
+    chip_reset_assert();
+    clk_period = TESTER_PERIOD;
+    repeat (24) @(posedge clk);
+    check_reset_outputs();
+    chip_reset_release();
+    csn_lead = 30.0;
+    for (int trial = 0; trial < 4; trial++) begin
+      data = 16'h3C5A ^ 16'(16'h0F0F * trial);
+      frame_gap = SCK_PERIOD / 2.0 + 0.5;
+      spi_frame({1'b0, REG_NOISE_VAR, 8'h00, data}, 32, 0.5, frame_in);
+      spi_frame({1'b0, REG_LMS_STEP, 8'h00, ~data}, 32, 0.5, frame_in);
+      spi_frame({1'b0, REG_LLR_SCALE, 8'h00, data ^ 16'h00FF}, 32, 0.5, frame_in);
+      spi_frame({1'b1, REG_IRQ_ENABLE, 8'h00, 16'h0000}, 32, 0.5, frame_in);
+      frame_gap = SCK_PERIOD;
+      reg_expect(REG_NOISE_VAR, data, 16'hFFFF, $sformatf("write followed at once by a frame, clk at %0.0f ns, trial %0d", clk_period, trial));
+      reg_expect(REG_LMS_STEP, ~data, 16'hFFFF, $sformatf("write followed at once by a frame, clk at %0.0f ns, trial %0d", clk_period, trial));
+      reg_expect(REG_LLR_SCALE, data ^ 16'h00FF, 16'hFFFF, $sformatf("write followed at once by a read, clk at %0.0f ns, trial %0d", clk_period, trial));
+      #(0.3 * clk_period * trial + 3.1);
+    end
+    csn_lead = CSN_LEAD;
+    chip_reset_assert();
+    clk_period = core_period;
+    repeat (24) @(posedge clk);
+    check_reset_outputs();
+    chip_reset_release();
+    reg_expect(REG_NOISE_VAR, NOISE_VAR_RESET, 16'hFFFF, "NOISE_VAR after the chip reset");
   endtask
 
   task automatic run_regs();

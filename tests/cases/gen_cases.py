@@ -51,6 +51,11 @@ class Case:
     registers: chip.Registers
     resets: list = field(default_factory=list)
     seed: int = 1
+    symbol_ns: float = None
+
+    @property
+    def symbol_mhz(self):
+        return schedule.SYMBOL_MHZ if self.symbol_ns is None else 1000.0 / self.symbol_ns
 
 
 def pn_levels(count):
@@ -126,18 +131,18 @@ def build_stream(case):
                        list(case.resets))
 
 
-def fate_signature(stream, passes, resets):
+def fate_signature(stream, passes, resets, symbol_mhz):
     trial = chip.Stream(stream.valid, stream.sync, stream.i, stream.q, stream.z2, stream.z1, resets)
-    timing = schedule.simulate(trial, passes)
+    timing = schedule.simulate(trial, passes, symbol_mhz)
     fates = timing.fates()
     blocks = chip.apply_fates(chip.frame(trial), fates)
     signature = [(tuple(block.symbols), block.zero_history, block.fate, block.restart) for block in blocks]
     return signature, fates, timing
 
 
-def reset_windows(stream, passes):
+def reset_windows(stream, passes, symbol_mhz):
     # cycles over which each reset may start, and end, without changing the outcome
-    signature, fates, timing = fate_signature(stream, passes, stream.resets)
+    signature, fates, timing = fate_signature(stream, passes, stream.resets, symbol_mhz)
     windows = []
     for index, reset in enumerate(stream.resets):
         end = reset.start + reset.length
@@ -150,7 +155,7 @@ def reset_windows(stream, passes):
                 stop = end if first else end + sign * trial
                 moved = list(stream.resets)
                 moved[index] = chip.Reset(reset.kind, start, stop - start)
-                if stop - start < 1 or fate_signature(stream, passes, moved)[0] != signature:
+                if stop - start < 1 or fate_signature(stream, passes, moved, symbol_mhz)[0] != signature:
                     break
                 reach = trial
             bounds.append(reach if reach == WINDOW_LIMIT else reach - WINDOW_STEP)
@@ -169,11 +174,14 @@ def stimulus_lines(stream):
 
 
 def control_lines(case, windows):
+    rate = '10.762 MHz' if case.symbol_ns is None else 'a period of %.1f ns' % case.symbol_ns
     lines = [HEADER,
              '// reg ADDRESS VALUE (hex), written before the first symbol and again after a chip reset',
              '// reset KIND START LENGTH START_MIN START_MAX END_MIN END_MAX (sym_clk cycles, decimal)',
              '// the reset is held from START for LENGTH cycles; any start and end within the limits',
-             '// give the same output for both NUM_MULT values, with sym_clk at 10.762 MHz and clk at 133.3 MHz']
+             '// give the same output for both NUM_MULT values, with sym_clk at %s and clk at 133.3 MHz' % rate]
+    if case.symbol_ns is not None:
+        lines += ['// symbol_ns PERIOD: sym_clk period of the case (ns)', 'symbol_ns %.1f' % case.symbol_ns]
     for name, address, attribute in REGISTER_ADDRESS:
         lines.append('reg %02x %04x' % (address, getattr(case.registers, attribute)))
     for reset, window in zip(case.resets, windows):
@@ -193,7 +201,7 @@ def ber_text(stream, results, passes):
 
 
 def expected_lines(case, stream, passes):
-    fates, timing, windows = reset_windows(stream, passes)
+    fates, timing, windows = reset_windows(stream, passes, case.symbol_mhz)
     blocks, results = chip.run(stream, case.registers, passes, fates)
     out = [result for result in results if result.block.fate == 'ok']
     lines = [HEADER, '// NUM_MULT %d: per block its burst length, then its LLR pairs {L(Z2), L(Z1)} (hex);' % passes,
@@ -209,6 +217,8 @@ def expected_lines(case, stream, passes):
                % (case.name, passes, len(blocks), len(out), sum(len(result.burst) for result in out), partial,
                   counts['dropped'], counts['discarded'], counts['lost'], len(out), counts['dropped'],
                   max(latency) if latency else 0, ber_text(stream, out, passes)))
+    if case.symbol_ns is not None:
+        summary += ', sym_clk %.1f ns' % case.symbol_ns
     return lines + [summary], summary, windows
 
 
@@ -240,6 +250,9 @@ def cases():
         Case('chip_reset', [Segment('run', 3 * block + 285), Segment('run', 60), Segment('gap', 200),
                             Segment('run', 2 * block + 64), Segment('gap', TRAILING)],
              mild, TUNED_REGISTERS, [chip.Reset('chip', 3 * block + 285, 100)], seed=18),
+        Case('rate', [Segment('run', 4 * block + 100), Segment('gap', 60), Segment('run', 2 * block + 64),
+                      Segment('gap', TRAILING)],
+             multipath, TUNED_REGISTERS, [chip.Reset('capture', 4 * block + 92, 40)], seed=19, symbol_ns=72.0),
     ]
 
 
