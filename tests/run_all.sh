@@ -35,7 +35,7 @@ cases_current() {
 
 # sign-off's function checks: a verdict of FAIL or ERROR exits non-zero
 signoff_function() {
-  signoff run signoff/atyrau_fdeq.toml --only lock,design,bench,mutants -j 8 --out build/signoff_function
+  signoff run signoff/atyrau_fdeq.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function
 }
 
 step model bash -c 'cd model && python3 -m unittest discover -s tests'
