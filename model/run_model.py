@@ -22,20 +22,23 @@ def load_case(cases, name):
     field = lambda value: np.where(value & 0x200, value - 0x400, value)
     registers = chip.Registers()
     resets = []
+    symbol_mhz = schedule.SYMBOL_MHZ
     for line in data_lines(cases / ('%s.ctrl' % name)):
         if line[0] == 'reg':
             setattr(registers, REGISTER_NAMES[int(line[1], 16)], int(line[2], 16))
         elif line[0] == 'reset':
             resets.append(chip.Reset(line[1], int(line[2]), int(line[3])))
+        elif line[0] == 'symbol_ns':
+            symbol_mhz = 1000.0 / float(line[1])
         else:
             raise SystemExit('unknown control line: %s' % ' '.join(line))
     stream = chip.Stream((words >> 21) & 1, (words >> 20) & 1, field((words >> 10) & 0x3FF), field(words & 0x3FF),
                          resets=resets)
-    return stream, registers
+    return stream, registers, symbol_mhz
 
 
-def bursts(stream, registers, passes):
-    blocks, results = chip.run(stream, registers, passes, schedule.expected_fates(stream, passes))
+def bursts(stream, registers, passes, symbol_mhz=schedule.SYMBOL_MHZ):
+    blocks, results = chip.run(stream, registers, passes, schedule.expected_fates(stream, passes, symbol_mhz))
     return [result.burst for result in results if result.block.fate == 'ok']
 
 
@@ -50,8 +53,8 @@ def expected_bursts(cases, name, passes):
 
 
 def command_case(args):
-    stream, registers = load_case(args.cases, args.name)
-    result = bursts(stream, registers, args.passes)
+    stream, registers, symbol_mhz = load_case(args.cases, args.name)
+    result = bursts(stream, registers, args.passes, symbol_mhz)
     for number, burst in enumerate(result):
         print('burst %d: %d LLR pairs, first %s' % (number, len(burst), ' '.join('%03x' % value for value in burst[:6])))
     if args.check:
