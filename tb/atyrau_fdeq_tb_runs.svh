@@ -259,8 +259,11 @@
     sym_period = SYM_PERIOD;
   endtask
 
+  // the second stream of short_tail ends eight symbols after its only block, which slot B takes
+  // on an idle datapath, so its F0 starts in the cycle after the acceptance
   task automatic run_gap();
     run_case("gap");
+    run_case("short_tail");
   endtask
 
   task automatic run_sync();

@@ -253,6 +253,9 @@ def cases():
         Case('rate', [Segment('run', 4 * block + 100), Segment('gap', 60), Segment('run', 2 * block + 64),
                       Segment('gap', TRAILING)],
              multipath, TUNED_REGISTERS, [chip.Reset('capture', 4 * block + 92, 40)], seed=19, symbol_ns=72.0),
+        Case('short_tail', [Segment('run', 3 * block + 64), Segment('gap', 400), Segment('run', block + 8),
+                            Segment('gap', TRAILING)],
+             multipath, TUNED_REGISTERS, seed=20),
     ]
 
 
