@@ -4,10 +4,12 @@ module bin_pipeline (
   input  logic [10:0] vbar,
   input  logic [15:0] noise_var,
   input  logic [15:0] lms_step,
+  input  logic [14:0] gain_scale,
   input  logic [31:0] bin_in,
   input  logic [31:0] chan_in,
   input  logic [31:0] spec_in,
   output logic [31:0] chan_out,
+  output logic [18:0] power,
   output logic [31:0] z_out
 );
 
@@ -22,9 +24,9 @@ module bin_pipeline (
   endfunction
 
   // values that ride along the stages
-  logic        [31:0] bin_pipe [1:8];
+  logic        [31:0] bin_pipe [1:9];
   logic        [31:0] chan_pipe [1:3];
-  logic        [31:0] error_pipe [2:8];
+  logic        [31:0] error_pipe [2:9];
   logic signed [16:0] weight_pipe_re [5:7];
   logic signed [16:0] weight_pipe_im [5:7];
 
@@ -36,8 +38,8 @@ module bin_pipeline (
 
   assign soft_in_re = first ? 16'sd0 : bin_in[31:16];
   assign soft_in_im = first ? 16'sd0 : bin_in[15:0];
-  assign soft_out_re = first ? 16'sd0 : bin_pipe[8][31:16];
-  assign soft_out_im = first ? 16'sd0 : bin_pipe[8][15:0];
+  assign soft_out_re = first ? 16'sd0 : bin_pipe[9][31:16];
+  assign soft_out_im = first ? 16'sd0 : bin_pipe[9][15:0];
 
   // stage 1: H * S, rounded
   logic signed [33:0] chan_soft_re;
@@ -120,7 +122,6 @@ module bin_pipeline (
   logic signed [33:0] power_full;
   logic signed [27:0] scaled_re;
   logic signed [27:0] scaled_im;
-  logic        [18:0] power;
 
   assign new_re = chan_out[31:16];
   assign new_im = chan_out[15:0];
@@ -195,15 +196,31 @@ module bin_pipeline (
     gain_im <= sat16(36'(gain_full_im >>> shift));
   end
 
-  // stage 9: Z = S + rnd(G*E, 13)
+  // stage 9: GX = sat(rnd(G * K, 10), 16)
+  logic signed [15:0] gain_scale_signed;
+  logic signed [31:0] unbiased_full_re;
+  logic signed [31:0] unbiased_full_im;
+  logic signed [15:0] unbiased_re;
+  logic signed [15:0] unbiased_im;
+
+  assign gain_scale_signed = {1'b0, gain_scale};
+  assign unbiased_full_re = gain_re * gain_scale_signed + 32'sd512;
+  assign unbiased_full_im = gain_im * gain_scale_signed + 32'sd512;
+
+  always_ff @(posedge clk) begin
+    unbiased_re <= sat16(36'(unbiased_full_re >>> 10));
+    unbiased_im <= sat16(36'(unbiased_full_im >>> 10));
+  end
+
+  // stage 10: Z = S + rnd(GX*E, 13)
   logic signed [33:0] cancel_re;
   logic signed [33:0] cancel_im;
 
   bin_cmult u_gain_error (
-    .a_re      (gain_re),
-    .a_im      (gain_im),
-    .b_re      (error_pipe[8][31:16]),
-    .b_im      (error_pipe[8][15:0]),
+    .a_re      (unbiased_re),
+    .a_im      (unbiased_im),
+    .b_re      (error_pipe[9][31:16]),
+    .b_im      (error_pipe[9][15:0]),
     .addend_re ((34'(soft_out_re) <<< 13) + 34'sd4096),
     .addend_im ((34'(soft_out_im) <<< 13) + 34'sd4096),
     .p_re      (cancel_re),
@@ -218,14 +235,14 @@ module bin_pipeline (
   always_ff @(posedge clk) begin
     bin_pipe[1] <= bin_in;
     chan_pipe[1] <= chan_in;
-    for (int stage = 2; stage <= 8; stage++) begin
+    for (int stage = 2; stage <= 9; stage++) begin
       bin_pipe[stage] <= bin_pipe[stage - 1];
     end
     for (int stage = 2; stage <= 3; stage++) begin
       chan_pipe[stage] <= chan_pipe[stage - 1];
     end
     error_pipe[2] <= error_value;
-    for (int stage = 3; stage <= 8; stage++) begin
+    for (int stage = 3; stage <= 9; stage++) begin
       error_pipe[stage] <= error_pipe[stage - 1];
     end
     weight_pipe_re[5] <= 17'(scaled_re >>> 10);

@@ -32,7 +32,9 @@ module bin_unit (
   // 8g+4, its bins enter the pipeline in cycles 8g+8 to 8g+15, and its
   // results are written back in cycles 8g+28 and 8g+32.
   localparam int LAST_CYCLE = 536;
-  localparam int LATENCY = 9;  // stages of bin_pipeline
+  localparam int LATENCY = 10;  // stages of bin_pipeline
+  localparam logic [14:0] SCALE_LIMIT = 15'd16384;
+  localparam logic [18:0] POWER_RESET = 19'd8192;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -129,9 +131,12 @@ module bin_unit (
     end
   end
 
-  // register copies taken at x_start
+  // register copies taken at x_start. The initialization runs the pipeline
+  // as a first sweep, so that the power of CHAN_INIT reaches power_mean.
   always_ff @(posedge clk) begin
-    if (starting) begin
+    if (state == STATE_IDLE && init_start) begin
+      first <= 1'b1;
+    end else if (starting) begin
       slot <= x_slot;
       first <= x_first;
       vbar <= x_first ? 11'd1024 : x_vbar;
@@ -279,7 +284,9 @@ module bin_unit (
   logic [31:0] spec_in;
 
   always_ff @(posedge clk) begin
-    if (cycle[0]) begin
+    if (state == STATE_INIT) begin
+      chan_hold <= chan_wdata;
+    end else if (cycle[0]) begin
       chan_hold <= chan_rdata;
     end else begin
       spec_hold <= slot ? spec1_rdata : spec0_rdata;
@@ -289,21 +296,128 @@ module bin_unit (
   assign chan_in = cycle[0] ? chan_hold[31:0] : chan_hold[63:32];
   assign spec_in = cycle[0] ? spec_hold[63:32] : spec_hold[31:0];
 
+  // mean channel power. Each sweep sums M of the values that it leaves in
+  // u_chan, which are the ones that the next sweep reads.
+  logic [18:0] power;
+  logic [27:0] power_sum;
+  logic [18:0] power_mean;
+  logic        power_count;
+
+  assign power_count = sweeping && cycle >= 10'd13 && cycle <= 10'd524;
+
+  always_ff @(posedge clk) begin
+    if (starting) begin
+      power_sum <= '0;
+    end else if (power_count) begin
+      power_sum <= power_sum + 28'(power);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_mean <= POWER_RESET;
+    end else if (state == STATE_INIT && chan_addr == 8'd255) begin
+      power_mean <= power;
+    end else if (sweeping && cycle == 10'(LAST_CYCLE)) begin
+      power_mean <= 19'((power_sum + 28'd256) >> 9);
+    end
+  end
+
+  // weight scale K, one value a sweep. It settles five cycles after x_start,
+  // long before the first bin reaches stage 9.
+  logic [29:0] signal_full;
+  logic [19:0] signal;
+  logic [20:0] total_sum;
+  logic [19:0] total;
+  logic [4:0]  signal_lead;
+  logic [7:0]  signal_index;
+  logic [4:0]  index_lead;
+  logic        signal_small;
+  logic [9:0]  signal_recip;
+  logic [9:0]  recip_value;
+  logic [19:0] total_hold;
+  logic [4:0]  lead_hold;
+  logic        small_hold;
+  logic [29:0] ratio_full;
+  logic [4:0]  ratio_lead;
+  logic        ratio_small;
+  logic [29:0] ratio_half;
+  logic [29:0] ratio;
+  logic [14:0] gain_scale;
+
+  assign signal_full = power_mean * vbar + 30'd512;
+  assign total_sum = 21'(signal) + 21'(noise_var_copy);
+
+  always_ff @(posedge clk) begin
+    signal <= 20'(signal_full >> 10);
+  end
+
+  always_comb begin
+    signal_lead = 5'd0;
+    for (int bit_position = 1; bit_position < 20; bit_position++) begin
+      if (signal[bit_position]) begin
+        signal_lead = 5'(bit_position);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (total_sum < 21'd256) begin
+      total <= 20'd256;
+    end else begin
+      total <= total_sum[19:0];
+    end
+    signal_index <= 8'({signal, 8'd0} >> signal_lead);
+    index_lead <= signal_lead;
+    signal_small <= signal < 20'd4;
+  end
+
+  bin_recip_rom u_scale_rom (
+    .index (signal_index),
+    .value (recip_value)
+  );
+
+  always_ff @(posedge clk) begin
+    signal_recip <= recip_value;
+    total_hold <= total;
+    lead_hold <= index_lead;
+    small_hold <= signal_small;
+  end
+
+  always_ff @(posedge clk) begin
+    ratio_full <= total_hold * signal_recip;
+    ratio_lead <= lead_hold;
+    ratio_small <= small_hold;
+  end
+
+  assign ratio_half = 30'd1 << (ratio_lead - 5'd2);
+  assign ratio = (ratio_full + ratio_half) >> (ratio_lead - 5'd1);
+
+  always_ff @(posedge clk) begin
+    if (ratio_small || ratio > 30'(SCALE_LIMIT)) begin
+      gain_scale <= SCALE_LIMIT;
+    end else begin
+      gain_scale <= ratio[14:0];
+    end
+  end
+
   // per-bin arithmetic
   logic [31:0] z_out;
   logic [31:0] z_previous;
 
   bin_pipeline u_pipeline (
-    .clk       (clk),
-    .first     (first),
-    .vbar      (vbar),
-    .noise_var (noise_var_copy),
-    .lms_step  (lms_step_copy),
-    .bin_in    (bin_current),
-    .chan_in   (chan_in),
-    .spec_in   (spec_in),
-    .chan_out  (chan_out),
-    .z_out     (z_out)
+    .clk        (clk),
+    .first      (first),
+    .vbar       (vbar),
+    .noise_var  (noise_var_copy),
+    .lms_step   (lms_step_copy),
+    .gain_scale (gain_scale),
+    .bin_in     (bin_current),
+    .chan_in    (chan_in),
+    .spec_in    (spec_in),
+    .chan_out   (chan_out),
+    .power      (power),
+    .z_out      (z_out)
   );
 
   // q0 and q1 of pair d, formed when its difference bin leaves the pipeline

@@ -5,6 +5,7 @@ BLOCK = 384
 FORWARD_SPANS = (128, 32, 8, 2)
 INVERSE_SPANS = (2, 8, 32, 128)
 SYNC_SOFT = 240
+SCALE_LIMIT = 16384
 
 
 def rnd(x, s):
@@ -153,6 +154,20 @@ def leading_one(value):
     return position
 
 
+def gain_scale(chan_re, chan_im, v, noise_var):
+    # 1 / gamma in units of 1/1024, with gamma the weight-channel product of a bin at the mean channel power
+    chan_re = np.asarray(chan_re, dtype=np.int64)
+    chan_im = np.asarray(chan_im, dtype=np.int64)
+    power = int(rnd(int(np.sum(rnd(chan_re * chan_re + chan_im * chan_im, 13))), 9))
+    signal = int(rnd(power * int(v), 10))
+    if signal < 4:
+        return SCALE_LIMIT
+    total = max(256, signal + int(noise_var))
+    e = int(leading_one(signal))
+    r = int(RECIP[((signal << 8) >> e) - 256])
+    return min(SCALE_LIMIT, int(rnd(total * r, e - 1)))
+
+
 def x_sweep(re, im, spec_re, spec_im, chan_re, chan_im, vbar, noise_var, lms_step, first):
     re = np.asarray(re, dtype=np.int64)
     im = np.asarray(im, dtype=np.int64)
@@ -180,6 +195,8 @@ def x_sweep(re, im, spec_re, spec_im, chan_re, chan_im, vbar, noise_var, lms_ste
         sr, si = bins_re, bins_im
         v = int(vbar)
 
+    scale = gain_scale(hr, hi, v, noise_var)
+
     # residual
     pr, pi = cmul(hr, hi, sr, si)
     er = sat(yr - sat(rnd(pr, 13), 16), 16)
@@ -203,6 +220,10 @@ def x_sweep(re, im, spec_re, spec_im, chan_re, chan_im, vbar, noise_var, lms_ste
     vhi = rnd(-hi * v, 10)
     gr = sat(rnd(vhr * r, e - 4), 16)
     gi = sat(rnd(vhi * r, e - 4), 16)
+
+    # unbiased weight, so that no symbol's own soft symbol reaches its estimate
+    gr = sat(rnd(gr * scale, 10), 16)
+    gi = sat(rnd(gi * scale, 10), 16)
 
     # cancellation
     pr, pi = cmul(gr, gi, er, ei)

@@ -1,4 +1,5 @@
 import unittest
+from unittest import mock
 
 import numpy as np
 
@@ -147,6 +148,61 @@ class Sweep(unittest.TestCase):
         self.assertTrue(np.array_equal(out[4], expected))
         self.assertTrue(np.all(out[5] == 0))
         self.assertTrue(np.array_equal(out[2], spec))
+
+
+def own_symbol_weight(positions, vbar=100, noise_var=256, step=96):
+    # change of z at each position when only its own soft symbol moves by step
+    rng = np.random.default_rng(24)
+    received = rng.integers(-300, 301, arith.POINTS)
+    empty = np.zeros(arith.POINTS, dtype=np.int64)
+    chan_re, chan_im = flat_channel()
+    points = arith.forward_transform(*arith.input_points(received, empty))
+    spec = arith.x_sweep(points[0], points[1], empty, empty, chan_re, chan_im, 0, noise_var, 0, True)[2:4]
+
+    def fields(soft):
+        points = arith.forward_transform(*arith.input_points(soft, empty))
+        out = arith.x_sweep(points[0], points[1], spec[0], spec[1], chan_re, chan_im, vbar, noise_var, 0, False)
+        return arith.output_fields(arith.inverse_transform(out[0], out[1])[0])
+
+    soft = 48 * (2 * rng.integers(0, 8, arith.POINTS) - 7)
+    soft[arith.BLOCK:] = 0
+    base = fields(soft)
+    weights = []
+    for position in positions:
+        moved = soft.copy()
+        moved[position] += step
+        weights.append((fields(moved)[position] - base[position]) / step)
+    return np.array(weights)
+
+
+class Extrinsic(unittest.TestCase):
+    positions = (3, 100, 250, 380)
+
+    def test_own_soft_symbol_drops_out(self):
+        self.assertLess(np.abs(own_symbol_weight(self.positions)).max(), 0.03)
+
+    def test_unscaled_weight_keeps_own_soft_symbol(self):
+        # flat channel: gamma = 800 / 1056, so an unscaled weight leaves 1 - gamma of the prior
+        with mock.patch.object(arith, 'gain_scale', return_value=1024):
+            weights = own_symbol_weight(self.positions)
+        self.assertTrue(np.all(np.abs(weights - 256 / 1056) < 0.03))
+
+    def test_scale_is_reciprocal_of_gamma(self):
+        # exact up to the reciprocal table, whose entries are within 2**-9 of the value
+        chan_re, chan_im = flat_channel()
+        for vbar, noise_var, signal in ((1024, 256, 8192), (100, 256, 800), (1024, 0, 8192), (3, 256, 24)):
+            scale = arith.gain_scale(chan_re, chan_im, vbar, noise_var)
+            exact = 1024 * (signal + noise_var) / signal
+            self.assertLess(abs(scale - exact), exact / 512 + 0.5, (vbar, noise_var))
+        self.assertEqual(arith.gain_scale(chan_re, chan_im, 1024, 256), 1056)
+
+    def test_scale_limits(self):
+        chan_re, chan_im = flat_channel()
+        self.assertEqual(arith.gain_scale(chan_re, chan_im, 0, 256), arith.SCALE_LIMIT)
+        self.assertEqual(arith.gain_scale(chan_re, chan_im, 1, 256), arith.SCALE_LIMIT)
+        self.assertEqual(arith.gain_scale(chan_re, chan_im, 2, 240), arith.SCALE_LIMIT)
+        self.assertEqual(arith.gain_scale(chan_re, chan_im, 2, 241), arith.SCALE_LIMIT)
+        self.assertLess(arith.gain_scale(chan_re, chan_im, 3, 256), arith.SCALE_LIMIT)
 
 
 class Siso(unittest.TestCase):

@@ -35,6 +35,7 @@ class Sequence:
         self.ops = []
         self.points = []
         self.expected = []
+        self.scale_cases = set()
 
     def init(self, chan_init):
         self.chan_re = np.full(POINTS, signed16(chan_init), dtype=np.int64)
@@ -45,6 +46,7 @@ class Sequence:
 
     def sweep(self, slot, first, re, im, vbar=0, noise_var=0x100, lms_step=0x400):
         spec_re, spec_im = self.spec[slot]
+        self.scale_cases |= scale_cases(self.chan_re, self.chan_im, 1024 if first else vbar, noise_var)
         out_re, out_im, spec_re, spec_im, chan_re, chan_im = arith.x_sweep(
             re, im, spec_re, spec_im, self.chan_re, self.chan_im, vbar, noise_var, lms_step, first)
         self.spec[slot] = (spec_re, spec_im)
@@ -133,11 +135,43 @@ def scenario_small(rng):
     return seq
 
 
+def scenario_scale(rng):
+    # LMS_STEP 0 keeps u_chan, so the weight scale follows from CHAN_INIT, V and NOISE_VAR alone
+    seq = Sequence()
+    seq.init(0x2000)
+    seq.sweep(0, True, *uniform(rng, 6000))
+    seq.sweep(0, False, *uniform(rng, 6000), vbar=1, noise_var=0x0100, lms_step=0)
+    seq.sweep(0, False, *uniform(rng, 6000), vbar=2, noise_var=0x00F0, lms_step=0)
+    seq.sweep(0, False, *uniform(rng, 6000), vbar=2, noise_var=0x00F1, lms_step=0)
+    seq.init(0x1390)
+    seq.sweep(1, True, *uniform(rng, 6000))
+    seq.sweep(1, False, *uniform(rng, 6000), vbar=1, noise_var=0x0100, lms_step=0)
+    seq.sweep(1, False, *uniform(rng, 6000), vbar=2, noise_var=0x0010, lms_step=0)
+    return seq
+
+
 SCENARIOS = {
     "sweeps": scenario_sweeps,
     "saturation": scenario_saturation,
     "small": scenario_small,
+    "scale": scenario_scale,
 }
+
+# weight scale cases that the scenarios together must reach
+SCALE_CASES = ("signal below 4", "at the limit", "above the limit", "signal below 256", "signal of 256 or more")
+
+
+def scale_cases(chan_re, chan_im, v, noise_var):
+    power = int(arith.rnd(int(np.sum(arith.rnd(chan_re * chan_re + chan_im * chan_im, 13))), 9))
+    signal = int(arith.rnd(power * int(v), 10))
+    scale = arith.gain_scale(chan_re, chan_im, v, noise_var)
+    if signal < 4:
+        return {"signal below 4"}
+    reached = {"signal below 256" if signal < 256 else "signal of 256 or more"}
+    exact = max(256, signal + int(noise_var)) * 1024 / signal
+    if scale == arith.SCALE_LIMIT:
+        reached.add("at the limit" if exact <= arith.SCALE_LIMIT else "above the limit")
+    return reached
 
 
 def main():
@@ -146,12 +180,20 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected bit, to see the bench fail")
+    parser.add_argument("--skip", nargs="*", default=[], help="leave scenarios out")
     args = parser.parse_args()
+    reached = set()
     for number, (name, build) in enumerate(SCENARIOS.items()):
+        if name in args.skip:
+            continue
         seq = build(np.random.default_rng(args.seed * 100 + number))
+        reached |= seq.scale_cases
         if args.corrupt:
             seq.expected[-1][137] ^= 1 << 20
         seq.write(args.folder / name)
+    missing = [case for case in SCALE_CASES if case not in reached]
+    if missing:
+        raise SystemExit("weight scale cases not reached: " + ", ".join(missing))
     print(" ".join(SCENARIOS))
 
 

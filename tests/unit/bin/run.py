@@ -22,6 +22,7 @@ RUNS = [
     ("sweeps", ["+seed=2", "+free_phase"]),
     ("saturation", ["+seed=3"]),
     ("small", ["+seed=4", "+free_phase", "+bist"]),
+    ("scale", ["+seed=5"]),
 ]
 
 
