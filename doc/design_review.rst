@@ -221,3 +221,19 @@ chip; "open" means that the finding still needs work or a later stage.
        reduce; not done yet.
      - instance count of every synthesis (runs table)
      - open
+   * - 23
+     - Passes 2 and 3 did not lower the error rate, because the cancellation
+       ``Z = S + G*E`` kept each symbol's own soft symbol in its estimate at
+       the weight ``1 - gamma``. On the workload case the model gave 0.0099
+       after pass 1 and 0.0097 after pass 2 with two multipliers, and 0.0082,
+       0.0084 and 0.0084 with three.
+     - serious
+     - The weight is scaled by ``K = 1 / gamma``, formed once a sweep at the
+       mean channel power and applied in a new pipeline stage, so that ``Z``
+       is the unbiased estimate. X1 is scaled too. The workload case now
+       gives 0.0050 and 0.0037 with two multipliers, and 0.0036, 0.0036 and
+       0.0022 with three. The sweep keeps its length and bank cycles.
+     - model tests of the own soft symbol's weight (zero, against 0.24
+       unscaled) and of ``K``; unit bench scenario ``scale``; every bench run
+       against the regenerated cases
+     - closed

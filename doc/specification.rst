@@ -29,7 +29,8 @@ symbol capture          ``sym_capture``     ``u_cap0``, ``u_cap1`` (1P 256x64)  
 transform engine        ``fft_engine``      ``u_bank0`` to ``u_bank3``          radix-4 FFT and IFFT stages, bank crossbar,
                                             (2P 256x32)                         ``NUM_MULT`` complex multipliers, twiddle ROM
 per-bin unit            ``bin_unit``        ``u_spec0``, ``u_spec1``,           radix-2 stages, LMS channel update,
-                                            ``u_chan`` (1P 256x64)              reciprocal, MMSE weight, cancellation
+                                            ``u_chan`` (1P 256x64)              reciprocal, unbiased MMSE weight,
+                                                                                cancellation
 SISO decoder            ``siso_decoder``    ``u_soft0``, ``u_soft1``            max-log-MAP over the 12 trellises,
                                             (1P 256x32)                         soft-symbol mapper, ``u_soft`` arbiter
 pass sequencer          ``pass_sequencer``                                      block slots, step order, holds, counters,
@@ -449,11 +450,45 @@ X1 takes these bins as ``Y``, stores them in ``u_spec`` and uses ``S = 0`` and
     R  = RECIP[(D >> (e - 8)) - 256]                  RECIP[i] = round(2**17 / (256 + i))
     VH = rnd(conj(H) * V, 10)                         complex
     G  = sat(rnd(VH * R, e - 4), 16)                  complex
-    Z  = sat(S + rnd(G * E, 13), 16)
+    GX = sat(rnd(G * K, 10), 16)                      complex
+    Z  = sat(S + rnd(GX * E, 13), 16)
 
 ``LMS_STEP``, ``NOISE_VAR`` and ``V`` are unsigned. The two results
 ``Z_sum`` and ``Z_diff`` of a pair go back to the same
 points as ``q0 = sat(Z_sum + Z_diff, 16)`` and ``q1 = sat(Z_sum - Z_diff, 16)``.
+
+The MMSE weight ``G`` alone leaves each equalized symbol with its own soft
+symbol at the weight ``1 - gamma``, where ``gamma`` is the mean of ``G*H``
+over the 512 bins. A pass would then feed every symbol's prior back into its
+own estimate. The scale ``K`` is ``1 / gamma`` in units of 1/1024, which
+makes ``Z`` the unbiased (extrinsic) estimate, whose dependence on the
+symbol's own soft symbol is zero. It is formed once a sweep, for a bin at the
+mean power ``PM`` of the channel estimate that the sweep reads::
+
+    PM = rnd(sum of M over the 512 bins, 9)           M of H before the LMS update
+    PV = rnd(PM * V, 10)
+    if PV < 4:
+        K = 16384
+    else:
+        DV = max(256, PV + NOISE_VAR)
+        f  = position of the leading one of PV
+        K  = min(16384, rnd(DV * RECIP[((PV << 8) >> f) - 256], f - 1))
+
+Every sweep is scaled, X1 included, where ``K`` is 1056 with a flat channel
+of 1.0 and the reset value of ``NOISE_VAR``. The limit of 16384 holds
+``gamma`` at 1/16 or more. ``PV`` stays below 4 only when ``V`` is a few LSB
+or zero, where ``G`` is near zero in every bin. Because ``gamma`` at the mean
+power is never below the mean of ``gamma`` over the bins, ``K`` errs towards
+a small remaining bias rather than an excess of gain on a channel with
+fades.
+
+The per-bin unit keeps ``PM`` in a register. The datapath reset sets it to
+8192, each ``u_chan`` initialization sets it to ``M`` of ``CHAN_INIT``, and
+each sweep sets it at its end to ``rnd(sum of M, 9)`` over its bins after
+the LMS update, which are the values that the next sweep reads. Every sweep
+therefore finds the mean power of the channel estimate as it reads it,
+whatever the order of blocks and passes, and the reset value is never used
+because an initialization precedes the first sweep after every restart.
 
 The forward transform and these bins together give the 512-point DFT of the
 samples at unit scale, within a few LSB of rounding. ``B_sum`` never reaches
@@ -522,15 +557,15 @@ sent ``Z2`` and ``Z1`` bits, as printed into the case summary by
 decision taken from                 NUM_MULT 3  NUM_MULT 2
 ==================================  ==========  ==========
 the input symbols, sliced           0.0615      0.0615
-z of pass 1, sliced                 0.0570      0.0596
-LLRs of pass 1                      0.0082      0.0099
-LLRs of pass 2                      0.0084      0.0097
-LLRs of pass 3                      0.0084
+z of pass 1, sliced                 0.0549      0.0574
+LLRs of pass 1                      0.0036      0.0050
+LLRs of pass 2                      0.0036      0.0037
+LLRs of pass 3                      0.0022
 ==================================  ==========  ==========
 
-Passes 2 and 3 do not lower the error rate, because the cancellation
-``Z = S + G * E`` feeds each symbol's own soft symbol back into its estimate.
-The channel estimate settles at about 12 % rms error, because ``Y`` holds the
+With two multipliers, the chip's build, pass 2 lowers the error rate of
+pass 1 by a quarter. With three, pass 2 holds the rate of pass 1 on this case
+and pass 3 lowers it by about 40 %. The channel estimate settles at about 12 % rms error, because ``Y`` holds the
 next block's 64 samples where ``S`` holds zeros.
 
 Clocks, resets and modes
@@ -879,8 +914,9 @@ engine writes ``u_soft`` with the mask 0x3FFF_FFFF.
 X sweep timing
 --------------
 
-The per-bin unit's arithmetic has nine register stages, after one stage that
-forms the bins. Sweep cycle 0 is the first granted bank cycle. The accesses
+The per-bin unit's arithmetic has ten register stages, after one stage that
+forms the bins. ``K`` settles five cycles after ``x_start``, before the first
+bin reaches the stage that applies it. Sweep cycle 0 is the first granted bank cycle. The accesses
 of group ``g`` (0 to 63) and of macro word ``j`` (0 to 255) fall in these
 sweep cycles:
 
