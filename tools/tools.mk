@@ -41,3 +41,16 @@ define equivalence
 		--clocks "$(EQUIV_CLOCKS)" --libs "$(SLOW_LIBS)" --threads $(THREADS)
 	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; tail -n 5 equiv.log; exit $$status
 endef
+
+# layout stage that starts from the one before it: $(1) flow script, $(2) input folder, $(3) stage folder,
+# $(4) log name. Runs with ROUTE_THREADS threads; the stage folder must exist.
+define layout_stage
+	INPUT_DIR=$(2) STAGE_DIR=$(3) THREADS=$(ROUTE_THREADS) $(LAYOUT_TOOL) -exit $(1) > $(3)/$(4).log 2>&1 || (tail -n 20 $(3)/$(4).log; false)
+endef
+
+# detailed routing starts only where the global router's last word is that no gcell edge is short
+# of tracks: $(1) its log
+define check_global_route
+	@line=$$(grep -E 'GRT-90(10|38)' $(1) | tail -n 1); echo "global route: $${line:-no overflow line}"; \
+	case "$$line" in *"all have free tracks"* | *"Overflow: 0 tracks"*) ;; *) echo "global route: overflow left, no detailed routing"; exit 1 ;; esac
+endef
