@@ -2,12 +2,15 @@
 #
 #   make synth | floorplan | power | place | check | check-test | check-flow-tests | equiv | picture | signoff-early
 #   make ci      the whole sequence above, as CI runs it      (NUM_MULT=3 builds the three-multiplier variant)
+#   make cts | groute | droute | final | gds | picture-final     the clock tree and the routed chip, stage by stage
+#   make signoff the whole flow from a clean checkout to the GDS, then the whole sign-off run
 #
 # Each stage writes into build/flow/mult$(NUM_MULT) and is redone only when the content of one of its inputs changes.
 
 TOP := atyrau_fdeq
 NUM_MULT ?= 2
 THREADS := 4
+ROUTE_THREADS := 8
 BUILD := build/flow/mult$(NUM_MULT)
 SIGNOFF_EARLY := build/flow/signoff_early_mult$(NUM_MULT)
 
@@ -40,10 +43,12 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/stamp.py
 
 include tools/tools.mk
+include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk))) $(sort $(wildcard checks/*.mk))
 
 stamp = python3 flow/stamp.py $@ $(1) --value NUM_MULT=$(NUM_MULT) --value THREADS=$(THREADS)
 
 .PHONY: test all ci synth floorplan power place equiv check check-test check-flow-tests picture signoff-early counts clean FORCE
+.PHONY: cts groute droute final gds picture-final signoff
 all: place check picture
 
 # synthesis
@@ -118,6 +123,69 @@ signoff-early: $(BUILD)/layout/placed.def
 	tail -n 12 $(SIGNOFF_EARLY).log; \
 	verdict=$$(tail -n 1 $(SIGNOFF_EARLY).log | cut -d ' ' -f 1-2); \
 	case "$$status $$verdict" in "0 SIGNOFF PARTIAL" | "0 SIGNOFF OPEN" | "0 SIGNOFF PASS") ;; *) echo "signoff-early: exit $$status, $$verdict"; exit 1 ;; esac
+
+# from the clock tree to the GDS, each stage in a folder of its own and timed at both corners
+stage_stamp = python3 flow/stamp.py $@ $(1) --value NUM_MULT=$(NUM_MULT) --value ROUTE_THREADS=$(ROUTE_THREADS)
+TIMING_COMMON := flow/timing.tcl flow/checks.tcl flow/settings.tcl
+
+# clock tree, with the constraints read again behind it and timing repair
+$(BUILD)/cts.key: FORCE | $(BUILD)/layout/placed.def
+	@$(call stage_stamp,$(BUILD)/place.key flow/cts.tcl $(TIMING_COMMON) $(CONSTRAINTS))
+$(BUILD)/cts/cts.odb: $(BUILD)/cts.key
+	mkdir -p $(BUILD)/cts
+	MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc $(call layout_stage,flow/cts.tcl,$(BUILD)/layout,$(BUILD)/cts,cts)
+	@cat $(BUILD)/cts/reports/summary.txt
+cts: $(BUILD)/cts/cts.odb
+
+# spare cells, antenna cells at the macros, global routing with repair, then decap
+$(BUILD)/groute.key: FORCE | $(BUILD)/cts/cts.odb
+	@$(call stage_stamp,$(BUILD)/cts.key flow/groute.tcl $(TIMING_COMMON))
+$(BUILD)/groute/groute.odb: $(BUILD)/groute.key
+	mkdir -p $(BUILD)/groute
+	MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc $(call layout_stage,flow/groute.tcl,$(BUILD)/cts,$(BUILD)/groute,groute)
+	@cat $(BUILD)/groute/reports/summary.txt
+groute: $(BUILD)/groute/groute.odb
+
+# detailed routing; it starts only from a global route without overflow
+$(BUILD)/droute.key: FORCE | $(BUILD)/groute/groute.odb
+	@$(call stage_stamp,$(BUILD)/groute.key flow/droute.tcl $(TIMING_COMMON))
+$(BUILD)/droute/droute.odb: $(BUILD)/droute.key
+	$(call check_global_route,$(BUILD)/groute/groute.log)
+	mkdir -p $(BUILD)/droute
+	MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc $(call layout_stage,flow/droute.tcl,$(BUILD)/groute,$(BUILD)/droute,droute)
+	@cat $(BUILD)/droute/reports/summary.txt
+droute: $(BUILD)/droute/droute.odb
+
+# fill cells and the hand-off database, DEF and netlist
+$(BUILD)/final.key: FORCE | $(BUILD)/droute/droute.odb
+	@$(call stage_stamp,$(BUILD)/droute.key flow/final.tcl $(TIMING_COMMON))
+$(BUILD)/final/$(TOP).def: $(BUILD)/final.key
+	mkdir -p $(BUILD)/final
+	$(call layout_stage,flow/final.tcl,$(BUILD)/droute,$(BUILD)/final,final)
+final: $(BUILD)/final/$(TOP).def
+
+# GDS: the kit's cells, macros, pads and bond pads, seal ring and density fill
+$(BUILD)/gds.key: FORCE | $(BUILD)/final/$(TOP).def
+	@$(call stage_stamp,$(BUILD)/final.key flow/gds.py $(LEFS))
+$(BUILD)/gds/$(TOP).gds: $(BUILD)/gds.key
+	mkdir -p $(BUILD)/gds
+	python3 flow/gds.py --def $(BUILD)/final/$(TOP).def --lef $(LEFS) $(PLATFORM)/lef/bondpad_70x70.lef \
+		--gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+		$(foreach m,$(MACROS),$(call macro_view,gds/$(m).gds)) \
+		--top $(TOP) --work $(BUILD)/gds --threads $(ROUTE_THREADS) -o $@ > $(BUILD)/gds/gds.log 2>&1 || (tail -n 20 $(BUILD)/gds/gds.log; false)
+gds: $(BUILD)/gds/$(TOP).gds
+
+# routed layout picture
+$(BUILD)/final/routed.png: $(BUILD)/final/$(TOP).def flow/picture.tcl
+	DEF=$(BUILD)/final/$(TOP).def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+picture-final: $(BUILD)/final/routed.png
+
+# everything from a clean checkout to the GDS, the project's own checks, then the whole sign-off run
+signoff:
+	$(MAKE) place
+	$(MAKE) gds
+	$(MAKE) own-checks
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
 
 # the flow part of CI, stage by stage in this order
 ci:

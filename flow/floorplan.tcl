@@ -131,6 +131,18 @@ foreach inst [$block getInsts] {
 }
 place_bondpad -bond $bond_pad $pad_cells -offset [list [expr {(80.0 - $bond_pad_size) / 2}] [expr {-$bond_pad_size}]]
 place_io_terminals */pad
+
+# one pin for each port, on Metal5 over its pad's own pin, which joins every metal up to the bond pad;
+# the router takes one pin a port, and no signal may stand above Metal5
+set port_layer [[ord::get_db_tech] findLayer $pad_pin_layer]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [[[pad_of_port [$bterm getName]] findITerm pad] getBBox]
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $port_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+}
 remove_io_rows
 
 # macros

@@ -57,6 +57,7 @@ proc connect_supplies {} {
 set target_utilization 0.52
 set bond_pad bondpad_70x70
 set bond_pad_size 70.0
+set pad_pin_layer Metal5
 set seal_ring_offset 70.0
 set pad_depth 180.0
 set core_ring_gap 40.0
@@ -133,3 +134,60 @@ set scan_swap {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+
+# from the clock tree on, every macro's Liberty comes from the kit's SRAM folder: the platform's copy of
+# the 1P 256x64 views gives the A_DOUT capacitance limit in farads, which reads as zero in pF
+proc timing_libs {corner} {
+    set names [dict get $::corners $corner]
+    set libs [list \
+        $::platform_dir/lib/sg13g2_stdcell_[dict get $names stdcell].lib \
+        $::platform_dir/lib/sg13g2_io_[dict get $names io].lib]
+    foreach master $::macro_masters { lappend libs $::sram_dir/lib/${master}_[dict get $names sram].lib }
+    return $libs
+}
+
+# clock tree: the fanout limit of 8 binds the leaves
+set cts_cluster_size 8
+set timing_corners {slow fast}
+
+# hold repair after the tree, with more in hand at the macros' inputs, whose hold time is long
+set hold_margin 0.05
+set macro_hold_margin 0.10
+
+# the forwarded clock's divider stands this far inside the core edge, level with its pad
+set forwarded_clock_port llr_clk
+set forwarded_clock_divider u_core.u_llr_divider
+set divider_pad_gap 20.0
+
+# spare cells: one group in every square of this side, inputs tied low
+set spare_pitch 250.0
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_group {
+    nand2 sg13g2_nand2_2
+    nand2 sg13g2_nand2_2
+    nor2 sg13g2_nor2_2
+    nor2 sg13g2_nor2_2
+    inv sg13g2_inv_4
+    inv sg13g2_inv_4
+    buf sg13g2_buf_4
+    mux2 sg13g2_mux2_1
+    a21oi sg13g2_a21oi_1
+    xor2 sg13g2_xor2_1
+    flop sg13g2_sdfrbpq_1
+}
+
+# antenna cells beside the macros' inputs and the gates that the macros drive
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 30
+
+# global routing: capacity kept back by layer
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# decap before detailed routing, plain fill cells after it
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set narrow_fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# detailed routing stops after this many seconds, or once the stop file exists
+set route_time_limit 5400

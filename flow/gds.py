@@ -1,0 +1,178 @@
+"""Stream the final layout: the DEF with the kit's cell, macro, pad and bond-pad layouts, the kit's
+seal ring and density fill, all in the design's top cell."""
+
+import argparse
+import os
+import subprocess
+import sys
+import time
+
+import klayout.db as db
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
+KLAYOUT_TECH = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.tech/klayout")
+
+# fill on each layer: drawn layer, fill datatype, fill shapes in a tile of the given size (um),
+# and the space kept to drawn shapes of the layer
+FILL_DATATYPE = 22
+METAL_FILL = {
+    "Metal1": (8, 3.0, 3.0, [(0.5, 0.5, 2.5, 2.5)], 1.0),
+    "Metal2": (10, 3.0, 3.0, [(0.5, 0.5, 2.5, 2.5)], 1.0),
+    "Metal3": (30, 3.0, 3.0, [(0.5, 0.5, 2.5, 2.5)], 1.0),
+    "Metal4": (50, 3.0, 3.0, [(0.5, 0.5, 2.5, 2.5)], 1.0),
+    "Metal5": (67, 3.0, 3.0, [(0.5, 0.5, 2.5, 2.5)], 1.0),
+    "TopMetal1": (126, 8.0, 8.0, [(1.5, 1.5, 6.5, 6.5)], 3.0),
+    "TopMetal2": (134, 8.0, 8.0, [(1.5, 1.5, 6.5, 6.5)], 3.0),
+}
+# Activ and GatPoly fill go together: a poly bar across each Activ square, ends 0.8 um over it
+ACTIV, GATPOLY = 1, 5
+FRONT_TILE = (6.0, 5.0)
+FRONT_SHAPES = {ACTIV: (1.3, 0.8, 4.7, 4.2), GATPOLY: (0.5, 1.8, 5.5, 3.2)}
+FRONT_SPACE = 1.1
+# fill stays this far inside the die edge, clear of the seal ring
+SEAL_CLEARANCE = 60.0
+
+
+def log(message):
+    print(f"{time.strftime('%H:%M:%S')} {message}", flush=True)
+
+
+def read_def(def_path, lefs):
+    tech = db.Technology()
+    tech.load(os.path.join(PLATFORM, "sg13g2.lyt"))
+    options = tech.load_layout_options
+    lefdef = options.lefdef_config
+    lefdef.lef_files = [os.path.abspath(path) for path in lefs]
+    lefdef.map_file = os.path.join(PLATFORM, "sg13g2.map")
+    lefdef.read_lef_with_def = False
+    layout = db.Layout()
+    layout.read(def_path, options)
+    return layout
+
+
+def merge_cells(layout, top_name, gds_files):
+    """Empty every cell that the LEF made, read the kit's layouts into them, and keep the top's tree."""
+    top = layout.cell(top_name)
+    if top is None:
+        sys.exit(f"no cell {top_name} in the DEF")
+    abstracts = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA")]
+    for name in abstracts:
+        layout.cell(name).clear()
+    for path in gds_files:
+        layout.read(path)
+    missing = [name for name in abstracts if layout.cell(name).is_empty()]
+    if missing:
+        sys.exit(f"no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
+
+    result = db.Layout()
+    result.dbu = layout.dbu
+    result.create_cell(top_name).copy_tree(top)
+    log(f"merged {len(abstracts)} cells from {len(gds_files)} files")
+    return result
+
+
+def add_seal_ring(layout, top, work, threads):
+    die = top.bbox()
+    width = die.width() * layout.dbu
+    height = die.height() * layout.dbu
+    ring = os.path.join(work, "seal_ring.gds")
+    env = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=KLAYOUT_TECH)
+    subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-t", "-r", os.path.join(KLAYOUT_TECH, "tech/scripts/sealring.py"),
+                    "-rd", f"width={width}", "-rd", f"height={height}", "-rd", f"output={ring}"], check=True, env=env)
+
+    # the ring's shapes go into the top cell itself, so that the GDS has no cell the database lacks
+    ring_layout = db.Layout()
+    ring_layout.read(ring)
+    ring_top = ring_layout.top_cell()
+    shift = db.Trans(die.left, die.bottom)
+    for layer in ring_layout.layer_indexes():
+        info = ring_layout.get_info(layer)
+        target = layout.layer(info.layer, info.datatype)
+        region = db.Region(ring_top.begin_shapes_rec(layer))
+        top.shapes(target).insert(region.transformed(shift))
+    log(f"seal ring {width:.1f} x {height:.1f} um")
+
+
+def instance_boxes(layout, top, select):
+    region = db.Region()
+    for instance in top.each_inst():
+        if select(layout.cell(instance.cell_index)):
+            region.insert(instance.bbox())
+    return region.merged()
+
+
+def drawn_in_top(layout, top, gds_layer):
+    """Shapes of a layer in the top cell and its vias: the routing and the supply grid."""
+    index = layout.find_layer(gds_layer, 0)
+    if index is None:
+        return db.Region()
+    shapes = top.begin_shapes_rec(index)
+    shapes.unselect_all_cells()
+    shapes.select_cells([top.cell_index()] + [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("VIA")])
+    return db.Region(shapes)
+
+
+def fill_cell(layout, name, shapes):
+    cell = layout.create_cell(name)
+    for (gds_layer, box) in shapes:
+        cell.shapes(layout.layer(gds_layer, FILL_DATATYPE)).insert(db.DBox(*box))
+    return cell
+
+
+def add_fill(layout, top):
+    """Fill in tiles wherever a whole tile fits clear of drawn shapes, cells and the seal ring."""
+    dbu = layout.dbu
+    area = db.Region(top.bbox().enlarged(-int(SEAL_CLEARANCE / dbu)))
+    is_macro = lambda cell: cell.name.startswith("RM_IHPSG13")
+    is_ring = lambda cell: cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad"))
+    is_cell = lambda cell: not cell.name.startswith("VIA")
+    blocked_by = {
+        "ring": instance_boxes(layout, top, is_ring),
+        "macros": instance_boxes(layout, top, is_macro),
+        "cells": instance_boxes(layout, top, is_cell),
+    }
+    log("cell outlines read")
+    for name, (gds_layer, tile_x, tile_y, boxes, space) in METAL_FILL.items():
+        blocked = drawn_in_top(layout, top, gds_layer).sized(int(space / dbu))
+        blocked += blocked_by["ring"].sized(int(space / dbu))
+        if name == "Metal1":
+            blocked += blocked_by["cells"].sized(int(space / dbu))
+        elif not name.startswith("TopMetal"):
+            blocked += blocked_by["macros"].sized(int(space / dbu))
+        free = area - blocked
+        cell = fill_cell(layout, f"fill_{name.lower()}", [(gds_layer, box) for box in boxes])
+        top.fill_region(free, cell.cell_index(), db.DBox(0, 0, tile_x, tile_y).to_itype(dbu), None)
+        log(f"{name}: {len(list(cell.each_parent_inst()))} fill tiles")
+
+    free = area - blocked_by["cells"].sized(int(FRONT_SPACE / dbu))
+    cell = fill_cell(layout, "fill_front", list(FRONT_SHAPES.items()))
+    top.fill_region(free, cell.cell_index(), db.DBox(0, 0, *FRONT_TILE).to_itype(dbu), None)
+    log(f"Activ and GatPoly: {len(list(cell.each_parent_inst()))} fill tiles")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
+    parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    os.makedirs(args.work, exist_ok=True)
+    log(f"reading {args.def_path}")
+    layout = merge_cells(read_def(args.def_path, args.lef), args.top, args.gds)
+    top = layout.cell(args.top)
+    add_seal_ring(layout, top, args.work, args.threads)
+    add_fill(layout, top)
+
+    options = db.SaveLayoutOptions()
+    options.write_context_info = False
+    layout.write(args.output, options)
+    log(f"wrote {args.output}")
+
+
+if __name__ == "__main__":
+    main()
