@@ -25,36 +25,33 @@ set_timing_derate -late 1.05 -net_delay
 set_load 10.0 [all_outputs]
 set_input_transition 1.0 [all_inputs]
 
-source /opt/signoff/sdc.tcl
-set core_at [at_mean_arrival clk]
-
+# port budgets count from the clock's edge at its pin, so the insertion delay of each tree is the chip's
+# share of the budget; the flow repairs hold into the input registers against it
 if {$scan_mode} {
     # tester, every port against the test clock
     set data_inputs [all_inputs -no_clocks]
-    set_input_delay {*}$core_at -min 0.0 $data_inputs
-    set_input_delay {*}$core_at -max 10.0 $data_inputs
-    set_output_delay {*}$core_at -min 0.0 [all_outputs]
-    set_output_delay {*}$core_at -max 10.0 [all_outputs]
+    set_input_delay -clock clk -min 0.0 $data_inputs
+    set_input_delay -clock clk -max 10.0 $data_inputs
+    set_output_delay -clock clk -min 0.0 [all_outputs]
+    set_output_delay -clock clk -max 10.0 [all_outputs]
     return
 }
 
 # symbol input, I with valid and sync after the rising edge and Q after the falling edge
-set symbol_at [at_mean_arrival sym_clk]
 set symbol_controls [get_ports {sym_valid sym_sync}]
 set symbol_data [get_ports {sym_data[*]}]
-set_input_delay {*}$symbol_at -min 2.0 $symbol_controls
-set_input_delay {*}$symbol_at -max 18.0 $symbol_controls
-set_input_delay {*}$symbol_at -min 2.0 $symbol_data
-set_input_delay {*}$symbol_at -max 18.0 $symbol_data
-set_input_delay {*}$symbol_at -clock_fall -add_delay -min 2.0 $symbol_data
-set_input_delay {*}$symbol_at -clock_fall -add_delay -max 18.0 $symbol_data
+set_input_delay -clock sym_clk -min 2.0 $symbol_controls
+set_input_delay -clock sym_clk -max 18.0 $symbol_controls
+set_input_delay -clock sym_clk -min 2.0 $symbol_data
+set_input_delay -clock sym_clk -max 18.0 $symbol_data
+set_input_delay -clock sym_clk -clock_fall -add_delay -min 2.0 $symbol_data
+set_input_delay -clock sym_clk -clock_fall -add_delay -max 18.0 $symbol_data
 
 # spi in mode 0, sampled on the rising edge
-set spi_at [at_mean_arrival spi_sck]
-set_input_delay {*}$spi_at -min 0.0 [get_ports {spi_mosi spi_csn}]
-set_input_delay {*}$spi_at -max 20.0 [get_ports {spi_mosi spi_csn}]
-set_output_delay {*}$spi_at -min 0.0 [get_ports spi_miso]
-set_output_delay {*}$spi_at -max 20.0 [get_ports spi_miso]
+set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_mosi spi_csn}]
+set_input_delay -clock spi_sck -max 20.0 [get_ports {spi_mosi spi_csn}]
+set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -max 20.0 [get_ports spi_miso]
 
 # llr output against the forwarded clock
 set llr_outputs [get_ports {llr_valid llr_data[*]}]
@@ -67,10 +64,10 @@ set_multicycle_path -setup -start 8 -from [get_clocks clk] -to $llr_outputs
 set_multicycle_path -hold -start 7 -from [get_clocks clk] -to $llr_outputs
 
 # scan ports, idle in this mode
-set_input_delay {*}$core_at -min 0.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_at -max 10.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_at -min 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_at -max 10.0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -max 10.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -max 10.0 [get_ports {scan_out[*]}]
 
 # the flops ignore their scan data while scan_en is low, but the timer still checks it against
 # every clock that a chain passes; the scan modes time these inputs at the tester's rate
