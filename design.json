@@ -27,6 +27,7 @@
   "rtl/mbist_collar.sv",
   "rtl/pass_sequencer.sv",
   "rtl/reset_control.sv",
+  "rtl/rst_mux.sv",
   "rtl/rst_sync.sv",
   "rtl/siso_acs.sv",
   "rtl/siso_alpha_store.sv",

@@ -34,8 +34,19 @@ module reset_control (
     end
   end
 
-  assign cap_rst_n = test_mode ? rst_n : cap_release;
-  assign dp_rst_n = test_mode ? rst_n : dp_release;
+  rst_mux u_cap_bypass (
+    .rst_func_n (cap_release),
+    .rst_test_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (cap_rst_n)
+  );
+
+  rst_mux u_dp_bypass (
+    .rst_func_n (dp_release),
+    .rst_test_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (dp_rst_n)
+  );
 
   // symbol clock reset
   // test mode keeps the soft reset bit, a scan flop, out of the reset path

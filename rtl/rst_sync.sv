@@ -19,6 +19,11 @@ module rst_sync (
   end
 
   // scan controls the reset directly
-  assign rst_out_n = test_mode ? rst_in_n : sync_out;
+  rst_mux u_bypass (
+    .rst_func_n (sync_out),
+    .rst_test_n (rst_in_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_out_n)
+  );
 
 endmodule

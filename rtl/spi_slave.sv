@@ -17,7 +17,12 @@ module spi_slave (
   // frame reset
   logic frame_rst_n;
 
-  assign frame_rst_n = test_mode ? rst_n : (rst_n & ~spi_csn);
+  rst_mux u_frame_bypass (
+    .rst_func_n (rst_n & ~spi_csn),
+    .rst_test_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (frame_rst_n)
+  );
 
   // frame state
   logic [5:0]  bit_count;
