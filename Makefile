@@ -28,9 +28,10 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM)/lib/
 LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef \
 	$(foreach m,$(MACROS),$(call macro_view,lef/$(m).lef))
 
-# pads stay out of mapping; scan flops come from the swap after the floorplan; clock gates only where written
+# pads stay out of mapping; scan flops come from the swap after the floorplan; clock gates only where
+# written; the clock and reset muxes stay as written, so that case analysis on test_mode cuts through them
 SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-SYNTH_KEEP_CELLS := sg13g2_slgcp_1
+SYNTH_KEEP_CELLS := sg13g2_slgcp_1 sg13g2_mux2_2
 EQUIV_CLOCKS := clk sym_clk spi_sck
 
 # constraint modes, each checked as placement starts. Placement is timed in the first.
