@@ -128,13 +128,19 @@ signoff-early: $(BUILD)/layout/placed.def
 # from the clock tree to the GDS, each stage in a folder of its own and timed at both corners
 stage_stamp = python3 flow/stamp.py $@ $(1) --value NUM_MULT=$(NUM_MULT) --value ROUTE_THREADS=$(ROUTE_THREADS)
 TIMING_COMMON := flow/timing.tcl flow/checks.tcl flow/settings.tcl
+# modes whose hold is repaired behind the functional repair, on the same tree
+TEST_MODES := scan_capture scan_shift
 
 # clock tree, with the constraints read again behind it and timing repair
 $(BUILD)/cts.key: FORCE | $(BUILD)/layout/placed.def
-	@$(call stage_stamp,$(BUILD)/place.key flow/cts.tcl $(TIMING_COMMON) $(CONSTRAINTS))
+	@$(call stage_stamp,$(BUILD)/place.key flow/cts.tcl flow/test_hold.tcl $(TIMING_COMMON) $(CONSTRAINTS) --value "TEST_MODES=$(TEST_MODES)")
 $(BUILD)/cts/cts.odb: $(BUILD)/cts.key
 	mkdir -p $(BUILD)/cts
 	MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc $(call layout_stage,flow/cts.tcl,$(BUILD)/layout,$(BUILD)/cts,cts)
+	for mode in $(TEST_MODES); do \
+		MODE=$$mode SDC=constraints/$$mode.sdc $(call layout_stage,flow/test_hold.tcl,$(BUILD)/cts,$(BUILD)/cts,test_hold_$$mode) || exit 1; \
+		cat $(BUILD)/cts/reports/test_hold_$$mode.txt; \
+	done
 	@cat $(BUILD)/cts/reports/summary.txt
 cts: $(BUILD)/cts/cts.odb
 
