@@ -203,6 +203,7 @@ ci:
 	$(MAKE) check
 	$(MAKE) check-test
 	$(MAKE) check-flow-tests
+	$(MAKE) check-layout-tests
 	$(MAKE) equiv
 	$(MAKE) signoff-early
 
