@@ -624,6 +624,24 @@ period.
 Between M/H time slices, with ``clk`` running and no stream, the standard
 cells must draw at most 15 % of their power under the sustained workload.
 
+Clock trees
+-----------
+
+The skew within every branch and within every clock domain must stay at or
+below 0.70 ns, and the insertion delay of ``clk`` at or below 4.0 ns, at the
+slow and fast corners. The limits come from a macro's read path. At the
+slow corner it takes up to 5.4 ns of access, 0.23 ns of setup uncertainty
+and about 0.8 ns of buffers, wire and setup time at the capturing flop,
+which leaves 1.1 ns of the 7.5 ns period. The 5 % derate on each side of the
+unshared part of the tree takes 0.4 ns of that at an insertion of 4.0 ns,
+and 0.7 ns is left for skew.
+
+``sym_clk`` and ``spi_sck`` reach their domains through their test-mode
+muxes, and ``llr_clk`` leaves through its pad from the core/8 divider, which
+stands beside that pad. Port budgets count from the clock's edge at its pin,
+so each tree's insertion delay is the chip's share of the budget, and hold
+into the input flops is repaired against it.
+
 Resets
 ------
 
@@ -681,7 +699,9 @@ Modes
 
 In test mode (``test_mode`` = 1) clock muxes give the symbol and SPI domains
 ``clk``, the reset synchronizers are bypassed, and ``scan_out`` follows the
-chains. Outside test mode ``scan_out`` is low.
+chains. Each reset bypass is a mux cell of its own (``rst_mux``), which
+synthesis keeps as written, so that ``test_mode`` = 0 cuts ``rst_n`` out of
+every functional reset except the synchronizers' own and the SPI frame's. Outside test mode ``scan_out`` is low.
 
 =================  ======================================  ====================
 mode               case analysis                           clocks
