@@ -39,7 +39,7 @@ constrain_after_tree $::env(MODE) $::env(SDC)
 estimate_parasitics -placement
 
 # repair behind the tree: setup at the slow corner, hold at both
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -152,7 +152,7 @@ set report [open $report_dir/before_repair.txt w]
 write_slacks $report $timing_corners
 close $report
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
