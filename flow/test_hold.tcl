@@ -16,28 +16,6 @@ set report [open $report_dir/test_hold_$mode.txt w]
 puts $report "mode $mode, before repair"
 write_slacks $report $timing_corners
 repair_timing -hold -hold_margin $test_hold_margin
-
-# removal at the pad reset: hold repair pads data paths only, so the reset's branches into flops that
-# it reaches ahead of their clock get delay cells in series, at most eight loads a cell, a round at a time
-set added 0
-for {set round 0} {$round < $removal_rounds} {incr round} {
-    set loads {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $test_hold_margin] {
-        set pin [get_property $path endpoint]
-        if {[get_property $pin lib_pin_name] ni $reset_pins} continue
-        dict lappend loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
-    }
-    if {![dict size $loads]} break
-    dict for {net pins} $loads {
-        for {set first 0} {$first < [llength $pins]} {incr first 8} {
-            insert_buffer -buffer_cell $removal_delay_cell -load_pins [get_pins [lrange $pins $first [expr {$first + 7}]]] \
-                -buffer_name removal_delay -net_name removal_delay
-            incr added
-        }
-    }
-    estimate_parasitics -placement
-}
-puts "removal: $added delay cells in $round rounds"
 detailed_placement
 check_placement
 connect_supplies
