@@ -3,6 +3,7 @@
 #   make synth | floorplan | power | place | check | check-test | check-flow-tests | equiv | picture | signoff-early
 #   make ci      the whole sequence above, as CI runs it      (NUM_MULT=3 builds the three-multiplier variant)
 #   make cts | groute | droute | final | gds | picture-final     the clock tree and the routed chip, stage by stage
+#   make views   the hand-off views of the routed chip: abstract LEF, Liberty and SPEF of each corner, SDC
 #   make signoff the whole flow from a clean checkout to the GDS, then the whole sign-off run
 #
 # Each stage writes into build/flow/mult$(NUM_MULT) and is redone only when the content of one of its inputs changes.
@@ -181,6 +182,20 @@ $(BUILD)/gds/$(TOP).gds: $(BUILD)/gds.key
 		$(foreach m,$(MACROS),$(call macro_view,gds/$(m).gds)) \
 		--top $(TOP) --work $(BUILD)/gds --threads $(ROUTE_THREADS) -o $@ > $(BUILD)/gds/gds.log 2>&1 || (tail -n 20 $(BUILD)/gds/gds.log; false)
 gds: $(BUILD)/gds/$(TOP).gds
+
+# hand-off views: the Liberty model and SPEF of each corner, every corner in a session of its own, then the
+# abstract LEF and the functional SDC. The LEF comes last, so that it stands only once every corner is written.
+VIEW_CORNERS := slow typ fast
+.PHONY: views
+$(BUILD)/views.key: FORCE | $(BUILD)/final/$(TOP).def
+	@$(call stamp,$(BUILD)/final.key flow/views.tcl $(TIMING_COMMON) $(CONSTRAINTS) --value "VIEW_CORNERS=$(VIEW_CORNERS)")
+$(BUILD)/views/$(TOP).lef: $(BUILD)/views.key
+	mkdir -p $(BUILD)/views
+	for view in $(VIEW_CORNERS) abstract; do \
+		VIEW=$$view INPUT_DIR=$(BUILD)/final MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc \
+		$(call layout,flow/views.tcl,$(BUILD)/views,views_$$view) || exit 1; \
+	done
+views: $(BUILD)/views/$(TOP).lef
 
 # routed layout picture
 $(BUILD)/final/routed.png: $(BUILD)/final/$(TOP).def flow/picture.tcl
