@@ -1,4 +1,4 @@
-# Layout flow of atyrau_fdeq up to placement. The synthesis, layout and equivalence tools are named in tools/.
+# Layout flow of atyrau_fdeq from synthesis to the GDS. The synthesis, layout and equivalence tools are named in tools/.
 #
 #   make synth | floorplan | power | place | check | check-test | check-flow-tests | equiv | picture | signoff-early
 #   make ci      the whole sequence above, as CI runs it      (NUM_MULT=3 builds the three-multiplier variant)
@@ -206,8 +206,9 @@ picture-final: $(BUILD)/final/routed.png
 signoff:
 	$(MAKE) place
 	$(MAKE) gds
-	$(MAKE) own-checks
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+	$(MAKE) views
+	$(MAKE) own-checks check-views
+	signoff run signoff/$(TOP).toml -j $(ROUTE_THREADS) --record --out build/signoff/$(TOP)
 
 # the flow part of CI, stage by stage in this order
 ci:
