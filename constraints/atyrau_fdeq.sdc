@@ -29,19 +29,11 @@ set_input_transition 1.0 [all_inputs]
 # share of the budget; the flow repairs hold into the input registers against it
 if {$scan_mode} {
     # tester, every port against the test clock
-    set data_inputs {}
-    foreach port [all_inputs -no_clocks] {
-        if {[get_name $port] ne "rst_n"} { lappend data_inputs $port }
-    }
+    set data_inputs [all_inputs -no_clocks]
     set_input_delay -clock clk -min 0.0 $data_inputs
     set_input_delay -clock clk -max 10.0 $data_inputs
     set_output_delay -clock clk -min 0.0 [all_outputs]
     set_output_delay -clock clk -max 10.0 [all_outputs]
-
-    # the tester asserts rst_n asynchronously and releases it at least one test clock period before
-    # the next edge, as in the functional modes; the bypassed reset reaches every flop at once here
-    set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_n]
-    set_false_path -hold -from [get_ports rst_n]
     return
 }
 

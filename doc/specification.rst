@@ -714,10 +714,10 @@ mode               case analysis                           clocks
 
 Capture is timed at the shift rate because the tester supplies every capture
 pulse and the chip has no on-chip clock controller, so its test is stuck-at.
-In both scan modes ``rst_n`` reaches every flop through the bypasses, and the
-tester must release it at least one test clock period before the next
-``clk`` edge. It is then asynchronous, as in the functional modes, and the
-other test inputs count from the edge of ``clk`` at its pin.
+In both scan modes ``rst_n`` reaches every flop through the bypasses and is
+timed like the other test inputs, from the edge of ``clk`` at its pin. Its
+removal at the flops that it reaches without the reset tree (the SPI
+hand-off registers) is met by delay cells on those branches alone.
 
 Floorplan
 =========

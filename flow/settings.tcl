@@ -154,8 +154,12 @@ set timing_corners {slow fast}
 set hold_margin 0.05
 set macro_hold_margin 0.10
 
-# test modes: more hold in hand, since the later stages repair the functional mode alone
+# test modes: more hold in hand, since the later stages repair the functional mode alone; the pad
+# reset's removal into the flops that it reaches directly is mended with delay cells
 set test_hold_margin 0.15
+set removal_delay_cell sg13g2_dlygate4sd3_1
+set removal_rounds 8
+set reset_pins {RESET_B}
 
 # capacitance kept in hand by the repairs ahead of routing, for the extracted wires
 set cap_margin 10

@@ -15,6 +15,30 @@ estimate_parasitics -placement
 set report [open $report_dir/test_hold_$mode.txt w]
 puts $report "mode $mode, before repair"
 write_slacks $report $timing_corners
+# removal at the pad reset first, on the branches into the flops that it reaches ahead of their
+# clock: delay cells in series before the failing reset pins, eight at most a cell, a round at a time.
+# Left to hold repair, the delay lands on the reset's trunk, where the functional repairs size it down.
+set added {}
+for {set round 0} {$round < $removal_rounds} {incr round} {
+    set loads {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $test_hold_margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin lib_pin_name] ni $reset_pins} continue
+        dict lappend loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+    puts "removal round $round: [llength [concat {*}[dict values $loads]]] reset pins on [dict size $loads] nets"
+    if {![dict size $loads]} break
+    dict for {net pins} $loads {
+        for {set first 0} {$first < [llength $pins]} {incr first 8} {
+            lappend added [insert_buffer -buffer_cell $removal_delay_cell -load_pins [get_pins [lrange $pins $first [expr {$first + 7}]]] \
+                -buffer_name removal_delay -net_name removal_delay]
+        }
+    }
+    estimate_parasitics -placement
+}
+if {[llength $added]} { set_dont_touch $added }
+puts "removal: [llength $added] delay cells"
+
 repair_timing -hold -hold_margin $test_hold_margin
 detailed_placement
 check_placement
