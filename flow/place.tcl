@@ -47,7 +47,6 @@ foreach inst [$block getInsts] {
 }
 set gates [lsort $gates]
 if {[llength $gates] != $scan_chain_count} { error "[llength $gates] scan-out gates for $scan_chain_count chains" }
-set test_net [pad_net test_mode]
 
 set row_site [[lindex [$block getRows] 0] getSite]
 set units [scan_order [scan_units $block $sync_first_stage_pattern] [expr {20 * [$row_site getHeight]}]]
@@ -59,7 +58,7 @@ if {([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) > $sca
 }
 set index 0
 foreach chain $chains gate $gates {
-    scan_stitch $block $chain [pad_net "$scan_in_port\[$index\]"] [$block findInst $gate] $test_net
+    scan_stitch $block $chain [pad_net "$scan_in_port\[$index\]"] [$block findInst $gate]
     incr index
 }
 

@@ -111,8 +111,33 @@ proc scan_chains {units count} {
     }
 }
 
+# the scan-out gate's input that synthesis tied off, found behind any buffers or inverters; the
+# other input carries test_mode, which synthesis may have buffered
+proc scan_tied_input {gate} {
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            set driver ""
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} { set driver $pin }
+            }
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { return $iterm }
+            set inputs {}
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal]} { lappend inputs $pin }
+            }
+            if {[llength $inputs] != 1} break
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    error "[$gate getName] has no tied input for the chain"
+}
+
 # wire one chain from its scan-in net through every flop to the scan-out gate
-proc scan_stitch {block flops head_net gate keep_net} {
+proc scan_stitch {block flops head_net gate} {
     set previous $head_net
     foreach inst $flops {
         [$inst findITerm SCD] connect $previous
@@ -122,16 +147,26 @@ proc scan_stitch {block flops head_net gate keep_net} {
             [$inst findITerm Q] connect $previous
         }
     }
-    foreach iterm [$gate getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq $keep_net} continue
-        set tie [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $previous
-        if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
-            odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
-            odb::dbNet_destroy $tie
+    set iterm [scan_tied_input $gate]
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $previous
+
+    # the tie and the buffers or inverters behind it go once they drive nothing
+    while {$net ne "NULL"} {
+        set driver ""
+        set loads 0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver $pin } else { incr loads }
         }
-        return
+        if {$loads || $driver eq ""} break
+        set inst [$driver getInst]
+        set next "NULL"
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} { set next [$pin getNet] }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
     }
-    error "[$gate getName] has no free input for the chain"
 }
