@@ -1,0 +1,20 @@
+# the simulator's command lines for the netlist checks in checks/sim.mk
+
+SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# the kit's cell, pad and SRAM models; FUNCTIONAL selects the SRAM models without timing checks
+SIM_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	-v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	-v $(SIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	-v checks/bondpad_70x70.v
+
+# four states from all-X: no start values for registers, and specify blocks off, so cells switch in zero time
+SIM_RUN := $(SIM_TOOL) sim --threads 4 --build-threads 4 -nospecify +define+FUNCTIONAL -I tb $(SIM_MODELS)
+
+# net activity of one scope, from a time in ps to the end of the run; the checks fill in the braces
+SIM_ACTIVITY := --activity {file} --activity-scope {scope} --activity-from {start}
