@@ -669,6 +669,12 @@ MBIST run         as a datapath soft reset, from ``START`` to the end of the run
 ``spi_csn`` high  the SPI bit counter and command state only
 ================  ============================================================================
 
+The control outputs are ``llr_clk``, ``llr_valid``, ``irq``, ``spi_miso`` and
+``scan_out[3:0]``, every output but ``llr_data``. None may be unknown from the
+second half of a chip reset on, in a four-state simulation that starts with
+every register unknown, with ``test_mode`` and ``scan_en`` low and
+``spi_csn`` high.
+
 While a domain is in reset its port accepts no transfer. Symbols are ignored
 during a chip reset and a capture soft reset, and the symbols that arrive
 during a datapath soft reset or an MBIST run are taken from the FIFO and
@@ -986,8 +992,17 @@ module                   ports
 ``clk_mux``              ``clk_func``, ``clk_test``, ``select``, ``clk_out``
 ``sync_2ff``             ``clk``, ``rst_n``, ``d``, ``q``; parameter ``WIDTH``
 ``rst_sync``             ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
+``rst_mux``              ``rst_func_n``, ``rst_test_n``, ``test_mode``, ``rst_out_n``
+                         (``sg13g2_mux2_2``)
 =======================  =====================================================================
 
 The MBIST bus is packed as ``[0]`` active, ``[1]`` write, ``[2]`` read,
 ``[3]`` port B, ``[11:4]`` address, ``[12]`` background polarity, ``[13]``
 compare, ``[14]`` inversion enable and ``[18:15]`` inversion select.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 58986cd, whose reset bypasses were the last
+change that the whole sign-off runs called for. A later change to ``rtl/`` needs a reason from a sign-off or project report, a
+review finding or a failing test, named in its commit message.
