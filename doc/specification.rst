@@ -1004,5 +1004,6 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit 58986cd, whose reset bypasses were the last
-change that the whole sign-off runs called for. A later change to ``rtl/`` needs a reason from a sign-off or project report, a
-review finding or a failing test, named in its commit message.
+change that the whole sign-off runs called for. A later change to ``rtl/``
+needs a reason from a sign-off or project report, a review finding or a
+failing test, named in its commit message.
