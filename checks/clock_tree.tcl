@@ -36,6 +36,11 @@ if {[file exists $spef]} {
     define_process_corner -ext_model_index 0 $corner
     set options [expr {[info exists ::env(CLOCK_EXTRACT_OPTIONS)] ? $::env(CLOCK_EXTRACT_OPTIONS) : ""}]
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$options
+
+    # the timer sees extracted wires only once they are read back from a file
+    set spef_copy [file rootname $report_path].spef
+    write_spef $spef_copy
+    read_spef $spef_copy
     set parasitics "extracted from the routed wires, nominal rules"
 } else {
     source $platform_dir/setRC.tcl

@@ -22,8 +22,8 @@ CLOCK_SKEW_LIMIT_NS ?= 0.70
 CLOCK_INSERTION_LIMIT_NS ?= 4.00
 CLOCK_CORNERS := slow fast
 CLOCK_MODE := func
-# the final stage's parasitics, CORNER standing for the corner's name; without them the routed wires are extracted
-CLOCK_SPEF ?= $(BUILD)/final/$(TOP)_CORNER.spef
+# the hand-off views' parasitics, CORNER standing for the corner's name; without them the routed wires are extracted
+CLOCK_SPEF ?= $(BUILD)/views/$(TOP)_CORNER.spef
 
 .PHONY: own-checks check-spares check-decap check-clocks check-final-floorplan check-layout-tests
 own-checks: check-spares check-decap check-clocks check-final-floorplan
@@ -37,7 +37,7 @@ check-decap:
 
 # one session for each corner
 check-clocks: THREADS := 2
-check-clocks:
+check-clocks: views
 	mkdir -p $(LAYOUT_CHECKS)
 	for corner in $(CLOCK_CORNERS); do \
 		CORNER=$$corner LAYOUT_DB=$(LAYOUT_DB) CLOCK_SPEF=$(CLOCK_SPEF) REPORT=$(LAYOUT_CHECKS)/clocks_$$corner.txt \
