@@ -50,7 +50,7 @@ include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk))) $(sort $(wil
 stamp = python3 flow/stamp.py $@ $(1) --value NUM_MULT=$(NUM_MULT) --value THREADS=$(THREADS)
 
 .PHONY: test all ci synth floorplan power place equiv check check-test check-flow-tests picture signoff-early counts clean FORCE
-.PHONY: cts groute droute final gds picture-final signoff
+.PHONY: cts groute droute final gds picture-final doc-picture signoff
 all: place check picture
 
 # synthesis
@@ -201,6 +201,10 @@ views: $(BUILD)/views/$(TOP).lef
 $(BUILD)/final/routed.png: $(BUILD)/final/$(TOP).def flow/picture.tcl
 	DEF=$(BUILD)/final/$(TOP).def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 picture-final: $(BUILD)/final/routed.png
+
+# the README's picture, a reduced copy of the routed one, committed
+doc-picture: $(BUILD)/final/routed.png
+	convert $< -resize 900x900 -colors 128 doc/pictures/routed.png
 
 # everything from a clean checkout to the GDS, the project's own checks, then the whole sign-off run
 signoff:
