@@ -2,9 +2,12 @@
 
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# the kit's cell, pad and SRAM models; FUNCTIONAL selects the SRAM models without timing checks
+# the kit's cell, pad and SRAM models, the cells from a run-time copy whose flops have an output delay;
+# FUNCTIONAL selects the SRAM models without timing checks
+SIM_KIT_CELLS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SIM_CELL_MODELS := build/checks/sim/models/sg13g2_stdcell.v
 SIM_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	-v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	-v $(SIM_CELL_MODELS) \
 	-v $(SIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
 	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
