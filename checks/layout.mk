@@ -35,8 +35,7 @@ check-spares:
 check-decap:
 	python3 checks/layout_decap.py --def $(LAYOUT_DEF) --lef $(LAYOUT_LEFS) --decap '$(DECAP_CELLS)'
 
-# one session for each corner
-check-clocks: THREADS := 2
+# one session for each corner; the stages' thread count stays, since it is part of their keys
 check-clocks: views
 	mkdir -p $(LAYOUT_CHECKS)
 	for corner in $(CLOCK_CORNERS); do \

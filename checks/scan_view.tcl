@@ -95,6 +95,12 @@ proc buffered_source {net} {
     list $net $inversions
 }
 
+# a mux select that test_mode drives through buffers or pairs of inverters
+proc test_select {net} {
+    lassign [buffered_source $net] source inversions
+    expr {$source eq $::test_net && $inversions % 2 == 0}
+}
+
 # the edge that clocks a flop in test mode: back from CLK through the tree, the clock gates and the
 # test side of the clock muxes to the clk pad, counting inversions
 set test_pad [pad_of_port test_mode]
@@ -124,7 +130,7 @@ proc clock_edge {inst} {
             default {
                 if {[string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master]} {
                     set iterm [$cell findITerm CLK]
-                } elseif {[string match sg13g2_mux2_* $master] && [buffered_source [[$cell findITerm S] getNet]] eq [list $::test_net 0]} {
+                } elseif {[string match sg13g2_mux2_* $master] && [test_select [[$cell findITerm S] getNet]]} {
                     set iterm [$cell findITerm A1]
                 } else {
                     return [list unknown "through $master [$cell getName]"]

@@ -21,6 +21,9 @@ IDLE_POWER_LIMIT := 0.15
 
 .PHONY: scan-view check-scan-shift check-four-state check-idle-power check-sim-tests
 
+$(SIM_CELL_MODELS): checks/sim_models.py $(SIM_KIT_CELLS)
+	python3 checks/sim_models.py $(SIM_KIT_CELLS) -o $@
+
 define scan_view
 	mkdir -p $(SIM_CHECKS) $(dir $(SCAN_VIEW))
 	rm -f $(SCAN_VIEW)
@@ -32,16 +35,16 @@ scan-view:
 	$(scan_view)
 
 # a view with faults is still written, and the check reads them from it alongside the shift
-check-scan-shift:
+check-scan-shift: $(SIM_CELL_MODELS)
 	-$(scan_view)
 	python3 checks/sim_checks.py scan --view $(SCAN_VIEW) --settings flow/settings.tcl --netlist $(SIM_NETLIST) \
 		--work $(SIM_CHECKS)/scan --simulator "$(SIM_RUN)" --time-limit $(SIM_TIME_LIMIT)
 
-check-four-state:
+check-four-state: $(SIM_CELL_MODELS)
 	python3 checks/sim_checks.py four-state --netlist $(SIM_NETLIST) --work $(SIM_CHECKS)/four_state \
 		--simulator "$(SIM_RUN)" --time-limit $(SIM_TIME_LIMIT)
 
-check-idle-power:
+check-idle-power: $(SIM_CELL_MODELS)
 	rm -rf $(SIM_CHECKS)/power && mkdir -p $(SIM_CHECKS)/power
 	python3 checks/sim_checks.py activity --netlist $(SIM_NETLIST) --work $(SIM_CHECKS)/power --top $(TOP) \
 		--scope $(POWER_SCOPE) --simulator "$(SIM_RUN)" --activity-options '$(SIM_ACTIVITY)' --time-limit $(SIM_TIME_LIMIT)
@@ -51,7 +54,7 @@ check-idle-power:
 	python3 checks/sim_checks.py power --report $(SIM_CHECKS)/power/power.txt --limit $(IDLE_POWER_LIMIT)
 
 # bad inputs are made from copies of the netlist and view in a folder of their own
-check-sim-tests:
+check-sim-tests: $(SIM_CELL_MODELS)
 	python3 checks/tests/test_sim_checks.py --work $(SIM_CHECKS)/tests --final $(SIM_FINAL) --simulator "$(SIM_RUN)"
 
 own-checks: check-scan-shift check-four-state check-idle-power
