@@ -12,17 +12,20 @@ import klayout.db as db
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
 KLAYOUT_TECH = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.tech/klayout")
 
-# fill on each layer: drawn layer, fill datatype, fill shapes in a tile of the given size (um),
-# and the space kept to drawn shapes of the layer
+# fill on each layer: drawn layer, space to drawn shapes, space between fill squares, and the
+# square sizes (um), placed largest first with the smaller ones in what is left.
+# Metal2 to Metal5 keep the kit's minimum spaces (0.42 um) and go down to the minimum width,
+# because the routed core leaves mostly narrow gaps and Metal2 must reach 35 % over the whole die.
+# Their spaces are set 0.01 um above the minimum to leave room for the grid snap.
 FILL_DATATYPE = 22
 METAL_FILL = {
-    "Metal1": (8, 3.0, 3.0, [(0.5, 0.5, 2.5, 2.5)], 1.0),
-    "Metal2": (10, 3.0, 3.0, [(0.5, 0.5, 2.5, 2.5)], 1.0),
-    "Metal3": (30, 3.0, 3.0, [(0.5, 0.5, 2.5, 2.5)], 1.0),
-    "Metal4": (50, 3.0, 3.0, [(0.5, 0.5, 2.5, 2.5)], 1.0),
-    "Metal5": (67, 3.0, 3.0, [(0.5, 0.5, 2.5, 2.5)], 1.0),
-    "TopMetal1": (126, 8.0, 8.0, [(1.5, 1.5, 6.5, 6.5)], 3.0),
-    "TopMetal2": (134, 8.0, 8.0, [(1.5, 1.5, 6.5, 6.5)], 3.0),
+    "Metal1": (8, 1.5, 1.0, [2.0]),
+    "Metal2": (10, 0.43, 0.43, [2.0, 1.0]),
+    "Metal3": (30, 0.43, 0.43, [2.0, 1.0]),
+    "Metal4": (50, 0.43, 0.43, [2.0, 1.0]),
+    "Metal5": (67, 0.43, 0.43, [2.0, 1.0]),
+    "TopMetal1": (126, 4.5, 3.0, [5.0]),
+    "TopMetal2": (134, 4.5, 3.0, [5.0]),
 }
 # Activ and GatPoly fill go together: a poly bar across each Activ square, ends 0.8 um over it
 ACTIV, GATPOLY = 1, 5
@@ -31,6 +34,7 @@ FRONT_SHAPES = {ACTIV: (1.3, 0.8, 4.7, 4.2), GATPOLY: (0.5, 1.8, 5.5, 3.2)}
 FRONT_SPACE = 1.1
 # fill stays this far inside the die edge, clear of the seal ring
 SEAL_CLEARANCE = 60.0
+GRID = 0.005
 
 
 def log(message):
@@ -101,14 +105,13 @@ def instance_boxes(layout, top, select):
     return region.merged()
 
 
-def drawn_in_top(layout, top, gds_layer):
-    """Shapes of a layer in the top cell and its vias: the routing and the supply grid."""
+def drawn_shapes(layout, top, gds_layer, skip):
+    """Shapes of a layer in the top cell and below it, leaving out the cells that skip selects."""
     index = layout.find_layer(gds_layer, 0)
     if index is None:
         return db.Region()
     shapes = top.begin_shapes_rec(index)
-    shapes.unselect_all_cells()
-    shapes.select_cells([top.cell_index()] + [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("VIA")])
+    shapes.unselect_cells([cell.cell_index() for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and skip(cell)])
     return db.Region(shapes)
 
 
@@ -119,30 +122,72 @@ def fill_cell(layout, name, shapes):
     return cell
 
 
+def fill_squares(layout, top, name, gds_layer, free, fill_space, sizes):
+    """Fill with squares of each size in turn, the smaller ones only where the larger did not fit.
+
+    Each square sits in a tile that is larger by half the fill space on every side, and tiles never
+    overlap, so the squares keep the fill space however the fill shifts its rows.
+    """
+    dbu = layout.dbu
+    margin = fill_space / 2
+    scratch = layout.create_cell("fill_scratch")
+    for size in sizes:
+        box = (margin, margin, margin + size, margin + size)
+        cell = fill_cell(layout, f"fill_{name.lower()}_{size:g}".replace(".", "p"), [(gds_layer, box)])
+        step = int(round((size + fill_space) / dbu))
+
+        # slivers narrower than a tile are taken out first, because they join the free area into one
+        # huge polygon that the fill takes many minutes over
+        fits = free.sized(-(step // 2 - 1)).sized(step // 2 - 1) & free
+        parts, untouched = db.Region(), db.Region()
+        scratch.fill_region(fits, cell.cell_index(), db.Box(0, 0, step, step), db.Vector(step, 0), db.Vector(0, step), None,
+                            parts, db.Vector(0, 0), untouched)
+        free = (free - fits) + parts + untouched
+
+    # the fill leaves some rows off the 5 nm manufacturing grid, so every placement is rounded onto it
+    grid = int(round(GRID / dbu))
+    count = 0
+    for instance in scratch.each_inst():
+        placement = instance.cell_inst
+        disp = placement.trans.disp
+        placement.trans = db.Trans(db.Vector(round(disp.x / grid) * grid, round(disp.y / grid) * grid))
+        top.insert(placement)
+        count += placement.size()
+    layout.delete_cell(scratch.cell_index())
+    return count
+
+
 def add_fill(layout, top):
-    """Fill in tiles wherever a whole tile fits clear of drawn shapes, cells and the seal ring."""
+    """Fill wherever a square fits clear of drawn shapes, blocked cells and the seal ring."""
     dbu = layout.dbu
     area = db.Region(top.bbox().enlarged(-int(SEAL_CLEARANCE / dbu)))
     is_macro = lambda cell: cell.name.startswith("RM_IHPSG13")
-    is_ring = lambda cell: cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad"))
+    is_pad = lambda cell: cell.name.startswith(("sg13g2_IOPad", "bondpad"))
+    is_ring = lambda cell: is_pad(cell) or cell.name.startswith(("sg13g2_Corner", "sg13g2_Filler"))
     is_cell = lambda cell: not cell.name.startswith("VIA")
     blocked_by = {
         "ring": instance_boxes(layout, top, is_ring),
+        "pads": instance_boxes(layout, top, is_pad),
         "macros": instance_boxes(layout, top, is_macro),
         "cells": instance_boxes(layout, top, is_cell),
     }
     log("cell outlines read")
-    for name, (gds_layer, tile_x, tile_y, boxes, space) in METAL_FILL.items():
-        blocked = drawn_in_top(layout, top, gds_layer).sized(int(space / dbu))
-        blocked += blocked_by["ring"].sized(int(space / dbu))
+
+    # Metal2 to Metal5 are also filled between the supply buses of the pad ring's filler and corner
+    # cells, and only the pads and bond pads stay empty
+    for name, (gds_layer, space, fill_space, sizes) in METAL_FILL.items():
         if name == "Metal1":
-            blocked += blocked_by["cells"].sized(int(space / dbu))
-        elif not name.startswith("TopMetal"):
-            blocked += blocked_by["macros"].sized(int(space / dbu))
-        free = area - blocked
-        cell = fill_cell(layout, f"fill_{name.lower()}", [(gds_layer, box) for box in boxes])
-        top.fill_region(free, cell.cell_index(), db.DBox(0, 0, tile_x, tile_y).to_itype(dbu), None)
-        log(f"{name}: {len(list(cell.each_parent_inst()))} fill tiles")
+            drawn = drawn_shapes(layout, top, gds_layer, is_cell)
+            blocked = blocked_by["ring"] + blocked_by["cells"]
+        elif name.startswith("TopMetal"):
+            drawn = drawn_shapes(layout, top, gds_layer, is_cell)
+            blocked = blocked_by["ring"]
+        else:
+            drawn = drawn_shapes(layout, top, gds_layer, lambda cell: is_pad(cell) or is_macro(cell))
+            blocked = blocked_by["pads"] + blocked_by["macros"]
+        free = area - (drawn + blocked).sized(int(round((space - fill_space / 2) / dbu)))
+        count = fill_squares(layout, top, name, gds_layer, free, fill_space, sizes)
+        log(f"{name}: {count} fill squares")
 
     free = area - blocked_by["cells"].sized(int(FRONT_SPACE / dbu))
     cell = fill_cell(layout, "fill_front", list(FRONT_SHAPES.items()))
