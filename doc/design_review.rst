@@ -201,8 +201,9 @@ chip; "open" means that the finding still needs work or a later stage.
      - Accepted: the multiplexer adds 0.8 ns at most in front of the macro
        pins at the slow corner. Registering it would make every shared read
        three cycles and change the engine.
-     - placed timing (run 3) and the slack check after the clock tree
-     - open
+     - placed timing (run 3) and the sign-off slack check of the routed chip
+       (run 7)
+     - closed
    * - 21
      - A gated branch whose reset is already asserted when the clock starts
        sees no clock edge, so its flops with a reset found only by an edge in
@@ -236,4 +237,15 @@ chip; "open" means that the finding still needs work or a later stage.
      - model tests of the own soft symbol's weight (zero, against 0.24
        unscaled) and of ``K``; unit bench scenario ``scale``; every bench run
        against the regenerated cases
+     - closed
+   * - 24
+     - Synthesis folded each test-mode reset bypass (``test_mode ? rst_n :``
+       the synchronized reset) into the logic behind it, so in the
+       functional mode ``rst_n`` reached the clock gates' enables and the
+       datapath directly, and case analysis on ``test_mode`` could not cut it
+       out.
+     - serious
+     - Every bypass is a kept mux cell in the ``rst_mux`` wrapper, as the
+       clock muxes are.
+     - sign-off crossings check (runs 6 and 7)
      - closed

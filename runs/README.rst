@@ -6,6 +6,10 @@ One row for each run that decided something. Slack is at the slow corner
 (1.08 V, 125 C) with scan flops, clock gates, 5 % OCV and 0.23 ns setup
 uncertainty in, and ideal clocks up to placement. Area is the standard-cell
 area at the start of placement, scan flops counted, without macros and pads.
+From run 4 on, WNS and hold come from the flow's extracted timing after
+detailed routing, or from the sign-off run where the row is one (worst over
+every mode; hold at the fast corner). The commit of runs 4 and 5 is the one
+that holds their stage scripts; their RTL is run 3's.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +54,43 @@ area at the start of placement, scan flops counted, without macros and pads.
      - not routed
      - 1.435
      - ``r003_integrated_placement.rst``
+   * - 4
+     - 8d6e1d4
+     - GDS, stage scripts on the RTL of run 3
+     - +0.208
+     - 0
+     - +0.038
+     - none; 133 edges over the adjusted capacity
+     - 0 router markers
+     - 1.435
+     - ``r004_route_to_gds.rst``
+   * - 5
+     - 8d6e1d4
+     - whole sign-off of run 4's GDS
+     - +0.113
+     - 0
+     - +0.057
+     - as run 4
+     - density only
+     - 1.435
+     - ``r005_first_signoff.rst``
+   * - 6
+     - 5e213e1
+     - GDS and whole sign-off
+     - +0.198
+     - 0
+     - -1.406 (scan removal)
+     - none; 90 edges over the adjusted capacity
+     - density only
+     - 1.496
+     - ``r006_port_budgets_and_resets.rst``
+   * - 7
+     - f8a0420
+     - GDS and whole sign-off
+     - +0.104
+     - 0
+     - +0.028
+     - none; 124 edges over the adjusted capacity
+     - density only
+     - 1.496
+     - ``r007_scan_removal.rst``
