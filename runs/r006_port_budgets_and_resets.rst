@@ -1,6 +1,6 @@
-===============================================================
+=====================================================================
 Run 6: port budgets from the pin, kept reset bypasses, one pin a port
-===============================================================
+=====================================================================
 
 The flow from synthesis to the GDS at commit 5e213e1, then the whole
 sign-off run with ``--record``. The commit holds the fixes of run 5's

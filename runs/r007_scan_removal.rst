@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 7: removal in the scan modes, and the density left
-=====================================================
+======================================================
 
 The flow from synthesis to the GDS at commit f8a0420, then the whole
 sign-off run with ``--record``. The scan-mode session after the tree put
