@@ -11,6 +11,9 @@ detailed routing, or from the sign-off run where the row is one (worst over
 every mode; hold at the fast corner). The commit of runs 4 and 5 is the one
 that holds their stage scripts; their RTL is run 3's.
 
+``signoff.csv`` holds the figures of the last whole sign-off run, run 8, as
+the sign-off command's ``--record`` option writes them (``make signoff``).
+
 .. list-table::
    :header-rows: 1
 
@@ -94,3 +97,13 @@ that holds their stage scripts; their RTL is run 3's.
      - density only
      - 1.496
      - ``r007_scan_removal.rst``
+   * - 8
+     - bae3984
+     - GDS, own checks and whole sign-off: SIGNOFF PASS
+     - +0.132
+     - 0
+     - +0.096
+     - none; 117 edges over the adjusted capacity
+     - 0
+     - 1.496
+     - ``r008_signoff_pass.rst``

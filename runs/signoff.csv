@@ -1,0 +1,17 @@
+name,figure,value
+atyrau_fdeq,bench_block_cycles,3315
+atyrau_fdeq,bench_llr_latency_ns,95718
+atyrau_fdeq,cell_area_um2,1.5997e+06
+atyrau_fdeq,core_area_um2,4.60978e+06
+atyrau_fdeq,die_area_um2,8.22542e+06
+atyrau_fdeq,excepted_endpoints,1896
+atyrau_fdeq,exceptions,18
+atyrau_fdeq,hold_slack_ns,0.096135
+atyrau_fdeq,max_delays_ns,42.5
+atyrau_fdeq,multicycles,15
+atyrau_fdeq,period_ns,7.5
+atyrau_fdeq,power_mw,67.3488
+atyrau_fdeq,setup_slack_ns,0.132359
+atyrau_fdeq,synth_cells,87214
+atyrau_fdeq,timed_endpoints,101205
+atyrau_fdeq,wire_length_um,6.09667e+06
