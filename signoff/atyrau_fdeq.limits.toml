@@ -2,7 +2,9 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                      # planned about 32,000 instances; a ceiling at twice the estimate
+cells = 87000                      # planned cells, corrected at the RTL freeze from the first synthesis with two
+                                   # multipliers (87,321); the estimate of about 32,000 left out the per-bin unit's
+                                   # multipliers and the decoder's register files
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -117,9 +119,13 @@ load_ff = 10000                    # board load on every output
 # goals
 
 [[goal]]
-figure = "bench_block_cycles"      # engine cycles per block in the sustained three-pass workload
+figure = "bench_block_cycles"      # engine cycles per block in the sustained workload, within one block period
 max = 4745
 
 [[goal]]
 figure = "bench_llr_latency_ns"    # last symbol to last LLR, within three block periods
 max = 107000
+
+[[goal]]
+figure = "die_area_um2"            # outline at the RTL freeze: core 2,147.04 um square at 52 %, die 2,868 um square
+max = 8226000
