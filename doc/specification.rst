@@ -728,22 +728,29 @@ hand-off registers) is met by delay cells on those branches alone.
 Floorplan
 =========
 
-The core is square and is sized so that cells and macros cover 52 % of it at
-the start of placement, with every flop counted at the area of its scan
-version. Its side is rounded up to the placement grid::
+The outline is fixed at the RTL freeze, as the package and the pad ring
+are, and the layout flow takes the core and die sides as settings. It was
+derived once from the frozen netlist. The core is square and sized so that
+cells and macros cover 52 % of it at the start of placement, with every flop
+counted at the area of its scan version, and its side is rounded up to the
+placement grid's step of 30.24 um (the least common multiple of the 0.48 um
+site and the 3.78 um row)::
 
-    core side = sqrt((cell area + 0.950 mm2) / 0.52)
+    core side = sqrt((cell area + macro area) / 0.52)
+              = sqrt((1.420075 mm2 + 0.949946 mm2) / 0.52) = 2,134.9 um
+              -> 71 x 30.24 um = 2,147.04 um
 
 Each side of the die adds 360 um to the core: 40 um between the core and the
 pad cells for the core ring and the routes from the pads, the 180 um pad
 cells, the kit's 70 um bond pads outside them and 70 um to the seal ring. The
-die side is therefore the core side plus 720 um, and the 16 pad slots of a
-side divide its length less the two 320 um corners.
+die side is therefore the core side plus 720 um, rounded up to a whole
+micrometre: 2,868 um, or 8,225,424 um2, and the 16 pad slots of a side divide
+its length less the two 320 um corners.
 
-.. note::
-
-   The outline follows from the synthesized cell area. The core and die sides
-   are given in the README's table of targets and results.
+The rounding leaves the start of placement at 2.370 mm2 of 4.610 mm2, or
+51.4 %. The floorplan check holds it to 52 % within 1.0 point, which leaves
+room for the cell area to move by about 2 % (46,000 um2) before the outline
+must be derived again.
 
 Five macro rows and three logic bands run east to west across the core.
 Macros are placed in R0 or MX and never rotated. Their pins lie on one long

@@ -26,7 +26,7 @@ def read_settings(path):
     """The settings that the check needs, printed by Tcl itself."""
     script = f"""
 source {{{path}}}
-foreach name {{target_utilization bond_pad_size seal_ring_offset pad_depth pad_slots macro_halo min_channel
+foreach name {{target_utilization utilization_tolerance bond_pad_size seal_ring_offset pad_depth pad_slots macro_halo min_channel
               spine_blockage_share signal_layers scan_chain_count scan_balance sync_first_stage_pattern
               scan_out_gate_pattern scan_in_port}} {{ puts "value $name [set $name]" }}
 foreach master $macro_masters {{ puts "macro_master $master" }}
@@ -65,7 +65,7 @@ dict for {{plain scan}} $scan_swap {{ puts "scan_master $scan" }}
             settings["macro_masters"].append(rest)
         elif kind == "scan_master":
             settings["scan_masters"].append(rest)
-    for name in ("target_utilization", "bond_pad_size", "seal_ring_offset", "pad_depth", "macro_halo",
+    for name in ("target_utilization", "utilization_tolerance", "bond_pad_size", "seal_ring_offset", "pad_depth", "macro_halo",
                  "min_channel", "spine_blockage_share", "scan_balance"):
         settings[name] = float(settings[name])
     for name in ("pad_slots", "scan_chain_count"):
@@ -240,9 +240,10 @@ def check_utilization(report, start, masters, settings):
         return report.expect(False, "", f"utilization: no LEF for {sorted(missing)[:3]}")
     utilization = 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
     target = 100.0 * settings["target_utilization"]
-    report.expect(target - 2.0 <= utilization <= target + 0.05,
-                  f"utilization at start of placement {utilization:.1f} % (target {target:.0f} %)",
-                  f"utilization at start of placement {utilization:.1f} %, target {target:.0f} % (2 points below at most)")
+    tolerance = settings["utilization_tolerance"]
+    report.expect(abs(utilization - target) <= tolerance,
+                  f"utilization at start of placement {utilization:.1f} % (target {target:.0f} % +- {tolerance:.1f})",
+                  f"utilization at start of placement {utilization:.1f} %, target {target:.0f} % +- {tolerance:.1f} points")
     width, height = core[2] - core[0], core[3] - core[1]
     report.expect(abs(width - height) < 0.01, f"core {width:.2f} x {height:.2f} um, square",
                   f"core {width:.2f} x {height:.2f} um is not square")

@@ -13,8 +13,8 @@ proc um {value} { expr {double($value) / $::db_units} }
 proc dbu {value} { expr {round($value * $::db_units)} }
 proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
-# core size
-# flops count at the area of their scan twins, so the start of placement sits at the target
+# cell area at the start of placement, reported against the fixed outline
+# flops count at the area of their scan twins, as they stand once the scan swap has run
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# the side is a whole number of sites and rows, so the core is square and on the cell grid
+# the fixed core side must be a whole number of sites and rows, so that the core is square and on the cell grid
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]
     if {$found ne "NULL"} { set site_master $found }
@@ -43,15 +43,21 @@ set a [dbu $site_width]
 set b [dbu $row_height]
 while {$b} { lassign [list $b [expr {$a % $b}]] a b }
 set step [expr {$site_width * $row_height * $db_units / $a}]
-set core_side [snap [expr {sqrt(($cell_area + $macro_area) / $target_utilization)}] $step]
+if {abs([snap $core_side $step] - $core_side) > 1e-6} {
+    error "core side $core_side um is not a multiple of the $step um cell grid step"
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_side * $core_side)}]
 
 # die: seal ring, bond pads, pad cells, then the core ring and the pad routes
 set io_offset [expr {$bond_pad_size + $seal_ring_offset}]
 set core_space [expr {$io_offset + $pad_depth + $core_ring_gap}]
-set die_side [expr {ceil($core_side + 2 * $core_space)}]
+if {$die_side < $core_side + 2 * $core_space} {
+    error "die side $die_side um leaves less than $core_space um between the core and the die edge"
+}
 set core_x [snap [expr {($die_side - $core_side) / 2}] $site_width]
 set core_y [snap [expr {($die_side - $core_side) / 2}] $row_height]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f um, die %.0f um" $cell_area $macro_area $core_side $die_side]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f um, die %.0f um, utilization %.1f %%" \
+    $cell_area $macro_area $core_side $die_side [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_side $die_side] \

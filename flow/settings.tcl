@@ -54,7 +54,13 @@ proc connect_supplies {} {
 }
 
 # floorplan
+# the outline is fixed at the RTL freeze, as the package and the pad ring are: the specification, section
+# "Floorplan", derives the core side from the frozen netlist's cell and macro area at the target utilization.
+# The floorplan check holds the start of placement to the target within utilization_tolerance points.
 set target_utilization 0.52
+set utilization_tolerance 1.0
+set core_side 2147.04
+set die_side 2868
 set bond_pad bondpad_70x70
 set bond_pad_size 70.0
 set pad_pin_layer Metal5
