@@ -45,7 +45,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/stamp.py
 
 include tools/tools.mk
-include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk))) $(sort $(wildcard checks/*.mk))
+include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk))) $(sort $(wildcard checks/*.mk)) $(sort $(wildcard flow/*.mk))
 
 stamp = python3 flow/stamp.py $@ $(1) --value NUM_MULT=$(NUM_MULT) --value THREADS=$(THREADS)
 
@@ -212,6 +212,7 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) views
 	$(MAKE) own-checks check-views
+	mkdir -p build/signoff
 	signoff run signoff/$(TOP).toml -j $(ROUTE_THREADS) --record --out build/signoff/$(TOP)
 
 # the flow part of CI, stage by stage in this order
