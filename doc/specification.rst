@@ -748,9 +748,9 @@ micrometre: 2,868 um, or 8,225,424 um2, and the 16 pad slots of a side divide
 its length less the two 320 um corners.
 
 The rounding leaves the start of placement at 2.370 mm2 of 4.610 mm2, or
-51.4 %. The floorplan check holds it to 52 % within 1.0 point, which leaves
-room for the cell area to move by about 2 % (46,000 um2) before the outline
-must be derived again.
+51.4 %. The floorplan check holds it to 52 % within 1.0 point, so the cell
+area may shrink by about 18,000 um2 or grow by about 74,000 um2 before the
+outline must be derived again.
 
 Five macro rows and three logic bands run east to west across the core.
 Macros are placed in R0 or MX and never rotated. Their pins lie on one long
