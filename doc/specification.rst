@@ -374,12 +374,46 @@ Size and the number of multipliers
 
 The first synthesis of the whole chip counted 90,059 instances with three
 multipliers and 87,321 with two, pads and macros included (runs 1 and 2 of
-the runs table). Two multipliers come nearer the planned 32,000 instances, so
-the chip is built with ``NUM_MULT`` = 2 and each block makes two passes. Both
-counts lie far above the plan, because the per-bin unit needs about 19
-multipliers to sweep one bin a cycle and the SISO decoder keeps its metrics in
-register files. The outline therefore follows from the synthesized area, not
-from the plan's estimate.
+the runs table). The sizing rule takes the value that comes nearest the
+planned size, then about 32,000 instances, so the chip is built with
+``NUM_MULT`` = 2 and each block makes two passes.
+
+The table below gives the cells of each unit from a synthesis of the frozen
+RTL that keeps the unit modules apart (``make size-units``), beside the flat
+synthesis of the layout flow, which is that of run 8. The per-bin pipeline and
+the decoder's register files are kept apart as well and are shown within their
+units. Macros and pads stand on rows of their own. Logic is not optimized
+across the kept borders, so the kept-apart total lies 811 cells (0.9 %) above
+the flat count, 720 of them buffers.
+
+.. include:: size_units.rst
+
+Three datapath units hold 91 % of the cells: the per-bin unit with 35,070, the
+SISO decoder with 24,089 and the transform engine with 21,118, 80,277 in all.
+The symbol capture, pass sequencer, LLR formatter, SPI register file, memory
+BIST and the clock and reset logic add 7,706 cells, and the macros and pads 75
+instances, which makes the 88,058 of the kept-apart synthesis.
+
+The estimate of about 32,000 instances left out two parts that the block
+schedule needs. The per-bin unit sweeps one bin a cycle through a pipeline of
+23 real multipliers (the three complex products ``H*S``, ``E*conj(S)`` and
+``GX*E`` with four each, and eleven more for the channel update, the MMSE
+weight and its scaling), and this pipeline alone takes 25,009 cells. The SISO
+decoder holds its forward metrics (31 entries of 44 bits) and its z values (36
+entries of 10 bits) in flop register files with random-access read
+multiplexers, which take 8,248 cells. The two parts come to 33,257 cells. That
+is more than the whole estimate and about 60 % of the 55,000 cells by which
+the flat synthesis exceeds it. The estimate gives no figure by unit, so the
+rest of the difference is not assigned to one.
+
+The planned size was therefore corrected at the RTL freeze to the first
+synthesis with two multipliers, 87,321 instances rounded to 87,000. The frozen
+RTL synthesizes flat to 87,247, 1.003 times the plan. The sign-off size check
+fails above 1.5 times the planned size, 130,500 cells, and counts the
+synthesized cells without buffers and tie cells (84,383 in run 8), so about
+46,000 cells of room are left under the bar. The fixed outline is the nearer
+limit. The floorplan check allows about 74,000 um2 more cell area (section
+Floorplan), or about 5,000 cells at the mean standard-cell area of 14.4 um2.
 
 Datapath arithmetic
 ===================
