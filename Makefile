@@ -207,13 +207,21 @@ doc-picture: $(BUILD)/final/routed.png
 	convert $< -resize 900x900 -colors 128 doc/pictures/routed.png
 
 # everything from a clean checkout to the GDS, the project's own checks, then the whole sign-off run
+# each step prints its start time, for the run record
+step_time = @echo "step $(1) starts at $$(date -u +%H:%M:%S)"
 signoff:
+	$(call step_time,place)
 	$(MAKE) place
+	$(call step_time,gds)
 	$(MAKE) gds
+	$(call step_time,views)
 	$(MAKE) views
+	$(call step_time,own-checks)
 	$(MAKE) own-checks check-views
+	$(call step_time,signoff)
 	mkdir -p build/signoff
 	signoff run signoff/$(TOP).toml -j $(ROUTE_THREADS) --record --out build/signoff/$(TOP)
+	$(call step_time,end)
 
 # the flow part of CI, stage by stage in this order
 ci:
