@@ -23,6 +23,11 @@ proc read_mode_constraints {mode sdc} {
         error "constraints $mode: $sdc can't be read: $message"
     }
     puts -nonewline $text
+
+    # openroad's output capture can swallow an error of read_sdc, so a mode without clocks counts as unread
+    if {[llength [all_clocks]] == 0} {
+        error "constraints $mode: $sdc defines no clock once read"
+    }
     set faults {}
     foreach line [split $text \n] {
         set code ""
