@@ -27,6 +27,10 @@ METAL_FILL = {
     "TopMetal1": (126, 4.5, 3.0, [5.0]),
     "TopMetal2": (134, 4.5, 3.0, [5.0]),
 }
+# the kit's KLayout rule-value table asks for Metal(n):filler at least 2 um wide and 0.6 um apart, more
+# than its deck and layout rules (1.0 and 0.42 um). At those values Metal2 falls below 35 % over the die,
+# so they are laid only on request (--table-fill), to compare the densities.
+TABLE_FILL = {name: (METAL_FILL[name][0], 0.43, 0.61, [2.0]) for name in ("Metal2", "Metal3", "Metal4", "Metal5")}
 # Activ and GatPoly fill go together: a poly bar across each Activ square, ends 0.8 um over it
 ACTIV, GATPOLY = 1, 5
 FRONT_TILE = (6.0, 5.0)
@@ -157,7 +161,7 @@ def fill_squares(layout, top, name, gds_layer, free, fill_space, sizes):
     return count
 
 
-def add_fill(layout, top):
+def add_fill(layout, top, metal_fill):
     """Fill wherever a square fits clear of drawn shapes, blocked cells and the seal ring."""
     dbu = layout.dbu
     area = db.Region(top.bbox().enlarged(-int(SEAL_CLEARANCE / dbu)))
@@ -175,7 +179,7 @@ def add_fill(layout, top):
 
     # Metal2 to Metal5 are also filled between the supply buses of the pad ring's filler and corner
     # cells, and only the pads and bond pads stay empty
-    for name, (gds_layer, space, fill_space, sizes) in METAL_FILL.items():
+    for name, (gds_layer, space, fill_space, sizes) in metal_fill.items():
         if name == "Metal1":
             drawn = drawn_shapes(layout, top, gds_layer, is_cell)
             blocked = blocked_by["ring"] + blocked_by["cells"]
@@ -203,6 +207,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--table-fill", action="store_true", help="Metal2 to Metal5 fill at the rule-value table's width and space")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -211,7 +216,7 @@ def main():
     layout = merge_cells(read_def(args.def_path, args.lef), args.top, args.gds)
     top = layout.cell(args.top)
     add_seal_ring(layout, top, args.work, args.threads)
-    add_fill(layout, top)
+    add_fill(layout, top, {**METAL_FILL, **TABLE_FILL} if args.table_fill else METAL_FILL)
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False
