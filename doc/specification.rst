@@ -849,6 +849,41 @@ Decap cells fill every free row site that takes one before detailed routing,
 and plain fill cells take the sites left after it. One spare-cell group is
 placed in every 250 um square of the core.
 
+Density fill
+------------
+
+The GDS carries its own density fill in the design's top cell. Metal2 to
+Metal5 take 2 um squares and, where those do not fit, 1 um squares, 0.43 um
+from drawn metal and from each other. These are the values of the kit's DRC
+deck and of the SG13G2 layout rules (section 5.18: a fill width of 1.0 um and
+fill spaces of 0.42 um), with 0.01 um left for the 5 nm grid. The kit's
+table of rule values asks for a 2.0 um width and a 0.6 um fill space on
+these layers. A GDS filled at those values from the run 8 layout (``make
+fill-table``) failed the kit's density rules: Metal2 reached 34.43 % over the
+die against 35 %, and the lowest 800 um windows of Metal2, Metal3 and Metal5
+came to 22.87 %, 24.30 % and 24.90 % against 25 %, since the routed core
+leaves mostly narrow gaps on these layers. The fill therefore follows the
+deck's values. Metal1 fill (2 um squares, 1.0 um apart, 1.5 um from drawn
+metal), the TopMetal fill (5 um squares, 3 um apart, 4.5 um from drawn metal)
+and the Activ and GatPoly tiles meet the table's values as well.
+
+=========  =======  ==============  ===============  ===========================
+layer      die (%)  lowest window   highest window   limits, die / window (%)
+=========  =======  ==============  ===============  ===========================
+Activ      39.98    37.73           43.88            35 to 55 / 25 to 65
+GatPoly    16.95                                     at least 15
+Metal1     40.84    38.58           44.90            35 to 60 / 25 to 75
+Metal2     39.71    29.40           53.04            35 to 60 / 25 to 75
+Metal3     50.40    31.28           65.57            35 to 60 / 25 to 75
+Metal4     51.81    31.29           66.52            35 to 60 / 25 to 75
+Metal5     50.18    30.05           63.97            35 to 60 / 25 to 75
+TopMetal1  40.50                                     25 to 70
+TopMetal2  36.22                                     25 to 70
+=========  =======  ==============  ===============  ===========================
+
+The densities are those of the run 8 GDS (``make fill-density``), in the
+deck's 800 um windows at a 400 um step.
+
 Test and MBIST
 ==============
 
