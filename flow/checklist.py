@@ -332,8 +332,8 @@ def main():
     parser.add_argument("--gds", required=True, help="the GDS that the run judged")
     parser.add_argument("--gds-log", required=True, help="the GDS stage's log")
     parser.add_argument("--layout-checks", required=True, help="folder of the decap, spares and floorplan findings")
-    parser.add_argument("--density", default="", help="the kit's density table of the GDS; empty when not yet run")
-    parser.add_argument("--extra-drc", default="", help="a sign-off run folder of the extra rules; empty when not yet run")
+    parser.add_argument("--density", default="", help="the kit's density table of the GDS, empty when not yet run")
+    parser.add_argument("--extra-drc", default="", help="a sign-off run folder of the extra rules, empty when not yet run")
     parser.add_argument("--run", required=True, help="the run's number")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -367,8 +367,8 @@ def main():
     failed = [entry["item"] for entry in rows if entry["state"] == "failed"]
     open_items = [entry["item"] for entry in rows if entry["state"] in ("not yet run", "not checked")]
     verdict = f"FAIL, {', '.join(failed)}" if failed else "PASS"
-    print(f"checklist: {verdict}; {len(rows) - len(failed) - len(open_items)} met, {len(failed)} failed, "
-          f"{len(open_items)} not run or not checked; written to {args.output}")
+    print(f"checklist: {verdict}, {len(rows) - len(failed) - len(open_items)} met, {len(failed)} failed, "
+          f"{len(open_items)} not run or not checked, written to {args.output}")
     return 1 if failed else 0
 
 
