@@ -103,7 +103,7 @@ def good_inputs():
 
 
 def write_case(folder, inputs):
-    """Files as the flow and the sign-off run lay them out; the run's report lists the DEF and GDS it judged."""
+    """Files as the flow and the sign-off run lay them out. The run's report lists the DEF and GDS it judged."""
     shutil.rmtree(folder, ignore_errors=True)
     for sub in ("signoff/drc", "final", "gds", "layout"):
         (folder / sub).mkdir(parents=True)
