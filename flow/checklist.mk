@@ -4,7 +4,7 @@
 #   make doc-checklist    the table's committed copy in doc/
 #   make checklist-test   the table's generator against its bad inputs
 #
-# EXTRA_DRC_DIR names the folder of a sign-off DRC run with the kit's extra rules; until it is given,
+# EXTRA_DRC_DIR names the folder of a sign-off DRC run with the kit's extra rules. Until it is given,
 # that row reads "not yet run". DENSITY_REPORT may name another run of the kit's density deck.
 
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
