@@ -1,0 +1,197 @@
+============================
+atyrau-fdeq hand-off reports
+============================
+
+atyrau_fdeq is handed off from run 8: the flow from synthesis to the GDS at
+commit bae3984, the project's own checks on that layout and the whole
+sign-off run, which passed. The chip is the two-pass build (``NUM_MULT`` = 2)
+at 133.3 MHz in IHP SG13G2. The reports below complete the sign-off run's
+figures for the memory test, the idle power, the static IR drop and the
+tapeout checklist, and each figure names its run. The integration notes give
+the views and the pins' use.
+
+Memory test
+===========
+
+MBIST runs March C- on all eleven macros at once, through each macro's BIST
+port, with a final read pass on port B of the two-port banks (specification,
+section MBIST). The specification gives 2,823 core cycles for a run, or
+21.2 us at 7.5 ns.
+
+``make check-mbist`` simulates the final netlist with the kit's cell, pad and
+SRAM models and drives only the pins, with ``test_mode`` and ``scan_en`` low
+and the symbol pins idle. After the chip reset it writes 0x0001 to
+``MBIST_CTRL`` over SPI, reads ``MBIST_STATUS`` until the done bit is set and
+then reads ``MBIST_FAIL``, whose bits give the result of each macro. The
+check fails unless every macro passes, and also when the simulation stops
+early or a result cannot be read.
+
+.. The rows below are filled from the report of make check-mbist on the final netlist.
+
+======================================  =========  ===========  ===========  ===========  ===========
+macro                                   fail bit   algorithm    cycles       time         result
+======================================  =========  ===========  ===========  ===========  ===========
+``u_core.u_capture.u_cap0.u_macro``     0          not yet run  not yet run  not yet run  not yet run
+``u_core.u_capture.u_cap1.u_macro``     1          not yet run  not yet run  not yet run  not yet run
+``u_core.u_engine.u_bank0.u_macro``     2          not yet run  not yet run  not yet run  not yet run
+``u_core.u_engine.u_bank1.u_macro``     3          not yet run  not yet run  not yet run  not yet run
+``u_core.u_engine.u_bank2.u_macro``     4          not yet run  not yet run  not yet run  not yet run
+``u_core.u_engine.u_bank3.u_macro``     5          not yet run  not yet run  not yet run  not yet run
+``u_core.u_bin.u_spec0.u_macro``        6          not yet run  not yet run  not yet run  not yet run
+``u_core.u_bin.u_spec1.u_macro``        7          not yet run  not yet run  not yet run  not yet run
+``u_core.u_bin.u_chan.u_macro``         8          not yet run  not yet run  not yet run  not yet run
+``u_core.u_siso.u_soft0.u_macro``       9          not yet run  not yet run  not yet run  not yet run
+``u_core.u_siso.u_soft1.u_macro``       10         not yet run  not yet run  not yet run  not yet run
+======================================  =========  ===========  ===========  ===========  ===========
+
+Times are at 7.5 ns a core cycle (133.3 MHz).
+
+``make check-mbist-fault`` is the check's bad input. It runs the same test
+with a run-time copy of one macro's model in which one bit is stuck, bound to
+that macro's instance alone, so the shipped models stay untouched. It passes
+only when ``MBIST_FAIL`` names that macro and no other, which shows that a
+fault reaches the register through its own collar and does not spread to the
+others. Its result on the final netlist is entered here once it has run.
+
+Idle power
+==========
+
+Between M/H time slices ``clk`` runs and no stream arrives, and the standard
+cells must then draw at most 15 % of their power under the sustained
+workload (specification, section Clock gating). ``make check-idle-power``
+simulates the final netlist through the bench's workload, records the
+activity of two windows and computes their power at the typical corner
+(1.20 V, 25 C) in the ``func`` constraints, with parasitics extracted from
+the routed layout. The load window runs from the first burst on
+``llr_valid`` to the end of the stream, and the idle window from 2 us after
+the last burst to the next register access.
+
+=======  ===========================  ==========  =============  ========  ==============  ========  ========
+window   time (ns)                    sequential  combinational  clock     standard cells  macros    pads
+=======  ===========================  ==========  =============  ========  ==============  ========  ========
+load     126,753.9 to 274,247.1,      29.09 mW    13.86 mW       18.68 mW  61.62 mW        13.90 mW  5.91 mW
+         5 bursts
+idle     353,033.8 to 363,010.2       1.91 mW     0.04 mW        2.42 mW   4.36 mW         0.002 mW  2.39 mW
+=======  ===========================  ==========  =============  ========  ==============  ========  ========
+
+In run 8 the standard cells draw 4.36 mW between slices against 61.62 mW
+under load, 7.1 % against the limit of 15 %. Macros and pads are reported
+apart and are not part of the ratio. In the idle window the clock gates of
+every branch are closed, and what remains is the ungated clock tree and its
+flops (the sequencer, the register file, the FIFO's read side, the clock and
+reset control and the ``llr_clk`` divider).
+
+These figures are estimates. They rest on the typical corner alone, and the
+simulation switches the cells in zero time, apart from a 0.1 ns output delay
+on every flop, so glitch power is not counted. The idle window has no symbol
+clock. A front end that keeps ``sym_clk`` running between slices adds the
+power of the symbol domain's clock tree (417 sinks), which is not counted
+here.
+
+Static IR drop
+==============
+
+The sign-off run analyses the static drop of VDD and VSS on the routed power
+grid, with ideal supplies at the five pad pins of each rail on TopMetal2.
+
+======  ==========  ===============  ===========================================  ==========
+rail    worst drop  share of 1.2 V   worst point                                  limit
+======  ==========  ===============  ===========================================  ==========
+VDD     8.34 mV     0.70 %           ``clkbuf_leaf_216__000664_`` at (1,739.02,   1.6 %
+                                     1,348.97)
+VSS     7.77 mV     0.65 %           ``clkbuf_leaf_352__000667_`` at (1,791.32,   1.6 %
+                                     1,579.74)
+======  ==========  ===============  ===========================================  ==========
+
+Both figures are from run 8 and are estimates, since the power behind them
+rests on the typical corner.
+
+Power of the analysis
+---------------------
+
+The check spreads 63.1 mW over the cells of each rail, as its log states
+(total power 6.31e-02 W, 52.6 mA at 1.2 V). This is the power that the
+sign-off run's power check found for the bench's workload (run
+``test=workload``, 373.0 us, ``func`` mode, typical corner), 67.3 mW in all,
+less the pads' 4.10 mW and the 0.11 mW leakage of the decap cells, which
+the check leaves out. The check applies no factor to it.
+
+The specification sets the limit at 2 % of the supply on each rail at 1.25
+times the power of the sustained workload (section Power). Static drop is
+linear in the current, so that limit is the same as 1.6 % at the workload's
+own power, which is the bar that the sign-off check applies
+(``ir_drop_pct``). Run 8's 0.70 % on VDD at the workload's power is 0.87 % at
+1.25 times that power, against 2 %.
+
+The workload run's 63.1 mW is an average over the whole run, which includes
+the start and the read-out of the last block. The load window of the
+idle-power check, with blocks flowing, draws 75.5 mW in the standard cells
+and macros, 1.20 times that average (an estimate from another simulation of
+the same netlist), so the factor of 1.25 covers the step from the run's
+average to a sustained stream.
+
+Three passes
+------------
+
+The limit is specified for the three-pass workload, and this chip makes two
+passes (specification, section Size and the number of multipliers). With
+three passes a block takes more work from the engine, the per-bin unit and
+the SISO decoder and none more from the capture, the formatter or the
+registers. From the block schedule (specification, sections Step lengths and
+Cycle budget):
+
+==================================  =========================  =========================  =====
+unit                                two passes                 three passes               ratio
+==================================  =========================  =========================  =====
+engine, butterflies a block         4 steps of 512, 2,048      6 steps of 512, 3,072      1.50
+engine, busy cycles a block         about 3,466 (72.8 %)       about 3,685 (77.5 %)       1.06
+per-bin unit, sweep cycles          2 sweeps of 539, 1,078     3 sweeps of 539, 1,617     1.50
+SISO decoder, S step cycles         2 of about 800             3 of about 800             1.50
+==================================  =========================  =========================  =====
+
+The arithmetic and macro accesses of each unit grow with its work, 1.5 times,
+and the clock of the engine's branch with its busy cycles, 1.06 times. The
+blocks arrive at the same rate in both builds, so power grows with the work a
+block. A factor of 1.5 on the whole power of the analysis is therefore an
+upper bound, and since it scales every current alike, the drop scales with
+it exactly. Read once from the sign-off run's power of each instance, the
+engine, the per-bin unit and the SISO decoder with their macros, logic and
+clock branches draw about 55.8 mW of the 63.1 mW (88 %, by instance name and
+by the units that each unnamed cell's outputs reach). That reading was not
+rebuilt by make. Scaled by 1.5 alone, it gives a factor of 1.44.
+
+=====================================================  ==========  ==================  ==================  ======
+case                                                   power       VDD drop            VSS drop            limit
+=====================================================  ==========  ==================  ==================  ======
+run 8, two passes, the workload's power                63.1 mW     8.34 mV, 0.70 %     7.77 mV, 0.65 %     1.6 %
+three passes, the datapath's 55.8 mW times 1.5         91.1 mW     12.0 mV, 1.00 %     11.2 mV, 0.93 %     1.6 %
+three passes, all of the power times 1.5 (bound)       94.7 mW     12.5 mV, 1.04 %     11.7 mV, 0.97 %     1.6 %
+three passes, 1.25 times the load window times 1.5     141.6 mW    18.7 mV, 1.56 %     17.4 mV, 1.45 %     2 %
+=====================================================  ==========  ==================  ==================  ======
+
+Every row but the first is an estimate, scaled from run 8's drop. The datapath
+row assumes that the worst point stays where it is. At the workload's own
+power the bound leaves the three-pass drop at 1.04 % on VDD against 1.6 %, a
+margin of 1.5 times. With the load window's power and the factor of 1.25
+stacked on the bound, VDD reaches 1.56 % against 2 %. The three-pass build
+itself is neither laid out nor analysed, so its grid and cell placement may
+differ.
+
+Tapeout checklist
+=================
+
+``make checklist`` writes the table below into ``build/checklist`` from the
+whole sign-off run's report (``SIGNOFF_REPORT``), the kit's density table of
+the same run (``DENSITY_REPORT``), the GDS stage's log and the findings of the
+decap, spare-cell and floorplan checks, which it runs again on the routed
+layout. It first makes sure that the sign-off run judged the same DEF and GDS,
+and it stops on an input that is missing or cannot be read. ``make
+doc-checklist`` copies the table here. The extra DRC rules run apart, and
+their row is filled when ``EXTRA_DRC_DIR`` names that run's folder. ``make
+checklist-test`` shows the generator failing on each of its bad inputs.
+
+The density figures are each layer's share of the die, which the kit's
+density deck reports with its limits. Its window rules count among the DRC
+rules of the main deck.
+
+.. include:: checklist.rst
