@@ -346,8 +346,9 @@ open (section Closed and open). For integration these items matter:
   kit's table of rule values gives 0.6 um and a 2 um minimum width for the
   same rules, and no deck that ran reads them.
 - The kit's extra DRC rules. The whole sign-off run leaves them out, since
-  they take over an hour at this size, and they run apart on the same GDS.
-  The tapeout checklist shows their state.
+  they take over an hour at this size, so its verdict does not cover them. A
+  DRC run of its own with the extra rules found no violation of its 863 rules
+  on run 8's GDS (tapeout checklist).
 - Fill in the timing. Parasitics are extracted from the routed database,
   which does not hold the fill, so the signed-off slack leaves its
   capacitance out.
