@@ -187,7 +187,9 @@ decap, spare-cell and floorplan checks, which it runs again on the routed
 layout. It first makes sure that the sign-off run judged the same DEF and GDS,
 and it stops on an input that is missing or cannot be read. ``make
 doc-checklist`` copies the table here. The extra DRC rules run apart, and
-their row is filled when ``EXTRA_DRC_DIR`` names that run's folder. ``make
+their row is filled when ``EXTRA_DRC_DIR`` names that run's folder, as it did
+for the table below (a sign-off run of the DRC alone, with the extra rules,
+on run 8's GDS). ``make
 checklist-test`` shows the generator failing on each of its bad inputs.
 
 The density figures are each layer's share of the die, which the kit's
