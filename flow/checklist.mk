@@ -9,7 +9,7 @@
 
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 DENSITY_REPORT ?= $(wildcard $(dir $(SIGNOFF_REPORT))drc/density.log)
-EXTRA_DRC_DIR ?=
+EXTRA_DRC_DIR ?= $(wildcard build/signoff/drc_extra)
 GDS_LOG ?= $(BUILD)/gds/gds.log
 CHECKLIST_RUN ?= 8
 CHECKLIST := build/checklist/checklist.rst

@@ -1,0 +1,19 @@
+# the kit's extra DRC rules on the final GDS, which the whole sign-off run leaves out at this size
+#
+#   make drc-extra        the sign-off DRC alone, with the extra rules, into build/signoff/drc_extra
+#
+# The run uses a copy of the configuration that differs only in decks.extra_rules. It takes over an hour
+# on one core for the largest deck and about 10 GB.
+
+DRC_EXTRA_DIR := build/signoff/drc_extra
+DRC_EXTRA_CONFIG := build/signoff/$(TOP)_extra.toml
+DRC_EXTRA_THREADS ?= 2
+
+.PHONY: drc-extra
+drc-extra: $(BUILD)/gds/$(TOP).gds
+	mkdir -p build/signoff
+	{ echo 'name = "$(TOP)"'; sed 's/^extra_rules = false\b.*/extra_rules = true/' signoff/$(TOP).toml; } > $(DRC_EXTRA_CONFIG)
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_CONFIG) || { echo "drc-extra: the configuration has no extra_rules line to turn on"; exit 1; }
+	signoff run $(DRC_EXTRA_CONFIG) --only drc -j $(DRC_EXTRA_THREADS) --out $(DRC_EXTRA_DIR) > $(DRC_EXTRA_DIR).log 2>&1; \
+		status=$$?; cat $(DRC_EXTRA_DIR).log; \
+		grep -q '^PASS  drc ' $(DRC_EXTRA_DIR).log && [ $$status -eq 0 ] || { echo "drc-extra: exit $$status, drc did not pass"; exit 1; }
