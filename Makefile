@@ -183,18 +183,26 @@ $(BUILD)/gds/$(TOP).gds: $(BUILD)/gds.key
 		--top $(TOP) --work $(BUILD)/gds --threads $(ROUTE_THREADS) -o $@ > $(BUILD)/gds/gds.log 2>&1 || (tail -n 20 $(BUILD)/gds/gds.log; false)
 gds: $(BUILD)/gds/$(TOP).gds
 
-# hand-off views: the Liberty model and SPEF of each corner, every corner in a session of its own, then the
-# abstract LEF and the functional SDC. The LEF comes last, so that it stands only once every corner is written.
+# hand-off views: the Liberty model and SPEF of each corner, every corner in a session of its own, the SDC of
+# every mode, then the abstract LEF and what the models leave out of the constraints. The LEF comes last, so
+# that it stands only once every other view is written.
 VIEW_CORNERS := slow typ fast
 .PHONY: views
 $(BUILD)/views.key: FORCE | $(BUILD)/final/$(TOP).def
-	@$(call stamp,$(BUILD)/final.key flow/views.tcl $(TIMING_COMMON) $(CONSTRAINTS) --value "VIEW_CORNERS=$(VIEW_CORNERS)")
+	@$(call stamp,$(BUILD)/final.key flow/views.tcl $(TIMING_COMMON) $(CONSTRAINTS) --value "VIEW_CORNERS=$(VIEW_CORNERS)" --value "MODES=$(MODES)")
 $(BUILD)/views/$(TOP).lef: $(BUILD)/views.key
 	mkdir -p $(BUILD)/views
-	for view in $(VIEW_CORNERS) abstract; do \
-		VIEW=$$view INPUT_DIR=$(BUILD)/final MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc \
-		$(call layout,flow/views.tcl,$(BUILD)/views,views_$$view) || exit 1; \
+	rm -f $(BUILD)/views/$(TOP)*
+	for corner in $(VIEW_CORNERS); do \
+		VIEW=$$corner INPUT_DIR=$(BUILD)/final MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc \
+		$(call layout,flow/views.tcl,$(BUILD)/views,views_$$corner) || exit 1; \
 	done
+	for mode in $(MODES); do \
+		VIEW=sdc INPUT_DIR=$(BUILD)/final MODE=$$mode SDC=constraints/$$mode.sdc \
+		$(call layout,flow/views.tcl,$(BUILD)/views,views_sdc_$$mode) || exit 1; \
+	done
+	VIEW=abstract INPUT_DIR=$(BUILD)/final MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc \
+		$(call layout,flow/views.tcl,$(BUILD)/views,views_abstract)
 views: $(BUILD)/views/$(TOP).lef
 
 # routed layout picture
