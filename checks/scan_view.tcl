@@ -254,7 +254,7 @@ foreach entry $chains {
     incr chain
 }
 foreach text $faults { puts $view "# fault: $text" }
-puts $view "# chain position instance edge inverted"
+puts $view "# chain position instance edge inverted: edge is that of clk at the flop with test_mode high, inverted the polarity from scan_in"
 foreach line $lines { puts $view $line }
 puts $view "# end"
 close $view
