@@ -4,7 +4,9 @@
 #   make ci      the whole sequence above, as CI runs it      (NUM_MULT=3 builds the three-multiplier variant)
 #   make cts | groute | droute | final | gds | picture-final     the clock tree and the routed chip, stage by stage
 #   make views   the hand-off views of the routed chip: abstract LEF, Liberty and SPEF of each corner, SDC
-#   make signoff the whole flow from a clean checkout to the GDS, then the whole sign-off run
+#   make handoff the GDS, views, final netlist and scan chain order in one folder, with their sums
+#   make signoff the whole flow from a clean checkout to the hand-off, the own checks, the whole sign-off run,
+#                then the hand-off held against the run
 #
 # Each stage writes into build/flow/mult$(NUM_MULT) and is redone only when the content of one of its inputs changes.
 
@@ -214,21 +216,23 @@ picture-final: $(BUILD)/final/routed.png
 doc-picture: $(BUILD)/final/routed.png
 	convert $< -resize 900x900 -colors 128 doc/pictures/routed.png
 
-# everything from a clean checkout to the GDS, the project's own checks, then the whole sign-off run
-# each step prints its start time, for the run record
+# everything from a clean checkout to the hand-off folder, the project's own checks, the whole sign-off run,
+# then the view check, which holds the handed-off GDS to the run's report. Each step prints its start time.
 step_time = @echo "step $(1) starts at $$(date -u +%H:%M:%S)"
 signoff:
 	$(call step_time,place)
 	$(MAKE) place
 	$(call step_time,gds)
 	$(MAKE) gds
-	$(call step_time,views)
-	$(MAKE) views
+	$(call step_time,handoff)
+	$(MAKE) handoff
 	$(call step_time,own-checks)
-	$(MAKE) own-checks check-views
+	$(MAKE) own-checks
 	$(call step_time,signoff)
 	mkdir -p build/signoff
 	signoff run signoff/$(TOP).toml -j $(ROUTE_THREADS) --record --out build/signoff/$(TOP)
+	$(call step_time,check-views)
+	$(MAKE) check-views
 	$(call step_time,end)
 
 # the flow part of CI, stage by stage in this order
