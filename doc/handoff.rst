@@ -24,25 +24,26 @@ and the symbol pins idle. After the chip reset it writes 0x0001 to
 ``MBIST_CTRL`` over SPI, reads ``MBIST_STATUS`` until the done bit is set and
 then reads ``MBIST_FAIL``, whose bits give the result of each macro. The
 check fails unless every macro passes, and also when the simulation stops
-early or a result cannot be read.
+early or a result cannot be read. In run 9 every macro passed, with the
+figures below from the check's report. The run took 2,827.7 core cycles
+(21.21 us) from the write of ``MBIST_CTRL`` to the done interrupt, and ended
+with ``MBIST_STATUS`` 0x0002 and ``MBIST_FAIL`` 0x0000.
 
-.. The rows below are filled from the report of make check-mbist on the final netlist.
-
-======================================  =========  ===========  ===========  ===========  ===========
-macro                                   fail bit   algorithm    cycles       time         result
-======================================  =========  ===========  ===========  ===========  ===========
-``u_core.u_capture.u_cap0.u_macro``     0          not yet run  not yet run  not yet run  not yet run
-``u_core.u_capture.u_cap1.u_macro``     1          not yet run  not yet run  not yet run  not yet run
-``u_core.u_engine.u_bank0.u_macro``     2          not yet run  not yet run  not yet run  not yet run
-``u_core.u_engine.u_bank1.u_macro``     3          not yet run  not yet run  not yet run  not yet run
-``u_core.u_engine.u_bank2.u_macro``     4          not yet run  not yet run  not yet run  not yet run
-``u_core.u_engine.u_bank3.u_macro``     5          not yet run  not yet run  not yet run  not yet run
-``u_core.u_bin.u_spec0.u_macro``        6          not yet run  not yet run  not yet run  not yet run
-``u_core.u_bin.u_spec1.u_macro``        7          not yet run  not yet run  not yet run  not yet run
-``u_core.u_bin.u_chan.u_macro``         8          not yet run  not yet run  not yet run  not yet run
-``u_core.u_siso.u_soft0.u_macro``       9          not yet run  not yet run  not yet run  not yet run
-``u_core.u_siso.u_soft1.u_macro``       10         not yet run  not yet run  not yet run  not yet run
-======================================  =========  ===========  ===========  ===========  ===========
+===================================  ========  =========  =========  ======  ==============  ======  =========  ======  =============
+macro                                fail bit  type       algorithm  writes  reads           cycles  time (us)  result  fault run
+===================================  ========  =========  =========  ======  ==============  ======  =========  ======  =============
+``u_core.u_capture.u_cap0.u_macro``  0         1P 256x64  March C-   1,280   1,536 A         2,816   21.12      pass    pass
+``u_core.u_capture.u_cap1.u_macro``  1         1P 256x64  March C-   1,280   1,536 A         2,816   21.12      pass    pass
+``u_core.u_engine.u_bank0.u_macro``  2         2P 256x32  March C-   1,280   1,280 A, 256 B  2,816   21.12      pass    pass
+``u_core.u_engine.u_bank1.u_macro``  3         2P 256x32  March C-   1,280   1,280 A, 256 B  2,816   21.12      pass    pass
+``u_core.u_engine.u_bank2.u_macro``  4         2P 256x32  March C-   1,280   1,280 A, 256 B  2,816   21.12      pass    fail, 3 reads
+``u_core.u_engine.u_bank3.u_macro``  5         2P 256x32  March C-   1,280   1,280 A, 256 B  2,816   21.12      pass    pass
+``u_core.u_bin.u_spec0.u_macro``     6         1P 256x64  March C-   1,280   1,536 A         2,816   21.12      pass    pass
+``u_core.u_bin.u_spec1.u_macro``     7         1P 256x64  March C-   1,280   1,536 A         2,816   21.12      pass    pass
+``u_core.u_bin.u_chan.u_macro``      8         1P 256x64  March C-   1,280   1,536 A         2,816   21.12      pass    pass
+``u_core.u_siso.u_soft0.u_macro``    9         1P 256x32  March C-   1,280   1,536 A         2,816   21.12      pass    pass
+``u_core.u_siso.u_soft1.u_macro``    10        1P 256x32  March C-   1,280   1,536 A         2,816   21.12      pass    pass
+===================================  ========  =========  =========  ======  ==============  ======  =========  ======  =============
 
 Times are at 7.5 ns a core cycle (133.3 MHz).
 
@@ -51,7 +52,10 @@ with a run-time copy of one macro's model in which one bit is stuck, bound to
 that macro's instance alone, so the shipped models stay untouched. It passes
 only when ``MBIST_FAIL`` names that macro and no other, which shows that a
 fault reaches the register through its own collar and does not spread to the
-others. Its result on the final netlist is entered here once it has run.
+others. In run 9 bit 17 of word 90 of ``u_core.u_engine.u_bank2.u_macro``
+read 1 on port A. The test read that bit wrongly 3 times, and ended with
+``MBIST_STATUS`` 0x0006 (done and fail) and ``MBIST_FAIL`` 0x0010, bit 4
+alone, so the check passed (column fault run).
 
 Idle power
 ==========

@@ -325,15 +325,36 @@ SDC                 ``func``, ``mbist``, ``scan_capture``,  the constraints as s
                     ``scan_shift``
 ==================  ======================================  ===============================================
 
-The Liberty models are written from the ``func`` constraints. Exceptions that
-name their end points with ``-to`` or ``-through`` do not reach the models.
-In the constraints these are the multicycle paths from ``clk`` to
-``llr_valid`` and ``llr_data`` and the 15 ns bound on ``irq``, so an
-integration that times the die from its Liberty models must apply them
-itself.
+The Liberty models are written from the ``func`` constraints and time that
+mode alone. They keep the false paths that name only a start point, and they
+carry no generated clock, no maximum or minimum delay and no exception given
+with ``-to`` or ``-through``. ``make handoff`` writes the commands that the
+models leave out into ``atyrau_fdeq_model_exceptions.sdc``, and ``make
+check-views`` writes the slow model again without them and finds it
+unchanged. A top level that times the die from its models must apply these
+constraints to the pins of the chip's instance:
 
-**To be completed at integration:** what the Liberty models leave out, as the
-note that ``make handoff`` writes beside the views states it.
+=====================================  ==========================================  =============================================
+constraint                             paths                                       reason
+=====================================  ==========================================  =============================================
+generated clock ``llr_clk``            ``clk`` divided by 8, at the ``llr_clk``    the LLR port's clock, forwarded with its data
+                                       pin
+multicycle, setup 8 (start), hold 7    ``clk`` to ``llr_data[9:0]`` and            the LLR outputs change only on the core edge
+                                       ``llr_valid``                               that raises ``llr_clk``
+maximum delay 7.5 ns, clock latency    ``clk`` to and from ``spi_sck`` and         the crossings go through synchronizers and
+ignored, with hold false paths         ``sym_clk``                                 held words, whose bits must arrive within a
+                                                                                   core cycle of each other
+maximum delay 7.5 ns, clock latency    from ``rst_n``                              the reset is released through the
+ignored                                                                            synchronizers
+maximum delay 20 ns                    from ``scan_in[3:0]``                       the flops ignore scan data while ``scan_en``
+                                                                                   is low, and the scan modes time these inputs
+maximum delay 15 ns, hold false path   to ``irq``                                  the host samples the level asynchronously
+=====================================  ==========================================  =============================================
+
+A port named in these commands stands for the instance pin of the same name.
+Where the top times a path on to a receiver, ``-to`` such a pin becomes
+``-through`` it. The ``mbist``, ``scan_capture`` and ``scan_shift`` modes
+have no model, and their SDC files hold the constraints as signed off.
 
 Not signed off
 ==============
