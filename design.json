@@ -94,6 +94,7 @@
    "+test=sync +passes=2",
    "+test=regs +passes=2",
    "+test=mbist +passes=2",
+   "+test=reset_mbist +passes=2",
    "+test=phase +passes=2"
   ]
  },

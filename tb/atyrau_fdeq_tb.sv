@@ -199,6 +199,7 @@ module atyrau_fdeq_tb;
       "sync": run_sync();
       "regs": run_regs();
       "mbist": run_mbist();
+      "reset_mbist": run_reset_mbist();
       "phase": run_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

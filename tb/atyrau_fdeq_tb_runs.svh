@@ -857,3 +857,71 @@
     play_blocks(blocks, "after MBIST");
     check_counters(1'b0, "mbist");
   endtask
+
+  // chip reset in the middle of an MBIST run. Every collar drives its macro's BIST pins until the
+  // reset, and u_spec0's expected data is inverted so that its sticky fail bit is set by then.
+  localparam int SPEC0_MACRO = 6;
+
+  task automatic run_reset_mbist();
+    int reset_cycles[3];
+    int blocks;
+    realtime start_edge;
+    real cycles;
+    string what;
+    reset_cycles = '{900, 1900, 2700};
+    load_case("workload");
+    blocks = (expected_blocks > 2) ? 2 : expected_blocks;
+    set_watchdog(4.0 * (lines_for_blocks(blocks) * SYM_PERIOD + 6.0 * BLOCK_PERIOD + 2.0 * MBIST_CYCLES * clk_period));
+    chip_reset();
+    configure();
+
+    foreach (reset_cycles[trial]) begin
+      what = $sformatf("chip reset %0d cycles into MBIST", reset_cycles[trial]);
+      reg_write(REG_IRQ_ENABLE, IRQ_MBIST_DONE);
+      reg_write(REG_MBIST_CTRL, MBIST_INV_EN | 16'(SPEC0_MACRO << 4) | MBIST_START);
+      start_edge = last_sck_edge;
+
+      // the run is under way and u_spec0 has failed
+      wait_until(start_edge + reset_cycles[trial] * clk_period - 2.0 * FRAME_TIME - 100.0, what);
+      reg_expect(REG_MBIST_STATUS, MBIST_BUSY | MBIST_FAILED, 16'h0007, {what, ": MBIST_STATUS before the reset"});
+      reg_expect(REG_MBIST_FAIL, 16'(1 << SPEC0_MACRO), 16'h07FF, {what, ": MBIST_FAIL before the reset"});
+      wait_until(start_edge + reset_cycles[trial] * clk_period, what);
+
+      chip_reset_assert();
+      repeat (24) @(posedge clk);
+      check_reset_outputs();
+      chip_reset_release();
+
+      // idle memory test and no interrupt, also after the interrupted run would have ended
+      reg_expect(REG_ID, CHIP_ID, 16'hFFFF, {what, ": first frame"});
+      reg_expect(REG_MBIST_STATUS, 16'h0000, 16'hFFFF, {what, ": MBIST_STATUS"});
+      reg_expect(REG_MBIST_FAIL, 16'h0000, 16'hFFFF, {what, ": MBIST_FAIL"});
+      reg_expect(REG_MBIST_CTRL, 16'h0000, 16'hFFFF, {what, ": MBIST_CTRL"});
+      reg_expect(REG_STATUS, 16'h0000, 16'h003F, {what, ": STATUS"});
+      reg_expect(REG_IRQ_STATUS, 16'h0000, 16'h000F, {what, ": IRQ_STATUS"});
+      reg_write(REG_IRQ_ENABLE, IRQ_MBIST_DONE);
+      if ($realtime < start_edge + (MBIST_CYCLES + 64) * clk_period) begin
+        #(start_edge + (MBIST_CYCLES + 64) * clk_period - $realtime);
+      end
+      if (irq !== 1'b0) begin
+        fail({what, ": irq high after the reset"});
+      end
+      reg_expect(REG_IRQ_STATUS, 16'h0000, 16'h000F, {what, ": IRQ_STATUS once the run would have ended"});
+      reg_expect(REG_MBIST_STATUS, 16'h0000, 16'hFFFF, {what, ": MBIST_STATUS once the run would have ended"});
+
+      // blocks through the macros once more
+      configure();
+      play_blocks(blocks, what);
+      check_counters(1'b0, what);
+    end
+
+    // whole runs after the last reset
+    reg_write(REG_IRQ_STATUS, 16'h000F);
+    reg_write(REG_IRQ_ENABLE, IRQ_MBIST_DONE);
+    mbist_run(MBIST_INV_EN | 16'(SPEC0_MACRO << 4), 16'h0000, cycles, "MBIST with u_spec0 inverted after a chip reset during MBIST");
+    reg_expect(REG_MBIST_STATUS, MBIST_DONE | MBIST_FAILED, 16'h0007, "MBIST with u_spec0 inverted after a chip reset during MBIST");
+    reg_expect(REG_MBIST_FAIL, 16'(1 << SPEC0_MACRO), 16'h07FF, "MBIST with u_spec0 inverted after a chip reset during MBIST: fail bits");
+    mbist_run(16'h0000, 16'h0000, cycles, "MBIST after a chip reset during MBIST");
+    reg_expect(REG_MBIST_STATUS, MBIST_DONE, 16'h0007, "MBIST after a chip reset during MBIST");
+    reg_expect(REG_MBIST_FAIL, 16'h0000, 16'h07FF, "MBIST after a chip reset during MBIST: fail bits");
+  endtask
