@@ -82,8 +82,10 @@ and pad supplies. A board brings the chip up as follows:
    and ``sym_valid`` low while VDD and IOVDD come up.
 2. Start ``clk``, and ``sym_clk`` if the front end runs, once the supplies
    are stable, and keep ``rst_n`` low for at least 24 cycles of ``clk`` after
-   that. ``clk`` must run during the reset, because the MBIST collars' enable
-   flops have no reset and take their value from reset flops on its edges.
+   that. ``clk`` must run during the reset, since every gated branch passes
+   its edges while its own reset is asserted, so that the branch's flops
+   leave the reset in a known state (specification, section "Clock
+   gating").
    The four-state check of the final netlist (``make check-four-state``)
    holds ``rst_n`` low for 24 cycles of both running clocks, from unknown
    register states, and a shorter reset has not been verified.
