@@ -220,6 +220,8 @@ def main():
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False
+    # no dates in the library and cell headers, so that the same layout gives the same file
+    options.gds2_write_timestamps = False
     layout.write(args.output, options)
     log(f"wrote {args.output}")
 
