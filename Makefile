@@ -174,14 +174,19 @@ $(BUILD)/final/$(TOP).def: $(BUILD)/final.key
 	$(call layout_stage,flow/final.tcl,$(BUILD)/droute,$(BUILD)/final,final)
 final: $(BUILD)/final/$(TOP).def
 
-# GDS: the kit's cells, macros, pads and bond pads, seal ring and density fill
+# GDS: the kit's cells, macros, pads and bond pads, seal ring and density fill. The fill keeps further
+# from the nets of the setup paths that the routed chip times within fill_net_slack, in each mode with setup paths.
+FILL_NET_MODES := func mbist
 $(BUILD)/gds.key: FORCE | $(BUILD)/final/$(TOP).def
-	@$(call stage_stamp,$(BUILD)/final.key flow/gds.py $(LEFS))
+	@$(call stage_stamp,$(BUILD)/final.key flow/gds.py flow/fill_nets.tcl $(TIMING_COMMON) $(CONSTRAINTS) $(LEFS) --value "FILL_NET_MODES=$(FILL_NET_MODES)")
 $(BUILD)/gds/$(TOP).gds: $(BUILD)/gds.key
-	mkdir -p $(BUILD)/gds
+	rm -rf $(BUILD)/gds && mkdir -p $(BUILD)/gds
+	for mode in $(FILL_NET_MODES); do \
+		MODE=$$mode SDC=constraints/$$mode.sdc $(call layout_stage,flow/fill_nets.tcl,$(BUILD)/final,$(BUILD)/gds,fill_nets_$$mode) || exit 1; \
+	done
 	python3 flow/gds.py --def $(BUILD)/final/$(TOP).def --lef $(LEFS) $(PLATFORM)/lef/bondpad_70x70.lef \
 		--gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
-		$(foreach m,$(MACROS),$(call macro_view,gds/$(m).gds)) \
+		$(foreach m,$(MACROS),$(call macro_view,gds/$(m).gds)) --clear-nets $(foreach mode,$(FILL_NET_MODES),$(BUILD)/gds/fill_nets_$(mode).txt) \
 		--top $(TOP) --work $(BUILD)/gds --threads $(ROUTE_THREADS) -o $@ > $(BUILD)/gds/gds.log 2>&1 || (tail -n 20 $(BUILD)/gds/gds.log; false)
 gds: $(BUILD)/gds/$(TOP).gds
 
@@ -217,7 +222,8 @@ doc-picture: $(BUILD)/final/routed.png
 	convert $< -resize 900x900 -colors 128 doc/pictures/routed.png
 
 # everything from a clean checkout to the hand-off folder, the project's own checks, the whole sign-off run,
-# then the view check, which holds the handed-off GDS to the run's report. Each step prints its start time.
+# then what reads the run's folder: the view check, which holds the handed-off GDS to the run's report, the
+# timing with the metal fill and the worst-path tables. Each step prints its start time.
 step_time = @echo "step $(1) starts at $$(date -u +%H:%M:%S)"
 signoff:
 	$(call step_time,place)
@@ -233,6 +239,10 @@ signoff:
 	signoff run signoff/$(TOP).toml -j $(ROUTE_THREADS) --record --out build/signoff/$(TOP)
 	$(call step_time,check-views)
 	$(MAKE) check-views
+	$(call step_time,fill-timing)
+	$(MAKE) fill-timing
+	$(call step_time,worst-paths)
+	$(MAKE) worst-paths
 	$(call step_time,end)
 
 # the flow part of CI, stage by stage in this order

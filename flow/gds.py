@@ -31,6 +31,11 @@ METAL_FILL = {
 # than its deck and layout rules (1.0 and 0.42 um). At those values Metal2 falls below 35 % over the die,
 # so they are laid only on request (--table-fill), to compare the densities.
 TABLE_FILL = {name: (METAL_FILL[name][0], 0.43, 0.61, [2.0]) for name in ("Metal2", "Metal3", "Metal4", "Metal5")}
+# fill keeps further from the nets that --clear-nets lists (the setup paths within the fill's margin):
+# this far from their wires on the same layer, and this far beside them on the layers above and below
+CLEAR_SPACE = 2.0
+CLEAR_BESIDE = 1.0
+METAL_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 # Activ and GatPoly fill go together: a poly bar across each Activ square, ends 0.8 um over it
 ACTIV, GATPOLY = 1, 5
 FRONT_TILE = (6.0, 5.0)
@@ -119,6 +124,23 @@ def drawn_shapes(layout, top, gds_layer, skip):
     return db.Region(shapes)
 
 
+def net_shapes(layout, top, gds_layer, nets):
+    """Wires of the listed nets on a layer of the top cell, found by the net name that the DEF gave them."""
+    index = layout.find_layer(gds_layer, 0)
+    region = db.Region()
+    if index is None or not nets:
+        return region
+    listed = {}
+    for shape in top.shapes(index).each():
+        if not shape.prop_id:
+            continue
+        if shape.prop_id not in listed:
+            listed[shape.prop_id] = any(value in nets for key, value in layout.properties(shape.prop_id) if key == 1)
+        if listed[shape.prop_id]:
+            region.insert(shape.polygon)
+    return region.merged()
+
+
 def fill_cell(layout, name, shapes):
     cell = layout.create_cell(name)
     for (gds_layer, box) in shapes:
@@ -161,8 +183,8 @@ def fill_squares(layout, top, name, gds_layer, free, fill_space, sizes):
     return count
 
 
-def add_fill(layout, top, metal_fill):
-    """Fill wherever a square fits clear of drawn shapes, blocked cells and the seal ring."""
+def add_fill(layout, top, metal_fill, clear_nets):
+    """Fill wherever a square fits clear of drawn shapes, blocked cells, the listed nets and the seal ring."""
     dbu = layout.dbu
     area = db.Region(top.bbox().enlarged(-int(SEAL_CLEARANCE / dbu)))
     is_macro = lambda cell: cell.name.startswith("RM_IHPSG13")
@@ -177,6 +199,10 @@ def add_fill(layout, top, metal_fill):
     }
     log("cell outlines read")
 
+    clear = {name: net_shapes(layout, top, metal_fill[name][0], clear_nets) for name in METAL_ORDER}
+    if clear_nets:
+        log(f"{len(clear_nets)} nets kept clear: " + ", ".join(f"{name} {clear[name].area() * dbu * dbu / 1e6:.4f} mm2" for name in METAL_ORDER))
+
     # Metal2 to Metal5 are also filled between the supply buses of the pad ring's filler and corner
     # cells, and only the pads and bond pads stay empty
     for name, (gds_layer, space, fill_space, sizes) in metal_fill.items():
@@ -190,6 +216,11 @@ def add_fill(layout, top, metal_fill):
             drawn = drawn_shapes(layout, top, gds_layer, lambda cell: is_pad(cell) or is_macro(cell))
             blocked = blocked_by["pads"] + blocked_by["macros"]
         free = area - (drawn + blocked).sized(int(round((space - fill_space / 2) / dbu)))
+        level = METAL_ORDER.index(name)
+        beside = [clear[other] for other in METAL_ORDER[max(level - 1, 0):level + 2] if other != name]
+        free -= clear[name].sized(int(round((max(CLEAR_SPACE, space) - fill_space / 2) / dbu)))
+        for region in beside:
+            free -= region.sized(int(round(max(CLEAR_BESIDE - fill_space / 2, 0.0) / dbu)))
         count = fill_squares(layout, top, name, gds_layer, free, fill_space, sizes)
         log(f"{name}: {count} fill squares")
 
@@ -208,6 +239,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--table-fill", action="store_true", help="Metal2 to Metal5 fill at the rule-value table's width and space")
+    parser.add_argument("--clear-nets", nargs="*", default=[], help="files of net names that the fill keeps further from")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -216,7 +248,11 @@ def main():
     layout = merge_cells(read_def(args.def_path, args.lef), args.top, args.gds)
     top = layout.cell(args.top)
     add_seal_ring(layout, top, args.work, args.threads)
-    add_fill(layout, top, {**METAL_FILL, **TABLE_FILL} if args.table_fill else METAL_FILL)
+    clear_nets = set()
+    for path in args.clear_nets:
+        with open(path) as names:
+            clear_nets.update(line.strip().replace("\\", "") for line in names if line.strip())
+    add_fill(layout, top, {**METAL_FILL, **TABLE_FILL} if args.table_fill else METAL_FILL, clear_nets)
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False
