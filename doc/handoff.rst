@@ -2,9 +2,10 @@
 atyrau-fdeq hand-off reports
 ============================
 
-atyrau_fdeq is handed off from run 8: the flow from synthesis to the GDS at
-commit bae3984, the project's own checks on that layout and the whole
-sign-off run, which passed. The chip is the two-pass build (``NUM_MULT`` = 2)
+atyrau_fdeq is handed off from run 9: one call of ``make signoff`` on a
+clean clone of commit 1c6f89e, with the flow from synthesis to the GDS, the
+project's own checks on that layout and the whole sign-off run, which
+passed, as did the release run on the same build. The chip is the two-pass build (``NUM_MULT`` = 2)
 at 133.3 MHz in IHP SG13G2. The reports below complete the sign-off run's
 figures for the memory test, the idle power, the static IR drop and the
 tapeout checklist, and each figure names its run. The integration notes give
@@ -78,7 +79,7 @@ load     126,753.9 to 274,247.1,      29.09 mW    13.86 mW       18.68 mW  61.62
 idle     353,033.8 to 363,010.2       1.91 mW     0.04 mW        2.42 mW   4.36 mW         0.002 mW  2.39 mW
 =======  ===========================  ==========  =============  ========  ==============  ========  ========
 
-In run 8 the standard cells draw 4.36 mW between slices against 61.62 mW
+In run 9 the standard cells draw 4.36 mW between slices against 61.62 mW
 under load, 7.1 % against the limit of 15 %. Macros and pads are reported
 apart and are not part of the ratio. In the idle window the clock gates of
 every branch are closed, and what remains is the ungated clock tree and its
@@ -107,7 +108,7 @@ VSS     7.77 mV     0.65 %           ``clkbuf_leaf_352__000667_`` at (1,791.32, 
                                      1,579.74)
 ======  ==========  ===============  ===========================================  ==========
 
-Both figures are from run 8 and are estimates, since the power behind them
+Both figures are from run 9 and are estimates, since the power behind them
 rests on the typical corner.
 
 Power of the analysis
@@ -124,7 +125,7 @@ The specification sets the limit at 2 % of the supply on each rail at 1.25
 times the power of the sustained workload (section Power). Static drop is
 linear in the current, so that limit is the same as 1.6 % at the workload's
 own power, which is the bar that the sign-off check applies
-(``ir_drop_pct``). Run 8's 0.70 % on VDD at the workload's power is 0.87 % at
+(``ir_drop_pct``). Run 9's 0.70 % on VDD at the workload's power is 0.87 % at
 1.25 times that power, against 2 %.
 
 The workload run's 63.1 mW is an average over the whole run, which includes
@@ -167,13 +168,13 @@ rebuilt by make. Scaled by 1.5 alone, it gives a factor of 1.44.
 =====================================================  ==========  ==================  ==================  ======
 case                                                   power       VDD drop            VSS drop            limit
 =====================================================  ==========  ==================  ==================  ======
-run 8, two passes, the workload's power                63.1 mW     8.34 mV, 0.70 %     7.77 mV, 0.65 %     1.6 %
+run 9, two passes, the workload's power                63.1 mW     8.34 mV, 0.70 %     7.77 mV, 0.65 %     1.6 %
 three passes, the datapath's 55.8 mW times 1.5         91.1 mW     12.0 mV, 1.00 %     11.2 mV, 0.93 %     1.6 %
 three passes, all of the power times 1.5 (bound)       94.7 mW     12.5 mV, 1.04 %     11.7 mV, 0.97 %     1.6 %
 three passes, 1.25 times the load window times 1.5     141.6 mW    18.7 mV, 1.56 %     17.4 mV, 1.45 %     2 %
 =====================================================  ==========  ==================  ==================  ======
 
-Every row but the first is an estimate, scaled from run 8's drop. The datapath
+Every row but the first is an estimate, scaled from run 9's drop. The datapath
 row assumes that the worst point stays where it is. At the workload's own
 power the bound leaves the three-pass drop at 1.04 % on VDD against 1.6 %, a
 margin of 1.5 times. With the load window's power and the factor of 1.25
@@ -193,8 +194,7 @@ and it stops on an input that is missing or cannot be read. ``make
 doc-checklist`` copies the table here. The extra DRC rules run apart, and
 their row is filled when ``EXTRA_DRC_DIR`` names that run's folder, as it did
 for the table below (a sign-off run of the DRC alone, with the extra rules,
-on run 8's GDS). ``make
-checklist-test`` shows the generator failing on each of its bad inputs.
+on run 9's GDS, ``make drc-extra``). ``make checklist-test`` shows the generator failing on each of its bad inputs.
 
 The density figures are each layer's share of the die, which the kit's
 density deck reports with its limits. Its window rules count among the DRC

@@ -8,8 +8,8 @@ from the front-end demodulator on ``sym_clk``, runs its core on ``clk`` at
 133.3 MHz, is set up and read by a host over SPI, and forwards its LLRs to
 the M/H decoder with ``llr_clk``. These notes give what the package, the
 board and the tester need beyond the interface specification, which holds the
-ports, protocols and registers. Layout figures are those of run 8, the
-signed-off layout.
+ports, protocols and registers. Layout figures are those of run 9, the
+signed-off layout of release 1.0.
 
 Pads and supplies
 =================
@@ -146,12 +146,12 @@ stands beside that pad. ``llr_valid`` and ``llr_data`` are launched by the
 core edge that raises ``llr_clk``, and the M/H decoder samples them on the
 next rising edge of ``llr_clk``, one period later (interface specification,
 section LLR output). At the pins the data therefore changes shortly after
-each rising edge of ``llr_clk`` and stays stable up to the next. In run 8's
+each rising edge of ``llr_clk`` and stays stable up to the next. In run 9's
 sign-off timing, into the 10 pF board load, the LLR outputs keep 1.21 ns of
 hold slack at the fast corner and 26.69 ns of setup slack at the slow corner.
 With the 50 ps hold and 0.23 ns setup uncertainty this places each change
 between about 1.3 ns (fast corner) and 6.1 ns (slow corner) after the rising
-edge of ``llr_clk`` at its pin. The own clock check of run 8 puts that edge
+edge of ``llr_clk`` at its pin. The own clock check of run 9 puts that edge
 7.99 to 8.88 ns after the ``clk`` edge at its pin at the slow corner, and
 3.45 to 3.83 ns after it at the fast corner.
 
@@ -167,7 +167,7 @@ a board load of 10 pF, and every input is timed with a 1.0 ns transition at
 its pin. The output pad's delay tables end at 15 pF, above the load that the
 chip was signed off with. The kit lists a lower capacitance limit for the
 pad, which the sign-off run waives for the 18 output pads that face the
-board. Run 8 met every budget below at the slow, typical and fast corners.
+board. Run 9 met every budget below at the slow, typical and fast corners.
 
 Symbol input
 ------------
@@ -244,7 +244,7 @@ Scan
 ----
 
 Every flop except the spare cells' lies on one of four chains, from
-``scan_in[i]`` to ``scan_out[i]``. In run 8 the chains hold 2,803, 2,804,
+``scan_in[i]`` to ``scan_out[i]``. In run 9 the chains hold 2,803, 2,804,
 2,803 and 2,803 flops, and chain 0 starts with the twelve falling-edge flops
 of the symbol capture. The scan modes use these pins:
 
@@ -266,7 +266,7 @@ A full load or unload takes 2,804 shift cycles, the longest chain, or
 on-chip clock controller, so the scan test is a stuck-at test. The chain
 order file that ``make handoff`` writes beside the final netlist gives, for
 each chain, every flop's position, instance and clock edge. The own scan
-check of run 8 (``make check-scan-shift``) shifted a pattern through every
+check of run 9 (``make check-scan-shift``) shifted a pattern through every
 chain of the final netlist and saw every bit leave after its chain's length.
 The project writes no test patterns and gives no fault coverage.
 
@@ -361,20 +361,23 @@ have no model, and their SDC files hold the constraints as signed off.
 Not signed off
 ==============
 
-The whole sign-off run of run 8 passed, and the README lists what remains
-open (section Closed and open). For integration these items matter:
+The whole sign-off run of run 9 and its release run passed, and the README
+lists what remains open (section Closed and open). For integration these
+items matter:
 
-- Density fill rule values. The fill keeps 0.42 um from drawn metal and
-  between its squares, the spaces of the kit's deck and fill script. The
+- Density fill rule values. The fill keeps 0.43 um from drawn metal and
+  between its squares, the spaces of the kit's deck and layout rules. The
   kit's table of rule values gives 0.6 um and a 2 um minimum width for the
-  same rules, and no deck that ran reads them.
+  same rules, and a fill at those values fails density (specification,
+  section Density fill).
 - The kit's extra DRC rules. The whole sign-off run leaves them out, since
-  they take over an hour at this size, so its verdict does not cover them. A
-  DRC run of its own with the extra rules found no violation of its 863 rules
-  on run 8's GDS (tapeout checklist).
-- Fill in the timing. Parasitics are extracted from the routed database,
-  which does not hold the fill, so the signed-off slack leaves its
-  capacitance out.
+  they take over an hour at this size. A DRC run of its own with the extra
+  rules on run 9's GDS found no violation (tapeout checklist).
+- Fill in the timing. The sign-off extraction reads the routed database,
+  which holds no fill. The project's fill timing, with the fill as grounded
+  metal, puts setup at +0.104 ns at the slow corner and hold at +0.110 ns at
+  the fast corner (run 9). The fill keeps clear of the nets of the
+  near-critical setup paths.
 - The inside of the kit's macros, pads and bond pads. DRC and LVS take them
   as boxes, and 841 DRC markers where a bond pad meets its pad cell are not
   counted. The antenna check does not see the inputs of the bond pads and
@@ -384,7 +387,8 @@ open (section Closed and open). For integration these items matter:
   the figures are estimates. The IR check leaves out the pads' own current
   and does not analyse IOVDD and IOVSS.
 - Equivalence. The routed netlist is proved equal to the synthesized one and
-  to the RTL with ``scan_en`` low, without ``scan_out``. Against the RTL, 554
+  to the RTL with ``scan_en`` low, without ``scan_out``. Against the RTL
+(``make equiv``, on the placed netlist), 554
   of 36,601 compare points rest on 64 random runs of 20,000 cycles rather
   than on a proof.
 - Six mutants survive the bench. For each, an argument that no input

@@ -867,21 +867,36 @@ deck's values. Metal1 fill (2 um squares, 1.0 um apart, 1.5 um from drawn
 metal), the TopMetal fill (5 um squares, 3 um apart, 4.5 um from drawn metal)
 and the Activ and GatPoly tiles meet the table's values as well.
 
+The sign-off extraction reads the routed database, which holds no fill.
+Counted as grounded metal, the fill adds 10.6 % to the capacitance of all
+nets, and on run 9's layout it took 0.184 ns from the worst setup path at the
+slow corner, leaving it at -0.052 ns. The worst path's nets gained up to
+66 fF, a third of it from Metal5 fill and most of the rest from Metal3,
+Metal4 and TopMetal1 (``make fill-timing-layers``). The fill therefore keeps
+clear of the nets of every setup path that the routed chip times within
+0.7 ns in the ``func`` and ``mbist`` modes (``fill_net_slack``, 2,583 nets
+in run 9). On each metal layer it stays 2 um from their wires, and it keeps
+1 um beside them on the layers directly above and below, so that no square
+lies over or under them. With this keep-out the fill costs 0.028 ns of setup
+slack and adds 0.014 ns of hold slack (section Timing with fill in the run 9
+record). It lowers each layer's density over the die by at most 0.45 point
+and its lowest window by at most 0.8 point.
+
 =========  =======  ==============  ===============  ===========================
 layer      die (%)  lowest window   highest window   limits, die / window (%)
 =========  =======  ==============  ===============  ===========================
 Activ      39.98    37.73           43.88            35 to 55 / 25 to 65
 GatPoly    16.95                                     at least 15
-Metal1     40.84    38.58           44.90            35 to 60 / 25 to 75
-Metal2     39.71    29.40           53.04            35 to 60 / 25 to 75
-Metal3     50.40    31.28           65.57            35 to 60 / 25 to 75
-Metal4     51.81    31.29           66.52            35 to 60 / 25 to 75
-Metal5     50.18    30.05           63.97            35 to 60 / 25 to 75
-TopMetal1  40.50                                     25 to 70
+Metal1     40.84    38.57           44.90            35 to 60 / 25 to 75
+Metal2     39.51    28.95           53.04            35 to 60 / 25 to 75
+Metal3     50.03    30.52           65.57            35 to 60 / 25 to 75
+Metal4     51.39    30.58           66.52            35 to 60 / 25 to 75
+Metal5     49.73    29.05           63.93            35 to 60 / 25 to 75
+TopMetal1  40.49                                     25 to 70
 TopMetal2  36.22                                     25 to 70
 =========  =======  ==============  ===============  ===========================
 
-The densities are those of the run 8 GDS (``make fill-density``), in the
+The densities are those of the run 9 GDS (``make fill-density``), in the
 deck's 800 um windows at a 400 um step.
 
 Test and MBIST
