@@ -372,7 +372,9 @@ items matter:
   section Density fill).
 - The kit's extra DRC rules. The whole sign-off run leaves them out, since
   they take over an hour at this size. A DRC run of its own with the extra
-  rules on run 9's GDS found no violation (tapeout checklist).
+  rules found no violation of its 863 rules on run 8's GDS. Its run on run
+  9's GDS, whose fill keeps clear of the near-critical nets, had not ended
+  when these notes were written (tapeout checklist).
 - Fill in the timing. The sign-off extraction reads the routed database,
   which holds no fill. The project's fill timing, with the fill as grounded
   metal, puts setup at +0.104 ns at the slow corner and hold at +0.110 ns at

@@ -11,7 +11,7 @@ SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 DENSITY_REPORT ?= $(wildcard $(dir $(SIGNOFF_REPORT))drc/density.log)
 EXTRA_DRC_DIR ?= $(wildcard build/signoff/drc_extra)
 GDS_LOG ?= $(BUILD)/gds/gds.log
-CHECKLIST_RUN ?= 8
+CHECKLIST_RUN ?= 9
 CHECKLIST := build/checklist/checklist.rst
 CHECKLIST_FINDINGS := $(addprefix $(LAYOUT_CHECKS)/,decap.txt spares.txt floorplan.txt)
 

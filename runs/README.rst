@@ -11,8 +11,9 @@ detailed routing, or from the sign-off run where the row is one (worst over
 every mode; hold at the fast corner). The commit of runs 4 and 5 is the one
 that holds their stage scripts; their RTL is run 3's.
 
-``signoff.csv`` holds the figures of the last whole sign-off run, run 8, as
+``signoff.csv`` holds the figures of the last whole sign-off run, run 9, as
 the sign-off command's ``--record`` option writes them (``make signoff``).
+Run 9 wrote the same figures as run 8.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +108,14 @@ the sign-off command's ``--record`` option writes them (``make signoff``).
      - 0
      - 1.496
      - ``r008_signoff_pass.rst``
+   * - 9
+     - 1c6f89e
+     - one call of ``make signoff`` from a clean clone, release run, extra
+       DRC rules: SIGNOFF PASS
+     - +0.132 (+0.104 with the fill)
+     - 0
+     - +0.096 (+0.110 with the fill)
+     - none; 117 edges over the adjusted capacity (run 8's layout)
+     - 0
+     - 1.496
+     - ``r009_one_call_release.rst``
