@@ -193,9 +193,9 @@ layout. It first makes sure that the sign-off run judged the same DEF and GDS,
 and it stops on an input that is missing or cannot be read. ``make
 doc-checklist`` copies the table here. The extra DRC rules run apart, and
 their row is filled when ``EXTRA_DRC_DIR`` names that run's folder, as it did
-once that run has ended (a sign-off run of the DRC alone, with the extra
-rules, ``make drc-extra``). Its run on run 9's GDS had not ended when the
-table below was written. ``make checklist-test`` shows the generator failing on each of its bad inputs.
+for the table below (a sign-off run of the DRC alone, with the
+extra rules, on run 9's GDS, ``make drc-extra``). ``make checklist-test``
+shows the generator failing on each of its bad inputs.
 
 The density figures are each layer's share of the die, which the kit's
 density deck reports with its limits. Its window rules count among the DRC

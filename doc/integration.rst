@@ -372,9 +372,8 @@ items matter:
   section Density fill).
 - The kit's extra DRC rules. The whole sign-off run leaves them out, since
   they take over an hour at this size. A DRC run of its own with the extra
-  rules found no violation of its 863 rules on run 8's GDS. Its run on run
-  9's GDS, whose fill keeps clear of the near-critical nets, had not ended
-  when these notes were written (tapeout checklist).
+  rules found no violation of its 863 rules on run 9's GDS (tapeout
+  checklist).
 - Fill in the timing. The sign-off extraction reads the routed database,
   which holds no fill. The project's fill timing, with the fill as grounded
   metal, puts setup at +0.104 ns at the slow corner and hold at +0.110 ns at
@@ -390,9 +389,8 @@ items matter:
   and does not analyse IOVDD and IOVSS.
 - Equivalence. The routed netlist is proved equal to the synthesized one and
   to the RTL with ``scan_en`` low, without ``scan_out``. Against the RTL
-(``make equiv``, on the placed netlist), 554
-  of 36,601 compare points rest on 64 random runs of 20,000 cycles rather
-  than on a proof.
+  (``make equiv``, on the placed netlist), 554 of 36,601 compare points rest
+  on 64 random runs of 20,000 cycles rather than on a proof.
 - Six mutants survive the bench. For each, an argument that no input
   sequence within the specification changes a pin stands in for a proof.
 - Test patterns. The project writes no scan patterns and gives no fault

@@ -224,14 +224,18 @@ repeats exactly. None was tried, and the RTL stays as frozen.
 Extra DRC rules
 ===============
 
-``make drc-extra`` started the sign-off DRC alone with the kit's extra
-rules on run 9's GDS at 05:28, with two threads, beside the sign-off run. At
-08:11 the extra deck was still running on a single thread after 2 hours 23
-minutes, and it had reported nothing yet. On run 8's GDS the same run had
-passed in 4,367 s with four threads, with 0 violations of 863 rules. Run 9's
-fill leaves out some squares of run 8's pattern near the listed nets and
-keeps the squares' sizes and spaces, so no new kind of shape is drawn, but
-the extra rules on run 9's GDS are not yet checked.
+``make drc-extra`` ran the sign-off DRC alone with the kit's extra rules on
+run 9's GDS (SHA-256 2a5a5b0e3acc, the same DEF), with two threads, from
+05:28 beside the sign-off and release runs. The extra deck ran on one thread
+for most of it, and the run took 10,643 s against 4,367 s with four threads
+on run 8's GDS::
+
+    PASS  drc          3 of 3 items passed, 10643 s
+            note: not counted: 841 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+Its deck item reads "ran 863 KLayout rules, density", with no violation, so
+no marker needed a fix. The tapeout checklist (``make checklist``) takes its
+row from this run.
 
 Not checked here
 ================
