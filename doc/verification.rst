@@ -1,0 +1,238 @@
+=========================================
+atyrau-fdeq verification and own checks
+=========================================
+
+atyrau_fdeq is signed off by the ``signoff`` command. The command does not
+measure everything that the project needs, and the project's own checks
+cover the rest. Revision A was signed off in run 9, and each figure below
+names the run that made it.
+
+Sign-off run
+============
+
+Run 9 is one call of ``make signoff`` on a fresh clone of commit 1c6f89e
+with an empty build folder. The call ran the flow from synthesis to the GDS
+and the hand-off folder, the own checks, the whole sign-off run (``signoff
+run signoff/atyrau_fdeq.toml``, all four modes at the slow, typical and fast
+corners), the view check, the timing with the metal fill and the worst-path
+tables. The release run (``signoff run signoff/atyrau_fdeq.toml
+--release``) and the DRC with the kit's extra rules ran on the same build
+afterwards. The routed layout of run 9 is run 8's, and only the fill of the
+GDS differs. Both sign-off runs passed, and their reports are excerpted in
+the record of run 9 ("Run 9: one-call sign-off, fill in the timing,
+release", section Sign-off).
+
+The whole run writes ``runs/signoff.csv``, so its record item does not
+apply, and the release run then holds its figures to that file. No item is
+pending: ``signoff/pending`` has no rows, so the file is gone.
+
+The chip is signed off flat, as one level, so flat timing across a
+hierarchy of partitions does not apply. The sign-off command reads the routed layout flat
+in every mode and corner.
+
+Own checks
+==========
+
+Each own check was seen to fail on bad inputs kept beside it. In run 9 every
+own check passed (record of run 9, section Own checks).
+
+==========================  ========================================================  ==================
+check                       what it holds                                              make target
+==========================  ========================================================  ==================
+floorplan and scan          utilization at the start of placement against 52 %,       ``check``,
+                            keep-outs, pad slots and pin sides, macro orientation,     ``check-final-
+                            four balanced chains, routing layers                       floorplan``
+spare cells                 one group of 14 cells in every 250 um square of core       ``check-spares``
+                            that has rows, inputs tied
+decap                       no free row site left that takes a decap cell              ``check-decap``
+clock trees                 skew by branch and domain, insertion of ``clk``            ``check-clocks``
+scan shift                  a pattern through every chain of the final netlist,        ``check-scan-shift``
+                            chain order written as a hand-off view
+four states                 no control output unknown after reset, from all-X,        ``check-four-state``
+                            in the simulator's four-state mode
+idle power                  standard cells between slices against 15 % of load,       ``check-idle-power``
+                            from a simulation of the final netlist
+memory test                 March C- on every macro of the final netlist, started     ``check-mbist``,
+                            and read over SPI, and a stuck bit that fails its own      ``check-mbist-
+                            macro alone                                                fault``
+hand-off folder             GDS, LEF, Liberty of each corner with IOVDD at the pad     ``check-views``
+                            supply, SPEF, SDC of every mode, what the models leave
+                            out, netlist and chain order, against the layout and
+                            the sign-off run
+fill in the timing          setup and hold of ``func`` and ``mbist`` at the slow and  ``fill-timing``
+                            fast corners with the GDS's metal fill extracted as
+                            grounded wires
+==========================  ========================================================  ==================
+
+Netlist simulations
+-------------------
+
+The netlist simulations give every flop a 0.1 ns output delay in a run-time
+copy of the kit's cell models, since at zero delay a flop deeper in the
+clock tree takes its neighbour's new value. The idle window has no symbol
+clock, and glitch power is not counted.
+
+Memory test
+-----------
+
+The memory test drives the pins alone, with the symbol clock running and no
+symbols. It starts a run through ``MBIST_CTRL`` and reads ``MBIST_STATUS``
+and ``MBIST_FAIL`` back once the done interrupt has reached ``irq``. Each
+macro passes when its fail bit is clear, its BIST pins carry March C- (1,280
+writes and 1,536 reads in 2,816 consecutive cycles) and every read returns
+the background. The done interrupt must follow the last ``spi_sck`` edge of
+the ``START`` write by 2,823 to 2,855 core cycles, which leaves 32 cycles for
+the SPI synchronizer and the interrupt path. The table of every macro is
+written to ``build/checks/sim/mbist/report.txt``, and run 9's table is given
+in the hand-off reports (section Memory test).
+
+The fault run binds a run-time copy of the two-port model, in which bit 17
+of word 90 reads as 1 on port A, to ``u_bank2`` alone. It passes only when
+``u_bank2`` is the one macro that fails. ``make check-mbist-tests`` holds the
+check against damaged results, a broken netlist, a crash and a time-out.
+Each run simulates about 37 us of chip time.
+
+Surviving mutants
+=================
+
+Six mutants survive the bench, the same six as in run 8. With them, the
+mutant check of run 9 catches 26 of 30 over all modules and 18 of 20 in
+control logic, and every bench run passes. No bench test or assertion was
+found that shows any of them at a pin or in a register read. The table gives
+for each why it cannot show and what was tried. The reasons are arguments
+backed by those runs, not sign-off proofs. Mutant 97 has a bench run of its
+own (``reset_mbist``), which passes with the mutant in.
+
+The numbers are those of the sign-off command's draw. The probes and the
+hand-made copies of each mutant ran in scratch copies of the RTL, which the
+project does not keep. Every run was made from zeros and from all ones, the
+start of the mutant check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 37 37
+
+   * - mutant
+     - change
+     - why no pin shows it
+     - what was tried
+   * - 3
+     - ``bin_unit.sv`` line 457, the bound ``cycle <= LAST_CYCLE - 6`` of
+       the q0 write stuck at 1
+     - A sweep runs from cycle 0 to cycle 536 and then leaves the sweep
+       state. The last q0 slot in that range is cycle 530, so the bound
+       never decides.
+     - A PDR proof on the per-bin unit alone, from reset with every input
+       and macro output free, shows that no sweep cycle passes 536 and no
+       q0 slot follows 530. The same proof with the bound at 535 fails at
+       step 540. In the twelve bench runs the highest sweep cycle was 536.
+   * - 4
+     - ``fft_twiddle_rom.sv`` line 126, lane 1's unit-cosine compare made
+       against 2,304
+     - The compare clips the cosine of exponents 1 and 511 to 2,047. Lane 1
+       takes twice the 7-bit twiddle step, an even exponent below 256, so
+       its clip never acts.
+     - All 1,024 ROM inputs against a copy with the mutant differ at
+       exponents 1 and 511 alone, and none of lane 1's 256 inputs differs.
+       In the bench runs the clip acted on lane 0 (up to 57 cycles a run)
+       and never on lane 1.
+   * - 9
+     - ``fdeq_core.sv`` line 69, MBIST busy stuck at 1 in the enable of the
+       ``bin`` clock branch
+     - The extra edges come while the per-bin unit is idle. Its control
+       flops hold there, and the pipeline and read-hold flops that move are
+       written again before a sweep uses them. Only power changes.
+     - With the mutant built by hand, the unit's outputs to the core (done
+       pulses, bank read and write ports, write data, fail bits) equal the
+       RTL's in every core cycle of all twelve runs. The branch had 49,733
+       edges in place of 7,905 in the workload run.
+   * - 22
+     - ``siso_acs.sv`` line 61, bit 8 of survivor 1 stuck at 0 in the
+       backward ACS's search for the least metric
+     - A wrong least metric is subtracted from all four metrics alike, so
+       the betas of a step move together by at most 256, and the LLR unit
+       takes only differences within a step. The limit of 16,383 is out of
+       reach, because the branch costs of one step spread by at most 1,440
+       for any 10-bit z, so a metric stays at or below 2,880, or 3,136 with
+       the shift.
+     - In the twelve runs the mutant moved the least metric in about a
+       quarter of the backward steps (1,343 of 5,352 in the workload run),
+       the highest backward metric was 720, and every LLR matched. The
+       spread of 1,440 was computed over all 1,024 values of z.
+   * - 97
+     - ``mbist_collar.sv`` line 51, u_spec0's BIST enable flop without reset
+     - The value that the reset would clear reaches the macro at one edge,
+       the first edge of the ``bin`` branch after the reset asserts. At that
+       edge the macro's functional and BIST enables come from reset flops
+       of the same branch, so it makes no access in either design, and the
+       collar's fail bit stays 0 because its compare flop is reset too. From
+       then on the flop loads the controller's bus, which is reset.
+     - Bench run ``reset_mbist`` asserts the chip reset 900, 1,900 and
+       2,700 cycles into an MBIST run with u_spec0 failing, so that the flop
+       holds 1 at the reset. It then checks idle MBIST registers, no done
+       interrupt, two blocks bit for bit and whole MBIST runs, and passes
+       with the mutant on. On its own it catches 31 of the draw's 51
+       mutants. A probe saw the enable differ from a reset flop at one edge
+       for each reset that found it at 1 and nowhere else (3 edges in the
+       twelve runs from zeros, all in ``reset_mbist``, and 15 from all
+       ones), always with ``rst_n``, ``A_MEN`` and ``A_BIST_MEN`` low. A
+       copy that also keeps the branch closed during the reset passes the
+       run too.
+   * - 106
+     - ``siso_decoder.sv`` line 426, the SISO forward-write flag without
+       reset
+     - The flag outlives a reset by one edge of the ``soft`` branch. By
+       then the reset has set the entry that it writes
+       (``forward_exec_entry``) to 0, and the alpha store holds entries 1
+       to 31 only.
+     - A probe saw the flag differ from a reset flop only at edges during a
+       reset, always with entry 0: in the runs with a reset during a forward
+       pass (``reset_chip``, ``reset_datapath``) and at power-up from all
+       ones.
+
+Make targets
+============
+
+``make test`` is the test command that CI runs. It runs the model's tests,
+the unit benches, the sign-off command's lock, design, bench, coverage and
+mutant checks, the flow through placement with its checks and their
+bad-input tests, the equivalence check of the placed netlist and the early
+sign-off run, the bad-input tests of the tapeout checklist, the worst-path
+tables, the fill timing and the size table. It ends with a line ``N passed,
+N failed``.
+
+``make signoff`` builds everything from a clean checkout to the GDS and the
+hand-off folder, runs the own checks and then the whole sign-off run, which
+writes its figures to ``runs/signoff.csv``. It ends with the view check, the
+fill timing and the worst-path tables, which read the run's folder. Each
+step prints its start time. In run 9 the call took 60 minutes on eight
+cores:
+
+=========================================  =======
+part of the call                           minutes
+=========================================  =======
+flow to the GDS and the hand-off folder    5
+own checks                                 4
+whole sign-off run                         40
+view check, fill timing, worst paths       11
+=========================================  =======
+
+Most of the 40 minutes of the sign-off run went to the kit's DRC and LVS
+decks.
+
+The other targets are:
+
+============================  ===========================================================
+target                        result
+============================  ===========================================================
+``make handoff``              ``build/flow/mult2/handoff``: GDS, LEF, Liberty and SPEF of
+                              each corner, SDC of each mode, the final netlist, the scan
+                              chain order and ``SHA256SUMS``
+``make drc-extra``            the sign-off DRC alone with the kit's extra rules, in
+                              ``build/signoff/drc_extra`` (over an hour)
+``make checklist``            the tapeout checklist from the sign-off run and the
+                              extra-rule DRC; ``make doc-checklist`` copies it to ``doc/``
+``make fill-density``         each layer's density over the die and in 800 um windows
+``make fill-timing-layers``   the fill timing with each layer's fill left out in turn
+``make size-units``           cells and area by unit, for ``doc/size_units.rst``
+============================  ===========================================================
