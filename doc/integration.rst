@@ -94,7 +94,7 @@ and pad supplies. A board brings the chip up as follows:
    edge. The symbol domain leaves reset two or three ``sym_clk`` rising edges
    after the release.
 4. The host may start an SPI frame at any time after the release. Reading
-   ``ID`` (0x00) returns 0xFDE0. Any register that should not keep its reset
+   ``ID`` (0x00) returns 0xFDE0 on revision A and 0xFDE1 on revision B. Any register that should not keep its reset
    value, such as ``NOISE_VAR`` or ``LLR_SCALE``, is written before
    ``sym_valid`` first rises.
 
@@ -119,6 +119,28 @@ SPI frame reset     ``spi_csn`` high           only the frame's bit counter and 
 
 A soft reset holds its path in reset for as long as its bit is 1, so the host
 writes the bit back to 0 to end it.
+
+Revision B
+----------
+
+Revision B has the pins, pads, timing budgets and register map of revision A,
+with two additions in the registers: ``ID`` reads 0xFDE1, and ``CTRL`` bit 2
+(``IRQ_LOW``) inverts ``irq`` (interface specification, section Interrupt).
+A board whose host takes an active-high level interrupt needs no change. A
+board whose host takes an active-low level interrupt wires ``irq`` straight
+to it and must do the following:
+
+- Keep the host's interrupt input masked from power-up until it has written
+  ``IRQ_LOW`` = 1, and again after every chip reset. ``irq`` is low during
+  the chip reset and after it until that write, which such a host reads as
+  a pending interrupt.
+- Write ``CTRL`` with ``IRQ_LOW`` set in every write, soft resets included,
+  since a write to ``CTRL`` sets all three bits. The soft resets themselves
+  leave ``IRQ_LOW`` as it is.
+- Leave ``irq`` unread in the scan modes, where it shows a scan register.
+
+The revision can be told from ``ID``, so one host program can serve both.
+``irq`` keeps its budget of 15 ns from the ``clk`` edge.
 
 Clocks
 ======

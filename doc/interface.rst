@@ -26,7 +26,7 @@ port                dir    clock       function
 ``spi_csn``         in     spi_sck     SPI select, active low
 ``spi_mosi``        in     spi_sck     SPI data in
 ``spi_miso``        out    spi_sck     SPI data out
-``irq``             out                interrupt, active high, level
+``irq``             out                interrupt, level, active high (polarity set by ``IRQ_LOW``)
 ``test_mode``       in                 scan test mode
 ``scan_en``         in     clk         scan shift enable
 ``scan_in[3:0]``    in     clk         scan chain inputs
@@ -176,9 +176,12 @@ ignores writes, and a write to a read-only register is ignored.
 =======  =================  ======  ==========  ==========================================================
 addr     name               access  reset       content
 =======  =================  ======  ==========  ==========================================================
-0x00     ``ID``             R       0xFDE0      chip identifier
+0x00     ``ID``             R       0xFDE0      chip identifier, 0xFDE0 in revision A and 0xFDE1 in
+                                    0xFDE1      revision B
 0x01     ``CTRL``           RW      0x0000      [0] ``CAP_RST`` capture soft reset, [1] ``DP_RST``
-                                                datapath soft reset; each holds its path in reset while 1
+                                                datapath soft reset; each holds its path in reset while 1.
+                                                [2] ``IRQ_LOW`` (revision B) inverts ``irq``. In revision A
+                                                bit 2 reads 0 and ignores writes.
 0x02     ``STATUS``         R                   [0] stream active, [1] engine busy, [2] slot A in use,
                                                 [3] slot B in use, [4] MBIST busy, [5] ``u_chan``
                                                 initialization busy
@@ -207,9 +210,38 @@ addr     name               access  reset       content
 0x10     ``BUSY_CNT_HI``    R       0x0000      bits [31:16], as captured by the last read of 0x0F
 =======  =================  ======  ==========  ==========================================================
 
-The counters wrap. ``irq`` is high while any bit of ``IRQ_STATUS`` is set with
-its enable, and follows them one core cycle later. The length of an MBIST run
-is given in the specification (section MBIST).
+The counters wrap. The length of an MBIST run is given in the specification
+(section MBIST).
+
+Interrupt
+---------
+
+``irq`` is a register of the core clock. An interrupt is pending while any bit
+of ``IRQ_STATUS`` is set with its bit of ``IRQ_ENABLE``. In revision A, and in
+revision B while ``IRQ_LOW`` is 0, ``irq`` is high while an interrupt is
+pending. In revision B with ``IRQ_LOW`` at 1 it is low while an interrupt is
+pending and high otherwise, for hosts whose level interrupt is active low.
+``irq`` follows ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``IRQ_LOW`` one core cycle
+later. A write to ``CTRL`` sets ``IRQ_LOW`` together with ``CAP_RST`` and
+``DP_RST``, so the host writes all three bits.
+
+``IRQ_LOW`` is cleared by the chip reset alone. The soft resets and an MBIST
+run leave ``IRQ_LOW``, ``IRQ_ENABLE`` and ``IRQ_STATUS`` as they are.
+
+==========================  ========================================================================
+condition                   ``irq``
+==========================  ========================================================================
+chip reset                  low from the assertion of ``rst_n`` on, in both revisions, because the
+                            reset clears ``IRQ_LOW`` and the ``irq`` register together
+after the chip reset        low until the host writes ``CTRL``. In revision B a write of
+                            ``IRQ_LOW`` = 1 takes ``irq`` high one core cycle after the write takes
+                            effect, since nothing is pending then.
+capture or datapath soft    as in normal operation, since neither reset changes ``IRQ_LOW``,
+reset                       ``IRQ_ENABLE`` or ``IRQ_STATUS``. A pending interrupt stays pending.
+MBIST run                   as in normal operation. The end of the run sets ``IRQ_STATUS`` bit 2.
+scan modes                  not defined. The ``irq`` register is on a scan chain and ``irq`` shows
+                            its content while the chains shift and capture.
+==========================  ========================================================================
 
 Requests that meet
 ------------------

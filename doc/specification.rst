@@ -1098,3 +1098,76 @@ The RTL is frozen at commit 58986cd, whose reset bypasses were the last
 change that the whole sign-off runs called for. A later change to ``rtl/``
 needs a reason from a sign-off or project report, a review finding or a
 failing test, named in its commit message.
+
+Revision B
+==========
+
+Revision B adds ``IRQ_LOW``, bit 2 of ``CTRL``, which inverts ``irq``, and
+reads 0xFDE1 from ``ID`` (interface specification, sections Registers and
+Interrupt). In the RTL the ``irq`` register takes the OR of the enabled
+status bits XOR ``IRQ_LOW``, and ``IRQ_LOW`` is written with ``CAP_RST`` and
+``DP_RST`` and reset by ``rst_n`` alone. Nothing else changes at the pins or
+in the registers.
+
+Revision B is made after tapeout as a metal-only change of release 1.0, so
+that the base-layer masks are reused. Release 1.0's RTL, constraints and
+flow scripts stay as they are, and make still rebuilds its database and GDS
+bit for bit. The RTL and testbench changes are patches in ``eco/`` that make
+applies to copies. The patched RTL is synthesized with release 1.0's
+settings, and that netlist is the reference of revision B's equivalence
+proof. The reference model is unchanged, since it models the datapath and
+not the registers.
+
+ECO
+---
+
+The ECO is a layout stage (``flow/eco1.tcl``) on release 1.0's routed
+database. It takes its cells from the placed spare group nearest the centre
+of the register file's registers, and adds, moves, resizes or removes no
+cell, filler and decap cells included.
+
+==========================  ========================  ==========================================
+function                    spare cells               inputs
+==========================  ========================  ==========================================
+``IRQ_LOW`` register        scan flop                 clock leaf, chip reset and scan enable of
+                                                      the register file
+``IRQ_LOW`` write           mux2                      ``CTRL`` write strobe selects write data
+                                                      bit 2 over ``IRQ_LOW``
+``irq`` inversion           xor2                      the ``irq`` register's former next state
+                                                      and ``IRQ_LOW``
+``ID`` bit 0                a21oi, inv                read word bit 0 is also set by the read
+                                                      strobe at the ``ID`` address
+``CTRL`` bit 2              nand2, two nor2, inv      read word bit 2 is also set by the read
+                                                      strobe at the ``CTRL`` address while
+                                                      ``IRQ_LOW`` is 1
+==========================  ========================  ==========================================
+
+The nets that the new logic takes over are found by their function, not by
+name. The script computes the truth table of every net in a register's
+input cone over the registers that feed it, from the Liberty function of
+each cell, and takes the net that equals the function sought: the ``CTRL``
+write strobe in the hold logic of ``CAP_RST``, the read strobe and its
+complement and the ``ID`` and ``CTRL`` address decodes in the load logic of
+the read word. After the edits it computes the new next-state functions
+again over the nets that they were built from and stops on a mismatch.
+
+The new register joins the nearest clock leaf of the register file's clock
+branch, the nearest chip-reset net of the register file and the nearest
+scan enable net that has a load to spare under the library's fanout limit
+of 8. It goes into a scan chain ahead of a register on its own clock leaf,
+so that its shift paths see the skew of one leaf. That chain grows by one
+flop.
+
+Every net whose pins changed loses its wire and is routed again by an
+incremental global route and a detailed route, and the other nets keep
+their wires. Antennas are closed by the router's layer choice alone, since
+no diode may be added. The GDS keeps release 1.0's fill except around the
+wiring that changed, where the fill is cleared and drawn again with the
+same rules, so that every layer that the ECO does not touch equals release
+1.0's. The layers that changed are found by an XOR of each layer against
+release 1.0's GDS.
+
+Revision B has a sign-off configuration of its own with the same limits.
+Its ``[frozen]`` table starts from release 1.0's routed DEF and holds the
+base layers, the pins and their order, the outline and the supply-grid
+layers, and its goals allow no added, removed, moved or resized cell.

@@ -450,3 +450,18 @@ write_verilog -remove_cells [concat $fill_cells $decap_cells] $out_dir/atyrau_fd
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_timing_reports $report_dir $timing_corners
+
+# the new logic's own paths
+set endpoints [list [$flop getName]/D [$flop getName]/SCD [$irq_reg getName]/D [$read_data_0 getName]/D \
+    [$read_data_2 getName]/D [$next_in_chain getName]/SCD]
+set paths [open $report_dir/eco_paths.txt w]
+foreach corner $timing_corners {
+    foreach side {max min} {
+        foreach pin $endpoints {
+            with_output_to_variable text { report_checks -path_delay $side -scenes $corner -to [get_pins $pin] -format end -digits 3 }
+            puts $paths "$corner $side $pin"
+            puts $paths $text
+        }
+    }
+}
+close $paths
