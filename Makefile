@@ -4,9 +4,10 @@
 #   make ci      the whole sequence above, as CI runs it      (NUM_MULT=3 builds the three-multiplier variant)
 #   make cts | groute | droute | final | gds | picture-final     the clock tree and the routed chip, stage by stage
 #   make views   the hand-off views of the routed chip: abstract LEF, Liberty and SPEF of each corner, SDC
-#   make handoff the GDS, views, final netlist and scan chain order in one folder, with their sums
+#   make handoff the GDS, views, final netlist and scan chain order in one folder, with their sums, for
+#                release 1.0 and for revision B (flow/eco.mk)
 #   make signoff the whole flow from a clean checkout to the hand-off, the own checks, the whole sign-off run,
-#                then the hand-off held against the run
+#                then the hand-off held against the run; release 1.0 first, then revision B
 #
 # Each stage writes into build/flow/mult$(NUM_MULT) and is redone only when the content of one of its inputs changes.
 
@@ -223,7 +224,8 @@ doc-picture: $(BUILD)/final/routed.png
 
 # everything from a clean checkout to the hand-off folder, the project's own checks, the whole sign-off run,
 # then what reads the run's folder: the view check, which holds the handed-off GDS to the run's report, the
-# timing with the metal fill and the worst-path tables. Each step prints its start time.
+# timing with the metal fill and the worst-path tables. Each step prints its start time. Release 1.0's
+# steps build its own hand-off folder alone, and revision B's steps follow them.
 step_time = @echo "step $(1) starts at $$(date -u +%H:%M:%S)"
 signoff:
 	$(call step_time,place)
@@ -231,7 +233,7 @@ signoff:
 	$(call step_time,gds)
 	$(MAKE) gds
 	$(call step_time,handoff)
-	$(MAKE) handoff
+	$(MAKE) $(HANDOFF)/SHA256SUMS
 	$(call step_time,own-checks)
 	$(MAKE) own-checks
 	$(call step_time,signoff)
@@ -243,6 +245,7 @@ signoff:
 	$(MAKE) fill-timing
 	$(call step_time,worst-paths)
 	$(MAKE) worst-paths
+	$(MAKE) signoff-eco1
 	$(call step_time,end)
 
 # the flow part of CI, stage by stage in this order

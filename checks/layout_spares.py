@@ -81,33 +81,50 @@ def check_ties(report, design, masters, spares):
         for connection in connections:
             index[connection] = net
     drivers = {}
+    outputs = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             component = design["components"].get(inst)
             if component and masters.get(component["master"], {}).get("pins", {}).get(pin) == "OUTPUT":
                 drivers.setdefault(net, []).append(component["master"])
+                if inst in spares:
+                    outputs.setdefault(inst, []).append(net)
+
+    # a spare is used when its output reaches other logic, or a spare that does
+    used = set()
+    grown = True
+    while grown:
+        grown = False
+        for name in sorted(spares - used):
+            loads = [inst for net in outputs.get(name, []) for inst, _ in design["nets"][net] if inst != name]
+            if any(inst not in spares or inst in used for inst in loads):
+                used.add(name)
+                grown = True
+
+    # unused spares keep every input on a tie cell; used ones need a driver on each
     floating = []
     untied = []
-    used = []
-    for name in spares:
+    undriven = []
+    for name in sorted(spares):
         pins = masters[design["components"][name]["master"]]["pins"]
         for pin, direction in pins.items():
-            if pin in SUPPLY_PINS:
+            if pin in SUPPLY_PINS or direction != "INPUT":
                 continue
             net = index.get((name, pin))
-            if direction == "INPUT":
-                if net is None:
-                    floating.append(f"{name}/{pin}")
-                elif not all(master.startswith("sg13g2_tie") for master in drivers.get(net, ["none"])):
-                    untied.append(f"{name}/{pin} on {net}")
-            elif direction == "OUTPUT" and net is not None:
-                if any(inst not in spares for inst, _ in design["nets"][net] if inst != name):
-                    used.append(name)
+            if net is None:
+                floating.append(f"{name}/{pin}")
+            elif name in used:
+                if net not in drivers:
+                    undriven.append(f"{name}/{pin} on {net}")
+            elif not all(master.startswith("sg13g2_tie") for master in drivers.get(net, ["none"])):
+                untied.append(f"{name}/{pin} on {net}")
     report.expect(not floating, "every spare input is connected",
                   f"{len(floating)} spare inputs float, such as {floating[:3]}")
-    report.expect(not untied, "every spare input is tied to a tie cell",
-                  f"{len(untied)} spare inputs are not driven by a tie cell, such as {untied[:3]}")
-    return set(used)
+    report.expect(not untied, "every input of an unused spare is tied to a tie cell",
+                  f"{len(untied)} inputs of unused spares are not driven by a tie cell, such as {untied[:3]}")
+    report.expect(not undriven, f"every input of the {len(used)} used spare cells has a driver",
+                  f"{len(undriven)} inputs of used spares have no driver, such as {undriven[:3]}")
+    return used
 
 
 def main():
@@ -178,6 +195,7 @@ def main():
 
     print(f"{len(spares)} spare cells in {len(groups)} groups ({len(spent)} drive other logic), {needed} squares of {args.square:.0f} um need one, "
           f"core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um")
+    print(f"{len(used)} spare cells used" + (f": {' '.join(sorted(used))}" if used else ""))
     if args.verbose:
         for line in report.passed:
             print(f"ok    {line}")

@@ -220,10 +220,21 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend chains [list $flops $polarity]
 }
 
-# spare flops stay off the chains
+# spare flops stay off the chains while their scan input is tied off; one whose scan input has
+# another driver has been stitched in, and must be on a chain like any other flop
+proc stitched {inst} {
+    set net [[$inst findITerm SCD] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set source [lindex [buffered_source $net] 0]
+    if {$source eq "NULL"} { return 0 }
+    set driver [driver_iterm $source]
+    expr {$driver ne "" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {![is_scan_flop $inst] || [string match $spare_pattern [$inst getName]]} continue
+    if {![is_scan_flop $inst]} continue
+    if {[string match $spare_pattern [$inst getName]] && ![stitched $inst]} continue
     incr scan_flops
     if {![dict exists $seen [$inst getName]]} { fault "[$inst getName] is on no chain" }
 }

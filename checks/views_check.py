@@ -912,11 +912,20 @@ def check_chains(args, design, work):
                 report.fault(f"chain {chain}: the heading gives scan_out {'' if inverted_out else 'not '}inverted, "
                              "the netlist does not")
 
-    # every scan flop of the layout but the spares is on a chain
+    # every scan flop of the layout is on a chain, but for spares whose scan input is still tied off
+    def stitched(name):
+        if name not in instances:
+            return False
+        driver, _ = connections.source(connections.pin_net(name, "SCD"))
+        return driver is not None and not instances[driver[0]][0].startswith("sg13g2_tie")
+
+    def on_chain(name):
+        return not fnmatch.fnmatchcase(name, args.spares) or stitched(name)
+
     placed = {name for name, component in design["components"].items()
-              if component["master"] in scan_masters and not fnmatch.fnmatchcase(name, args.spares)}
-    in_netlist = {name for name, (master, _) in instances.items()
-                  if master in scan_masters and not fnmatch.fnmatchcase(name, args.spares)}
+              if component["master"] in scan_masters and on_chain(name)}
+    in_netlist = {name for name, (master, _) in instances.items() if master in scan_masters and on_chain(name)}
+    spares_on_chains = sorted(name for name in placed if fnmatch.fnmatchcase(name, args.spares))
     for name in sorted(placed - set(listed)):
         report.fault(f"placed scan flop {name} is on no chain")
     for name in sorted(in_netlist - placed):
@@ -924,7 +933,8 @@ def check_chains(args, design, work):
     lengths = [len(chains.get(chain, [])) for chain in range(count)]
     return report.close(f"{count} chains of {lengths} flops, each fed from the one before it in the netlist, "
                         f"{edges['rise']} on the rising and {edges['fall']} on the falling edge of clk; "
-                        f"every one of {len(placed)} placed scan flops but the spares listed once")
+                        f"every one of {len(placed)} placed scan flops but the unused spares listed once"
+                        + (f", with the spares {', '.join(spares_on_chains)}" if spares_on_chains else ""))
 
 
 # GDS against the sign-off run

@@ -33,8 +33,10 @@ def def_text(components, nets, sites, rows):
     return "\n".join(lines)
 
 
-def spare_layout(drop_group=None, float_pin=None, odd_group=None):
-    """500 um of rows, four squares of 250 um, a group near the middle of each."""
+def spare_layout(drop_group=None, float_pin=None, odd_group=None, use=None):
+    """500 um of rows, four squares of 250 um, a group near the middle of each. With use, the NAND of
+    group 0 drives u_logic, and its inputs are on u_logic's output ("driven"), on a net without a
+    driver ("undriven") or on nothing ("open"); "unloaded" leaves the inputs on u_logic and the output free."""
     components, nets = [], []
     for group, (x_um, y_um) in enumerate([(125, 125), (375, 125), (125, 375), (375, 375)]):
         if group == drop_group:
@@ -55,8 +57,17 @@ def spare_layout(drop_group=None, float_pin=None, odd_group=None):
                 low.append((name, "A"))
         if float_pin is not None and group == 0:
             low.remove(float_pin)
+        if use is not None and group == 0:
+            low = [pin for pin in low if pin[0] != "spare_0_nand2"]
         nets.append((f"spare_{group}_low", [(f"spare_{group}_tie", "L_LO")] + low))
     components.append(("u_logic", "sg13g2_nand2_2", 0, 0))
+    inputs = [("spare_0_nand2", "A"), ("spare_0_nand2", "B")]
+    if use in ("driven", "unloaded"):
+        nets.append(("eco_in", [("u_logic", "Y")] + inputs))
+    elif use == "undriven":
+        nets.append(("eco_in", inputs))
+    if use in ("driven", "undriven", "open"):
+        nets.append(("eco_out", [("spare_0_nand2", "Y"), ("u_logic", "A")]))
     return def_text(components, nets, 1042, 133)
 
 
@@ -135,13 +146,24 @@ def main():
     spares = [CHECKS / "layout_spares.py", "--lef", *args.lef, "--pattern", "spare_*", "--square", "250", "--def"]
     for name, text in [("spares_good", spare_layout()), ("spares_square_empty", spare_layout(drop_group=3)),
                        ("spares_input_floats", spare_layout(float_pin=("spare_0_inv", "A"))),
-                       ("spares_group_short", spare_layout(odd_group=1))]:
+                       ("spares_group_short", spare_layout(odd_group=1)),
+                       ("spares_used", spare_layout(use="driven")),
+                       ("spares_used_undriven", spare_layout(use="undriven")),
+                       ("spares_used_open", spare_layout(use="open")),
+                       ("spares_unloaded", spare_layout(use="unloaded"))]:
         (work / f"{name}.def").write_text(text)
     (work / "spares_unreadable.def").write_text(spare_layout().replace("DIEAREA", "DIE_AREA"))
     cases.run("spares, a group in every square", spares + [work / "spares_good.def"], 0, r"4 squares of 250 um holds a group|0 failed")
     cases.run("spares, one square empty", spares + [work / "spares_square_empty.def"], 1, r"1 of 4 squares of 250 um hold no spare group")
     cases.run("spares, an input left open", spares + [work / "spares_input_floats.def"], 1, r"1 spare inputs float")
     cases.run("spares, one group short of a cell", spares + [work / "spares_group_short.def"], 1, r"differ from the common one")
+    cases.run("spares, one used on logic", spares + [work / "spares_used.def"], 0, r"1 spare cells used: spare_0_nand2\n")
+    cases.run("spares, a used one on a net without a driver", spares + [work / "spares_used_undriven.def"], 1,
+              r"2 inputs of used spares have no driver")
+    cases.run("spares, a used one with its inputs open", spares + [work / "spares_used_open.def"], 1,
+              r"2 spare inputs float")
+    cases.run("spares, inputs on logic and the output free", spares + [work / "spares_unloaded.def"], 1,
+              r"2 inputs of unused spares are not driven by a tie cell")
     cases.run("spares, no such instances", spares[:-5] + ["--pattern", "reserve_*", "--square", "250", "--def",
               work / "spares_good.def"], 1, r"no instance matches reserve_\*")
     cases.run("spares, unreadable layout", spares + [work / "spares_unreadable.def"], 2, r"can't read")

@@ -280,6 +280,21 @@ def main():
               rf"^views chains: placed scan flop {re.escape(flop_line(last)[2])} is on no chain$", folder / "check",
               report_option)
 
+    # a spare flop whose scan input the end of chain 2 drives, left off the list
+    folder = case_folder(args.views, args.work, "chains_spare_stitched", top)
+    netlist = (args.views / f"{top}.v").read_text()
+    end = flop_line(last)[2]
+    end_pins = re.search(rf"(?:\\{re.escape(end)} |\b{re.escape(end)}\b)\s*\((.*?)\);", netlist, re.S)
+    end_q = re.search(r"\.Q\((\\\S+ |[^()\s]+)\)", end_pins.group(1)) if end_pins else None
+    spare = re.search(r"^\s*sg13g2_sdf\w+\s+(spare_\w+)\s*\(.*?\.SCD\(([^()\s]+)\)", netlist, re.M | re.S)
+    if end_q is None or spare is None:
+        print("FAIL  chain 2 feeding a spare flop: no Q net of the chain's end or no spare flop in the netlist")
+        cases.failed += 1
+    else:
+        write_case(folder, f"{top}.v", netlist[:spare.start(2)] + end_q.group(1) + netlist[spare.end(2):])
+        cases.run(f"spare flop {spare.group(1)} fed by chain 2, not listed", folder, "chains", 1,
+                  rf"^views chains: placed scan flop {spare.group(1)} is on no chain$", folder / "check", report_option)
+
     # the GDS and the sign-off run
     folder = case_folder(args.views, args.work, "gds_cut", top)
     (folder / f"{top}.gds").unlink()

@@ -1,0 +1,159 @@
+# revision B, a metal-only ECO of release 1.0: CTRL[2] IRQ_LOW and ID 0xFDE1
+#
+#   make sources-eco1        copies of rtl/ and tb/ with eco/rtl.patch and eco/tb.patch applied
+#   make synth-eco1          the patched RTL synthesized with release 1.0's settings, for the equivalence check
+#   make final-eco1 | gds-eco1 | views-eco1 | handoff-eco1     the ECO on the release database, to its hand-off
+#   make own-checks-eco1     release 1.0's own checks on this revision's netlist and layout; check-NAME-eco1 runs one
+#   make check-views-eco1 | fill-timing-eco1                   the hand-off and the fill timing against its sign-off run
+#   make signoff-eco1        the revision's steps of make signoff, on release 1.0's finished build
+#
+# make handoff builds this revision's folder as well as release 1.0's.
+
+ECO := $(BUILD)/eco1
+ECO_HANDOFF := $(ECO)/handoff
+ECO_SIGNOFF := build/signoff/$(TOP)_eco1
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/src/rtl/%,$(RTL_FILES))
+ECO_TB_PATCH := eco/tb.patch
+
+.PHONY: sources-eco1 synth-eco1 final-eco1 gds-eco1 views-eco1 handoff-eco1 own-checks-eco1 check-views-eco1
+.PHONY: fill-timing-eco1 signoff-eco1
+
+# patched sources
+
+# $(1) the folder, $(2) its patch. Hunks must apply without fuzz, so that a patch made against other
+# sources is refused rather than placed nearby. Without eco/tb.patch the bench is copied as it is.
+define patched_copy
+	rm -rf $(ECO)/src/$(1) $(ECO)/src/$(1).partial && mkdir -p $(ECO)/src
+	cp -r $(1) $(ECO)/src/$(1).partial
+	if [ -f $(2) ]; then \
+		patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO)/src/$(1).partial -i $(CURDIR)/$(2) \
+			> $(ECO)/src/$(1).log.partial 2>&1 || { cat $(ECO)/src/$(1).log.partial; exit 1; }; \
+	else \
+		echo "no $(2): $(1)/ copied unpatched" > $(ECO)/src/$(1).log.partial; \
+	fi
+	mv $(ECO)/src/$(1).partial $(ECO)/src/$(1)
+	mv $(ECO)/src/$(1).log.partial $(ECO)/src/$(1).log
+	@cat $(ECO)/src/$(1).log
+endef
+
+$(ECO)/rtl.key: FORCE
+	@$(call stamp,$(wildcard rtl/*) eco/rtl.patch)
+$(ECO)/src/rtl.log: $(ECO)/rtl.key
+	$(call patched_copy,rtl,eco/rtl.patch)
+
+$(ECO)/tb.key: FORCE
+	@$(call stamp,$(wildcard tb/*) $(wildcard $(ECO_TB_PATCH)))
+$(ECO)/src/tb.log: $(ECO)/tb.key
+	$(call patched_copy,tb,$(ECO_TB_PATCH))
+
+sources-eco1: $(ECO)/src/rtl.log $(ECO)/src/tb.log
+
+# synthesis, files.synth of the revision's sign-off
+$(ECO)/synth.key: FORCE | $(ECO)/src/rtl.log
+	@$(call stamp,$(ECO_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(LEFS))
+$(ECO)/synth/synth.v: $(ECO)/synth.key
+	$(call synthesize,$(ECO)/synth,$(ECO_RTL_FILES),constraints/func.sdc,$(PARAMETERS))
+synth-eco1: $(ECO)/synth/synth.v
+	@echo "eco1:" $$(tr '\n' ' ' < $(ECO)/synth/reports/counts.txt)
+
+# the ECO stage, from the release database. A failed or short run leaves no DEF behind, since the DEF
+# is what make goes by.
+$(ECO)/final.key: FORCE | $(BUILD)/final/$(TOP).def
+	@$(call stage_stamp,$(BUILD)/final.key flow/eco1.tcl)
+$(ECO)/final/$(TOP).def: $(ECO)/final.key
+	rm -rf $(ECO)/final && mkdir -p $(ECO)/final
+	MODE=func SDC=constraints/func.sdc \
+		$(call layout_stage,flow/eco1.tcl,$(BUILD)/final,$(ECO)/final,eco1) || { rm -f $@; false; }
+	@for output in $(TOP).odb $(TOP).def $(TOP).v reports; do \
+		test -e $(ECO)/final/$$output || { echo "final-eco1: flow/eco1.tcl wrote no $(ECO)/final/$$output"; rm -f $@; exit 1; }; \
+	done
+final-eco1: $(ECO)/final/$(TOP).def
+
+# GDS: the release GDS with the ECO's changes, and the table of masks that differ from release 1.0's
+$(ECO)/gds.key: FORCE | $(ECO)/final/$(TOP).def $(BUILD)/gds/$(TOP).gds
+	@$(call stage_stamp,$(ECO)/final.key $(BUILD)/gds.key flow/eco_gds.py $(LEFS))
+$(ECO)/gds/$(TOP).gds: $(ECO)/gds.key
+	rm -rf $(ECO)/gds && mkdir -p $(ECO)/gds
+	python3 flow/eco_gds.py --base-gds $(BUILD)/gds/$(TOP).gds --base-def $(BUILD)/final/$(TOP).def \
+		--def $(ECO)/final/$(TOP).def --lef $(LEFS) $(PLATFORM)/lef/bondpad_70x70.lef \
+		--gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+		$(foreach m,$(MACROS),$(call macro_view,gds/$(m).gds)) --top $(TOP) --work $(ECO)/gds --threads $(ROUTE_THREADS) \
+		--masks $(ECO)/gds/masks.txt -o $@ > $(ECO)/gds/gds.log 2>&1 || (tail -n 20 $(ECO)/gds/gds.log; rm -f $@; false)
+	@test -s $(ECO)/gds/masks.txt || { echo "gds-eco1: flow/eco_gds.py wrote no mask table"; rm -f $@; exit 1; }
+	@cat $(ECO)/gds/masks.txt
+gds-eco1: $(ECO)/gds/$(TOP).gds
+
+# hand-off views, as release 1.0's: each corner in a session of its own, the LEF last
+$(ECO)/views.key: FORCE | $(ECO)/final/$(TOP).def
+	@$(call stamp,$(ECO)/final.key flow/views.tcl $(TIMING_COMMON) $(CONSTRAINTS) --value "VIEW_CORNERS=$(VIEW_CORNERS)" --value "MODES=$(MODES)")
+$(ECO)/views/$(TOP).lef: $(ECO)/views.key
+	mkdir -p $(ECO)/views
+	rm -f $(ECO)/views/$(TOP)*
+	for corner in $(VIEW_CORNERS); do \
+		VIEW=$$corner INPUT_DIR=$(ECO)/final MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc \
+		$(call layout,flow/views.tcl,$(ECO)/views,views_$$corner) || exit 1; \
+	done
+	for mode in $(MODES); do \
+		VIEW=sdc INPUT_DIR=$(ECO)/final MODE=$$mode SDC=constraints/$$mode.sdc \
+		$(call layout,flow/views.tcl,$(ECO)/views,views_sdc_$$mode) || exit 1; \
+	done
+	VIEW=abstract INPUT_DIR=$(ECO)/final MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc \
+		$(call layout,flow/views.tcl,$(ECO)/views,views_abstract)
+views-eco1: $(ECO)/views/$(TOP).lef
+
+# hand-off folder, the sums last
+$(ECO)/handoff.key: FORCE | $(ECO)/views/$(TOP).lef $(ECO)/gds/$(TOP).gds
+	@$(call stamp,$(ECO)/views.key $(ECO)/gds.key checks/scan_view.tcl flow/eco.mk --value "HANDOFF_VIEWS=$(HANDOFF_VIEWS)" --value "SPARE_PATTERN=$(SPARE_PATTERN)")
+$(ECO_HANDOFF)/SHA256SUMS: $(ECO)/handoff.key
+	rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
+	cp $(addprefix $(ECO)/views/,$(HANDOFF_VIEWS)) $(ECO)/gds/$(TOP).gds $(ECO)/final/$(TOP).v $(ECO_HANDOFF)/
+	SCAN_DB=$(ECO)/final/$(TOP).odb SCAN_VIEW=$(ECO_HANDOFF)/$(TOP)_scan_chains.txt SCAN_SPARES='$(SPARE_PATTERN)' \
+		$(call layout,checks/scan_view.tcl,$(ECO)/views,scan_chains)
+	cd $(ECO_HANDOFF) && sha256sum $(TOP)* > SHA256SUMS.partial && mv SHA256SUMS.partial SHA256SUMS
+handoff-eco1: $(ECO_HANDOFF)/SHA256SUMS
+
+# release 1.0's folder comes first, so that it stands even where the ECO fails
+handoff: $(BUILD)/handoff/SHA256SUMS handoff-eco1
+
+# own checks: release 1.0's, with the netlist, layout and views of this revision and folders of its own.
+# Note that the memory test's bench expects release 1.0's ID (0xFDE0), so check-mbist-eco1 fails on
+# an ECO that reads 0xFDE1, and that the idle power runs the testbench in tb/, not the patched copy.
+ECO_CHECK_SETTINGS = SIM_FINAL=$(ECO)/final SIM_CHECKS=build/checks/sim_eco1 LAYOUT_CHECKS=build/checks/layout_eco1 \
+	LAYOUT_DEF=$(ECO)/final/$(TOP).def LAYOUT_DB=$(ECO)/final/$(TOP).odb LAYOUT_START_DEF=$(BUILD)/layout/start.def \
+	CLOCK_SPEF=$(ECO)/views/$(TOP)_CORNER.spef
+
+own-checks-eco1: $(ECO)/final/$(TOP).def $(ECO)/views/$(TOP).lef $(SIM_CELL_MODELS)
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
+
+check-%-eco1: $(ECO)/final/$(TOP).def $(SIM_CELL_MODELS)
+	$(MAKE) --no-print-directory check-$* $(ECO_CHECK_SETTINGS)
+check-clocks-eco1: $(ECO)/views/$(TOP).lef
+
+# against the revision's sign-off run
+check-views-eco1: $(ECO_HANDOFF)/SHA256SUMS
+	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(ECO_HANDOFF) VIEWS_FINAL=$(ECO)/final VIEWS_GDS=$(ECO)/gds/$(TOP).gds \
+		VIEWS_WORK=$(ECO)/views/check VIEWS_MODEL=$(ECO)/views/model SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json
+
+fill-timing-eco1: $(ECO)/gds/$(TOP).gds
+	$(MAKE) --no-print-directory fill-timing FILL_TIMING=build/fill_timing_eco1 FILL_TIMING_DEF=$(ECO)/final/$(TOP).def \
+		FILL_TIMING_GDS=$(ECO)/gds/$(TOP).gds FILL_TIMING_SIGNOFF=$(ECO_SIGNOFF)
+
+# the revision's part of make signoff; the patched RTL's synthesis must stand before the sign-off run
+signoff-eco1:
+	$(call step_time,synth-eco1)
+	$(MAKE) synth-eco1
+	$(call step_time,final-eco1)
+	$(MAKE) final-eco1
+	$(call step_time,gds-eco1)
+	$(MAKE) gds-eco1
+	$(call step_time,handoff-eco1)
+	$(MAKE) handoff-eco1
+	$(call step_time,own-checks-eco1)
+	$(MAKE) own-checks-eco1
+	$(call step_time,signoff-eco1)
+	mkdir -p build/signoff
+	signoff run signoff/$(TOP)_eco1.toml -j $(ROUTE_THREADS) --record --out $(ECO_SIGNOFF)
+	$(call step_time,check-views-eco1)
+	$(MAKE) check-views-eco1
+	$(call step_time,fill-timing-eco1)
+	$(MAKE) fill-timing-eco1
