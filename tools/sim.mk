@@ -17,7 +17,7 @@ SIM_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	-v checks/bondpad_70x70.v
 
 # four states from all-X: no start values for registers, and specify blocks off, so cells switch in zero time
-SIM_RUN := $(SIM_TOOL) sim --threads 4 --build-threads 4 -nospecify +define+FUNCTIONAL -I tb $(SIM_MODELS)
+SIM_RUN := $(SIM_TOOL) sim --threads 4 --build-threads 4 -nospecify +define+FUNCTIONAL $(if $(SIM_BENCH),-I $(dir $(SIM_BENCH))) -I tb $(SIM_MODELS)
 
 # net activity of one scope, from a time in ps to the end of the run; the checks fill in the braces
 SIM_ACTIVITY := --activity {file} --activity-scope {scope} --activity-from {start}
