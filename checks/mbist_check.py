@@ -185,7 +185,8 @@ def check(args):
     if args.log:
         status, text = 0, pathlib.Path(args.log).read_text(errors="replace")
     else:
-        status, text = simulate(args.simulator, extra_models + [CHECKS / "mbist_tb.sv", netlist],
+        plusargs = [f"+chip_id={args.chip_id}"] if args.chip_id else []
+        status, text = simulate(args.simulator, extra_models + [CHECKS / "mbist_tb.sv", netlist] + plusargs,
                                 work / "mbist.log", args.time_limit)
     errors = error_lines(text)
     if status != 0 or errors or not re.search(r"^MBIST BENCH DONE$", text, re.M):
@@ -258,6 +259,7 @@ def main():
     parser.add_argument("--fault-word", type=int, default=0)
     parser.add_argument("--fault-bit", type=int, default=0)
     parser.add_argument("--fault-value", type=int, choices=(0, 1), default=1)
+    parser.add_argument("--chip-id", help="the ID that the chip must read, in hex, if not the bench's")
     parser.add_argument("--sram-models", help="folder of the kit's SRAM models, for the fault copy")
     args = parser.parse_args()
     if args.fault and not args.sram_models:

@@ -173,6 +173,7 @@ module mbist_tb;
   localparam logic [15:0] MBIST_BUSY = 16'h0001;
 
   logic clk = 1'b0;
+  logic [15:0] chip_id;
   logic rst_n = 1'b1;
   logic sym_clk = 1'b0;
   logic spi_sck = 1'b0;
@@ -322,9 +323,13 @@ module mbist_tb;
     rst_n = 1'b1;
     repeat (64) @(posedge clk);
 
+    // revision B reads another ID, given as +chip_id=HEX
+    if (!$value$plusargs("chip_id=%h", chip_id)) begin
+      chip_id = CHIP_ID;
+    end
     reg_read(REG_ID, value);
-    if (value !== CHIP_ID) begin
-      fail($sformatf("ID reads %h, not %h", value, CHIP_ID));
+    if (value !== chip_id) begin
+      fail($sformatf("ID reads %h, not %h", value, chip_id));
     end
 
     // the run starts once the u_chan initialization after the reset has ended

@@ -224,7 +224,7 @@ def windows(text):
 
 def record_activity(args):
     work = pathlib.Path(args.work)
-    sources = [ROOT / "tb" / "atyrau_fdeq_tb.sv", CHECKS / "power_windows.sv", args.netlist]
+    sources = [args.bench, CHECKS / "power_windows.sv", args.netlist]
     status, text = simulate(args.simulator, sources + ["+test=workload"], work / "workload.log", args.time_limit)
     verdict = re.search(r"^BENCH (PASS|FAIL.*)$", text, re.M)
     if not verdict:
@@ -345,6 +345,7 @@ def main():
     activity = simulation("activity")
     activity.add_argument("--activity-options", required=True, help="the simulator's activity options, with {file}, {scope} and {start}")
     activity.add_argument("--top", required=True)
+    activity.add_argument("--bench", default=str(ROOT / "tb" / "atyrau_fdeq_tb.sv"), help="the testbench whose workload run gives the activity")
     activity.add_argument("--scope", required=True, help="path of the design in the testbench, such as tb/dut")
     activity.add_argument("--min-bursts", type=int, default=3)
     activity.add_argument("--min-idle-ns", type=float, default=2000.0)

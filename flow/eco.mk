@@ -3,6 +3,7 @@
 #   make sources-eco1        copies of rtl/ and tb/ with eco/rtl.patch and eco/tb.patch applied
 #   make synth-eco1          the patched RTL synthesized with release 1.0's settings, for the equivalence check
 #   make final-eco1 | gds-eco1 | views-eco1 | handoff-eco1     the ECO on the release database, to its hand-off
+#   make eco-gds-test        the mask table against its bad inputs
 #   make own-checks-eco1     release 1.0's own checks on this revision's netlist and layout; check-NAME-eco1 runs one
 #   make check-views-eco1 | fill-timing-eco1                   the hand-off and the fill timing against its sign-off run
 #   make signoff-eco1        the revision's steps of make signoff, on release 1.0's finished build
@@ -16,7 +17,10 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/src/rtl/%,$(RTL_FILES))
 ECO_TB_PATCH := eco/tb.patch
 
 .PHONY: sources-eco1 synth-eco1 final-eco1 gds-eco1 views-eco1 handoff-eco1 own-checks-eco1 check-views-eco1
-.PHONY: fill-timing-eco1 signoff-eco1
+.PHONY: fill-timing-eco1 signoff-eco1 eco-gds-test
+
+eco-gds-test:
+	python3 flow/test_eco_gds.py --work $(ECO)/tests
 
 # patched sources
 
@@ -69,18 +73,25 @@ $(ECO)/final/$(TOP).def: $(ECO)/final.key
 	done
 final-eco1: $(ECO)/final/$(TOP).def
 
-# GDS: the release GDS with the ECO's changes, and the table of masks that differ from release 1.0's
+# GDS: release 1.0's fill is kept, and drawn again only around the wiring that the ECO changed, with
+# release 1.0's keep-out around its near-critical nets; then every layer is XORed against release 1.0's GDS,
+# and a layer outside the routing layers that differs fails the step
+ECO_FILL_NETS := $(foreach mode,$(FILL_NET_MODES),$(BUILD)/gds/fill_nets_$(mode).txt)
 $(ECO)/gds.key: FORCE | $(ECO)/final/$(TOP).def $(BUILD)/gds/$(TOP).gds
-	@$(call stage_stamp,$(ECO)/final.key $(BUILD)/gds.key flow/eco_gds.py $(LEFS))
+	@$(call stage_stamp,$(ECO)/final.key $(BUILD)/gds.key flow/eco_gds.py flow/gds.py $(LEFS))
 $(ECO)/gds/$(TOP).gds: $(ECO)/gds.key
 	rm -rf $(ECO)/gds && mkdir -p $(ECO)/gds
-	python3 flow/eco_gds.py --base-gds $(BUILD)/gds/$(TOP).gds --base-def $(BUILD)/final/$(TOP).def \
-		--def $(ECO)/final/$(TOP).def --lef $(LEFS) $(PLATFORM)/lef/bondpad_70x70.lef \
+	python3 flow/eco_gds.py build --def $(ECO)/final/$(TOP).def --release-def $(BUILD)/final/$(TOP).def \
+		--release-gds $(BUILD)/gds/$(TOP).gds --lef $(LEFS) $(PLATFORM)/lef/bondpad_70x70.lef \
 		--gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
-		$(foreach m,$(MACROS),$(call macro_view,gds/$(m).gds)) --top $(TOP) --work $(ECO)/gds --threads $(ROUTE_THREADS) \
-		--masks $(ECO)/gds/masks.txt -o $@ > $(ECO)/gds/gds.log 2>&1 || (tail -n 20 $(ECO)/gds/gds.log; rm -f $@; false)
-	@test -s $(ECO)/gds/masks.txt || { echo "gds-eco1: flow/eco_gds.py wrote no mask table"; rm -f $@; exit 1; }
+		$(foreach m,$(MACROS),$(call macro_view,gds/$(m).gds)) --clear-nets $(ECO_FILL_NETS) --release-clear-nets $(ECO_FILL_NETS) \
+		--top $(TOP) --work $(ECO)/gds --threads $(ROUTE_THREADS) -o $@.partial > $(ECO)/gds/gds.log 2>&1 \
+		|| (tail -n 20 $(ECO)/gds/gds.log; false)
+	python3 flow/eco_gds.py masks --release $(BUILD)/gds/$(TOP).gds --eco $@.partial --top $(TOP) --threads $(ROUTE_THREADS) \
+		-o $(ECO)/gds/masks.txt > $(ECO)/gds/masks.log 2>&1 || (cat $(ECO)/gds/masks.log; false)
 	@cat $(ECO)/gds/masks.txt
+	$(call fill_density,$@.partial,$(ECO)/gds)
+	mv $@.partial $@
 gds-eco1: $(ECO)/gds/$(TOP).gds
 
 # hand-off views, as release 1.0's: each corner in a session of its own, the LEF last
@@ -115,12 +126,11 @@ handoff-eco1: $(ECO_HANDOFF)/SHA256SUMS
 # release 1.0's folder comes first, so that it stands even where the ECO fails
 handoff: $(BUILD)/handoff/SHA256SUMS handoff-eco1
 
-# own checks: release 1.0's, with the netlist, layout and views of this revision and folders of its own.
-# Note that the memory test's bench expects release 1.0's ID (0xFDE0), so check-mbist-eco1 fails on
-# an ECO that reads 0xFDE1, and that the idle power runs the testbench in tb/, not the patched copy.
+# own checks: release 1.0's, with the netlist, layout and views of this revision and folders of its own,
+# the memory test expecting revision B's ID and the idle power taken from the patched testbench's workload
 ECO_CHECK_SETTINGS = SIM_FINAL=$(ECO)/final SIM_CHECKS=build/checks/sim_eco1 LAYOUT_CHECKS=build/checks/layout_eco1 \
 	LAYOUT_DEF=$(ECO)/final/$(TOP).def LAYOUT_DB=$(ECO)/final/$(TOP).odb LAYOUT_START_DEF=$(BUILD)/layout/start.def \
-	CLOCK_SPEF=$(ECO)/views/$(TOP)_CORNER.spef
+	CLOCK_SPEF=$(ECO)/views/$(TOP)_CORNER.spef MBIST_CHIP_ID=FDE1 SIM_BENCH=$(ECO)/src/tb/atyrau_fdeq_tb.sv
 
 own-checks-eco1: $(ECO)/final/$(TOP).def $(ECO)/views/$(TOP).lef $(SIM_CELL_MODELS)
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
