@@ -14,8 +14,7 @@ gds = "build/flow/mult2/eco1/gds/atyrau_fdeq.gds"
 start = "build/flow/mult2/final/atyrau_fdeq.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = []
-reason = "revision B changes metal and vias alone, on the cells that release 1.0 placed, spare cells included; the supply grid on TopMetal1 and TopMetal2 and its vias down to Metal5 stay as release 1.0 drew them"
+reason = "revision B changes metal and vias alone, on the cells that release 1.0 placed, spare cells included. TopMetal1, TopMetal2 and the vias from Metal5 up, which carry only the supply grid, stay as release 1.0 drew them; Metal5 also carries signals, which the ECO may route"
 
 [[goal]]
 figure = "cells_added"
@@ -32,6 +31,11 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the nets whose pins change and the few neighbours that the router moves; 26 on release 1.0's database
+[[goal]]
+figure = "nets_rerouted"
+max = 30
 
 # the kit's cells with its pad and bond-pad views, which the routed DEF places
 
