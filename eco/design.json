@@ -90,12 +90,12 @@
    "+test=reset_datapath +passes=2",
    "+test=reset_spi +passes=2",
    "+test=overrun +passes=2",
-   "+test=gap +passes=2",
-   "+test=sync +passes=2",
+   "+test=gap,sync +passes=2",
    "+test=regs +passes=2",
    "+test=mbist +passes=2",
    "+test=reset_mbist +passes=2",
-   "+test=phase +passes=2"
+   "+test=phase +passes=2",
+   "+test=irq_low_regs,irq_low_sources,irq_low_reset_chip,irq_low_reset_soft +passes=2"
   ]
  },
  "spec": "doc/specification.rst",

@@ -47,7 +47,7 @@ step unit_seqcap bash tests/unit/seqcap/run.sh "$root/$logs/unit_seqcap"
 step unit_infra env WORK="$root/$logs/unit_infra" bash tests/unit/infra/run.sh
 step signoff_function signoff_function
 step flow make ci
-step report_tests make checklist-test worst-paths-test fill-timing-test size-table-test
+step report_tests make checklist-test worst-paths-test fill-timing-test size-table-test eco-gds-test
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
