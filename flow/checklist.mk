@@ -12,7 +12,8 @@ DENSITY_REPORT ?= $(wildcard $(dir $(SIGNOFF_REPORT))drc/density.log)
 EXTRA_DRC_DIR ?= $(wildcard build/signoff/drc_extra)
 GDS_LOG ?= $(BUILD)/gds/gds.log
 CHECKLIST_RUN ?= 9
-CHECKLIST := build/checklist/checklist.rst
+CHECKLIST ?= build/checklist/checklist.rst
+CHECKLIST_GDS ?= $(BUILD)/gds/$(TOP).gds
 CHECKLIST_FINDINGS := $(addprefix $(LAYOUT_CHECKS)/,decap.txt spares.txt floorplan.txt)
 
 .PHONY: checklist doc-checklist checklist-test
@@ -36,7 +37,7 @@ $(LAYOUT_CHECKS)/floorplan.txt: FORCE
 
 checklist: $(CHECKLIST_FINDINGS)
 	mkdir -p $(dir $(CHECKLIST))
-	python3 flow/checklist.py --report $(SIGNOFF_REPORT) --def $(LAYOUT_DEF) --gds $(BUILD)/gds/$(TOP).gds \
+	python3 flow/checklist.py --report $(SIGNOFF_REPORT) --def $(LAYOUT_DEF) --gds $(CHECKLIST_GDS) \
 		--gds-log $(GDS_LOG) --layout-checks $(LAYOUT_CHECKS) --density '$(DENSITY_REPORT)' \
 		--extra-drc '$(EXTRA_DRC_DIR)' --run $(CHECKLIST_RUN) -o $(CHECKLIST)
 

@@ -4,6 +4,7 @@
 #   make synth-eco1          the patched RTL synthesized with release 1.0's settings, for the equivalence check
 #   make final-eco1 | gds-eco1 | views-eco1 | handoff-eco1     the ECO on the release database, to its hand-off
 #   make eco-gds-test        the mask table against its bad inputs
+#   make checklist-eco1      the tapeout checklist of this revision, from its sign-off run and layout checks
 #   make own-checks-eco1     release 1.0's own checks on this revision's netlist and layout; check-NAME-eco1 runs one
 #   make check-views-eco1 | fill-timing-eco1                   the hand-off and the fill timing against its sign-off run
 #   make signoff-eco1        the revision's steps of make signoff, on release 1.0's finished build
@@ -17,7 +18,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/src/rtl/%,$(RTL_FILES))
 ECO_TB_PATCH := eco/tb.patch
 
 .PHONY: sources-eco1 synth-eco1 final-eco1 gds-eco1 views-eco1 handoff-eco1 own-checks-eco1 check-views-eco1
-.PHONY: fill-timing-eco1 signoff-eco1 eco-gds-test
+.PHONY: fill-timing-eco1 signoff-eco1 eco-gds-test checklist-eco1
 
 eco-gds-test:
 	python3 flow/test_eco_gds.py --work $(ECO)/tests
@@ -167,3 +168,9 @@ signoff-eco1:
 	$(MAKE) check-views-eco1
 	$(call step_time,fill-timing-eco1)
 	$(MAKE) fill-timing-eco1
+
+# tapeout checklist; the extra DRC rules have not run on this revision's GDS
+checklist-eco1:
+	$(MAKE) --no-print-directory checklist SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json LAYOUT_DEF=$(ECO)/final/$(TOP).def \
+		LAYOUT_CHECKS=build/checks/layout_eco1 CHECKLIST_GDS=$(ECO)/gds/$(TOP).gds GDS_LOG=$(ECO)/gds/gds.log \
+		CHECKLIST=build/checklist_eco1/checklist.rst EXTRA_DRC_DIR= CHECKLIST_RUN=$(CHECKLIST_RUN)

@@ -38,6 +38,11 @@ signoff_function() {
   signoff run signoff/atyrau_fdeq.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function
 }
 
+# revision B's patched sources and its bench on them
+signoff_eco1_bench() {
+  make sources-eco1 && signoff run signoff/atyrau_fdeq_eco1.toml --only lock,design,bench -j 8 --out build/signoff_eco1_bench
+}
+
 step model bash -c 'cd model && python3 -m unittest discover -s tests'
 step cases cases_current
 step unit_fft bash tests/unit/fft/run.sh "$root/$logs/unit_fft"
@@ -46,6 +51,7 @@ step unit_siso bash tests/unit/siso/run.sh "$root/$logs/unit_siso"
 step unit_seqcap bash tests/unit/seqcap/run.sh "$root/$logs/unit_seqcap"
 step unit_infra env WORK="$root/$logs/unit_infra" bash tests/unit/infra/run.sh
 step signoff_function signoff_function
+step signoff_eco1_bench signoff_eco1_bench
 step flow make ci
 step report_tests make checklist-test worst-paths-test fill-timing-test size-table-test eco-gds-test
 
