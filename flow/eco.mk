@@ -133,10 +133,10 @@ ECO_CHECK_SETTINGS = SIM_FINAL=$(ECO)/final SIM_CHECKS=build/checks/sim_eco1 LAY
 	LAYOUT_DEF=$(ECO)/final/$(TOP).def LAYOUT_DB=$(ECO)/final/$(TOP).odb LAYOUT_START_DEF=$(BUILD)/layout/start.def \
 	CLOCK_SPEF=$(ECO)/views/$(TOP)_CORNER.spef MBIST_CHIP_ID=FDE1 SIM_BENCH=$(ECO)/src/tb/atyrau_fdeq_tb.sv
 
-own-checks-eco1: $(ECO)/final/$(TOP).def $(ECO)/views/$(TOP).lef $(SIM_CELL_MODELS)
+own-checks-eco1: $(ECO)/final/$(TOP).def $(ECO)/views/$(TOP).lef $(ECO)/src/tb.log $(SIM_CELL_MODELS)
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
 
-check-%-eco1: $(ECO)/final/$(TOP).def $(SIM_CELL_MODELS)
+check-%-eco1: $(ECO)/final/$(TOP).def $(ECO)/src/tb.log $(SIM_CELL_MODELS)
 	$(MAKE) --no-print-directory check-$* $(ECO_CHECK_SETTINGS)
 check-clocks-eco1: $(ECO)/views/$(TOP).lef
 
@@ -152,7 +152,7 @@ fill-timing-eco1: $(ECO)/gds/$(TOP).gds
 # the revision's part of make signoff; the patched RTL's synthesis must stand before the sign-off run
 signoff-eco1:
 	$(call step_time,synth-eco1)
-	$(MAKE) synth-eco1
+	$(MAKE) sources-eco1 synth-eco1
 	$(call step_time,final-eco1)
 	$(MAKE) final-eco1
 	$(call step_time,gds-eco1)
