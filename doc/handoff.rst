@@ -182,6 +182,35 @@ stacked on the bound, VDD reaches 1.56 % against 2 %. The three-pass build
 itself is neither laid out nor analysed, so its grid and cell placement may
 differ.
 
+Revision B
+==========
+
+Revision B is handed off from run 10, in a folder of its own (``make
+handoff-eco1``, ``build/flow/mult2/eco1/handoff``), with the same views as
+release 1.0's. Its GDS differs from release 1.0's on eight masks alone, Via1
+and Metal2 to Metal5 with the vias between them (record of run 10, section
+Masks). The own checks ran on its netlist and layout, and their figures stand
+beside release 1.0's.
+
+================================  ===============================  ===============================
+report                            release 1.0 (run 9)              revision B (run 10)
+================================  ===============================  ===============================
+memory test                       11 of 11 macros pass, 2,827.7    11 of 11 macros pass, 2,827.7
+                                  cycles, ``MBIST_STATUS`` 0x0002  cycles, ``MBIST_STATUS`` 0x0002
+memory test, fault run            ``u_bank2`` alone fails,         ``u_bank2`` alone fails,
+                                  ``MBIST_FAIL`` 0x0010            ``MBIST_FAIL`` 0x0010
+idle power (standard cells)       4.36 mW against 61.62 mW, 7.1 %  4.36 mW against 61.63 mW, 7.1 %
+scan chains                       2,803, 2,804, 2,803, 2,803       2,803, 2,804, 2,804, 2,803
+spare cells                       1,134 in 81 groups, none used    1,134 in 81 groups, 9 used in
+                                                                   group 57
+decap                             every free site that takes one   every free site that takes one
+clock trees, ``clk`` skew slow    0.25 ns                          0.25 ns
+================================  ===============================  ===============================
+
+The memory test of revision B expects the ID 0xFDE1, and its idle power is
+simulated through revision B's testbench. Both power figures are estimates
+at the typical corner, as for release 1.0.
+
 Tapeout checklist
 =================
 

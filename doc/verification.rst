@@ -43,7 +43,8 @@ floorplan and scan          utilization at the start of placement against 52 %, 
                             keep-outs, pad slots and pin sides, macro orientation,     ``check-final-
                             four balanced chains, routing layers                       floorplan``
 spare cells                 one group of 14 cells in every 250 um square of core       ``check-spares``
-                            that has rows, inputs tied
+                            that has rows, unused inputs tied, used cells listed
+                            and driven on every input
 decap                       no free row site left that takes a decap cell              ``check-decap``
 clock trees                 skew by branch and domain, insertion of ``clk``            ``check-clocks``
 scan shift                  a pattern through every chain of the final netlist,        ``check-scan-shift``
@@ -62,7 +63,60 @@ hand-off folder             GDS, LEF, Liberty of each corner with IOVDD at the p
 fill in the timing          setup and hold of ``func`` and ``mbist`` at the slow and  ``fill-timing``
                             fast corners with the GDS's metal fill extracted as
                             grounded wires
+ECO masks                   XOR of every layer of revision B's GDS against release    ``gds-eco1``
+                            1.0's, and no change outside Metal1 to Metal5 and the
+                            vias between them
 ==========================  ========================================================  ==================
+
+Revision B
+----------
+
+Revision B's own checks are release 1.0's, run on its netlist and layout with
+``make own-checks-eco1``, ``make check-views-eco1`` and ``make
+fill-timing-eco1``, and their results go to folders of their own
+(``build/checks/sim_eco1``, ``build/checks/layout_eco1``,
+``build/fill_timing_eco1``). The memory test expects the ID 0xFDE1, and the
+idle power is simulated through revision B's testbench. The spare check
+counts the cells that the ECO used and holds each to a driven input, and the
+chain views list the spare flop that the ECO put on a chain. The mask table
+of ``flow/eco_gds.py`` fails on a base layer or a TopMetal layer that
+differs, and ``make eco-gds-test`` shows it failing on its bad inputs. The
+figures of run 10 stand in the hand-off reports (section Revision B) and in
+the record of run 10.
+
+Revision B's testbench is ``eco/tb.patch`` on a copy of ``tb/``. It expects
+0xFDE1 from ``ID`` and three bits of ``CTRL``, and adds four runs, which
+share the last plusargs line of ``eco/design.json``, since the sign-off
+command takes twelve lines:
+
+======================  ====================================================================
+run                     what it holds
+======================  ====================================================================
+``irq_low_regs``        ``ID`` and every value of ``CTRL`` read back, ``IRQ_LOW`` cleared by
+                        the chip reset and kept through writes to other registers
+``irq_low_sources``     ``irq`` at both polarities with each of the four interrupt sources,
+                        pending, disabled, cleared and with ``IRQ_LOW`` written in between
+``irq_low_reset_chip``  the chip reset in mid-stream with ``IRQ_LOW`` set and an interrupt
+                        pending, ``irq`` low during and after it, and a frame that starts as
+                        ``rst_n`` rises
+``irq_low_reset_soft``  each soft reset with ``IRQ_LOW`` set, with and without a pending
+                        interrupt, ``irq`` unmoved, and a frame right after each release
+======================  ====================================================================
+
+Each of these runs checks that a write moves ``irq`` exactly once, four core
+edges after the 32nd ``spi_sck`` edge of its frame. All sixteen runs pass on
+revision B, and with revision A's RTL every run fails. Hand-made mutants of
+the patched lines in scratch copies (``IRQ_LOW`` without reset, the XOR
+left out, the read-back bit left out, ID bit 0 wrong, ``IRQ_LOW`` cleared by
+either soft reset, ``irq`` one cycle early, ``irq`` without reset) were each
+caught by at least one run. No mutant that glitches ``irq`` was tried, so
+the once-only check has not been seen to fail.
+
+The FIFO overflow cannot occur at the specified clocks, and the RTL asserts
+so (``no_overflow`` in ``cap_fifo.sv``). To raise it, ``irq_low_sources``
+runs ``clk`` at 50 ns with a symbol every 40 ns, and turns the design's
+assertions off around that window with ``$assertoff``. They are on again
+once both soft resets have ended.
 
 Netlist simulations
 -------------------
@@ -195,11 +249,12 @@ Make targets
 
 ``make test`` is the test command that CI runs. It runs the model's tests,
 the unit benches, the sign-off command's lock, design, bench, coverage and
-mutant checks, the flow through placement with its checks and their
-bad-input tests, the equivalence check of the placed netlist and the early
-sign-off run, the bad-input tests of the tapeout checklist, the worst-path
-tables, the fill timing and the size table. It ends with a line ``N passed,
-N failed``.
+mutant checks, revision B's lock, design and bench checks on its patched
+sources, the flow through placement with its checks and their bad-input
+tests, the equivalence check of the placed netlist and the early sign-off
+run, and the bad-input tests of the tapeout checklist, the worst-path tables,
+the fill timing, the size table and the ECO's mask table. It ends with a line
+``N passed, N failed``.
 
 ``make signoff`` builds everything from a clean checkout to the GDS and the
 hand-off folder, runs the own checks and then the whole sign-off run, which
@@ -227,7 +282,8 @@ target                        result
 ============================  ===========================================================
 ``make handoff``              ``build/flow/mult2/handoff``: GDS, LEF, Liberty and SPEF of
                               each corner, SDC of each mode, the final netlist, the scan
-                              chain order and ``SHA256SUMS``
+                              chain order and ``SHA256SUMS``, and revision B's in
+                              ``build/flow/mult2/eco1/handoff``
 ``make drc-extra``            the sign-off DRC alone with the kit's extra rules, in
                               ``build/signoff/drc_extra`` (over an hour)
 ``make checklist``            the tapeout checklist from the sign-off run and the
@@ -235,4 +291,9 @@ target                        result
 ``make fill-density``         each layer's density over the die and in 800 um windows
 ``make fill-timing-layers``   the fill timing with each layer's fill left out in turn
 ``make size-units``           cells and area by unit, for ``doc/size_units.rst``
+``make signoff-eco1``         revision B's part of ``make signoff``: the patched sources
+                              and their synthesis, the ECO stage, its GDS and mask table,
+                              hand-off folder, own checks, sign-off run, view check and
+                              fill timing
+``make checklist-eco1``       revision B's tapeout checklist from its sign-off run
 ============================  ===========================================================

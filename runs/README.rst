@@ -11,9 +11,10 @@ detailed routing, or from the sign-off run where the row is one (worst over
 every mode; hold at the fast corner). The commit of runs 4 and 5 is the one
 that holds their stage scripts; their RTL is run 3's.
 
-``signoff.csv`` holds the figures of the last whole sign-off run, run 9, as
-the sign-off command's ``--record`` option writes them (``make signoff``).
-Run 9 wrote the same figures as run 8.
+``signoff.csv`` holds the figures of the last whole sign-off run of each
+revision, run 10, as the sign-off command's ``--record`` option writes them
+(``make signoff``). Runs 9 and 10 wrote release 1.0's figures of run 8 again.
+Rows B1 and B2 are trials of revision B's ECO in scratch folders.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +120,35 @@ Run 9 wrote the same figures as run 8.
      - 0
      - 1.496
      - ``r009_one_call_release.rst``
+   * - B1
+     - 0693262
+     - revision B's ECO stage on run 9's database, partial sign-off (logic
+       and timing groups): PASS
+     - +0.132
+     - 0
+     - +0.096
+     - none (ECO: 26 nets rerouted)
+     - 0 router markers
+     - 1.496
+     - ``r010_revision_b.rst``
+   * - B2
+     - 0693262, layers lowered
+     - the ECO's routing held to Metal2 to Metal4: dropped
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 15,070 router markers, 189 antenna violations
+     - 1.496
+     - ``r010_revision_b.rst``
+   * - 10
+     - 3db469e, 88a9d02
+     - one call of ``make signoff`` from a clean clone: release 1.0 SIGNOFF
+       PASS, then revision B (its own checks after 88a9d02)
+     - +0.132
+     - 0
+     - +0.096
+     - none; run 8's layout, ECO as B1
+     - 0
+     - 1.496
+     - ``r010_revision_b.rst``
