@@ -126,7 +126,7 @@ def expected_files(args):
 
 def read_def(path, want_nets, want_components):
     """Die, pins with their shapes in microns, the names of the signal nets, and the components."""
-    design = {"die": None, "pins": {}, "nets": set(), "units": None, "components": {}}
+    design = {"die": None, "pins": {}, "nets": set(), "lone": set(), "units": None, "components": {}}
     part = None
     statement = []
 
@@ -161,7 +161,9 @@ def read_def(path, want_nets, want_components):
         text = " ".join(words)
         use = re.search(r"\+ USE (\w+)", text)
         if not (use and use.group(1) in SUPPLY_USES):
-            design["nets"].add(plain(words[1]))
+            # a net with one pin, such as a tie cell whose loads an ECO took, has nothing to extract
+            pins = len(re.findall(r"\(\s*\S+\s+\S+\s*\)", text.split("+")[0]))
+            design["nets" if pins > 1 else "lone"].add(plain(words[1]))
 
     def close_component(words):
         status = [word for word in words if word in PLACED or word == "UNPLACED"]
@@ -453,14 +455,15 @@ def check_spef(args, design, work):
                 report.fault(f"{corner}: {name} has no total capacitance ({total!r})")
         for name in sorted(design["nets"] - set(found)):
             report.fault(f"{corner}: no net {name}")
-        for name in sorted(set(found) - design["nets"]):
+        for name in sorted(set(found) - design["nets"] - design["lone"]):
             report.fault(f"{corner}: net {name} is no signal net of the DEF")
         for name, count in sorted(found.items()):
             if count > 1:
                 report.fault(f"{corner}: net {name} written {count} times")
         counts[corner] = len(found)
     summary = ", ".join(f"{corner} {count}" for corner, count in counts.items())
-    return report.close(f"every one of {len(design['nets'])} signal nets named ({summary})")
+    lone = f", {len(design['lone'])} nets of one pin not required" if design["lone"] else ""
+    return report.close(f"every one of {len(design['nets'])} signal nets named ({summary}){lone}")
 
 
 # SDC
