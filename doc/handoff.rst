@@ -205,6 +205,11 @@ spare cells                       1,134 in 81 groups, none used    1,134 in 81 g
                                                                    group 57
 decap                             every free site that takes one   every free site that takes one
 clock trees, ``clk`` skew slow    0.25 ns                          0.25 ns
+static IR drop, VDD and VSS       8.34 mV (0.70 %), 7.77 mV        8.35 mV (0.70 %), 7.77 mV
+                                  (0.65 %)                         (0.65 %)
+power under the workload          67.35 mW                         67.36 mW
+fill timing, setup slow and hold  +0.104 ns, +0.110 ns             +0.104 ns, +0.110 ns
+fast
 ================================  ===============================  ===============================
 
 The memory test of revision B expects the ID 0xFDE1, and its idle power is

@@ -53,6 +53,58 @@ follows release 1.0's. Its ECO stage, GDS and hand-off folder had already
 been built by the call, and make kept them, since their inputs had not
 changed.
 
+Revision B in run 10
+====================
+
+``make signoff-eco1`` (14:29 to 15:15) made the patched sources and their
+synthesis (87,389 cells), kept the ECO stage, GDS and hand-off folder that
+the call had built, ran revision B's own checks, which all passed, and the
+whole sign-off run of ``signoff/atyrau_fdeq_eco1.toml`` (42 minutes), which
+ended::
+
+    PASS  frozen       8 of 8 items passed, 428 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS atyrau_fdeq_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its frozen check found 0 changes to the base layers, pins, pin order,
+outline, TopMetal1, TopMetal2, TopVia1 and TopVia2, and the goals read 0
+cells added, removed, moved or resized and 26 nets rerouted (at most 30).
+Equivalence proved all 11,218 registers' next states against the patched
+RTL's synthesis, and the RTL check passed with 10,664 of 11,216 registers
+proved and the rest on random runs, as for release 1.0. The mutant draw held
+one mutant of ``spi_regs`` (line 162, caught by ``regs``) and none on the
+patched lines, and the same six survived. Coverage rose to 98.8 % of lines
+and 98.1 % of branches with the new runs.
+
+The view check then failed on one item::
+
+    views spef: typ: no net spare_57_low_2
+    views spef: FAIL, 3 faults
+
+The ECO took every load of the tie net ``spare_57_low_2``, and a net of one
+pin has nothing to extract. Commit afde663 no longer requires such a net in
+the SPEF, and the view check then passed on revision B's hand-off folder.
+The fill timing passed with the same figures as release 1.0's.
+
+Slack of each mode, release 1.0 (A) against revision B (B), from the two
+sign-off runs of run 10 (ns):
+
+==============  ===========  ================  ================  ================
+mode            check        slow, A to B      typical, A to B   fast, A to B
+==============  ===========  ================  ================  ================
+func, mbist     setup        +0.1324, +0.1323  +2.855, +2.855    +4.404, +4.404
+func, mbist     hold         +0.340, +0.340    +0.189, +0.189    +0.0961, +0.0961
+func, mbist     recovery     +1.451, +1.448    +3.758, +3.756    +5.036, +5.034
+scan_capture    setup        +13.647, +13.647  +14.151, +14.151  +14.391, +14.391
+scan_capture    removal      +1.207, +1.199    +0.684, +0.684    +0.373, +0.373
+scan_shift      hold         +0.340, +0.340    +0.189, +0.189    +0.0961, +0.0961
+==============  ===========  ================  ================  ================
+
+With the fill counted (own check), both revisions read setup +0.104 ns at the
+slow corner and hold +0.110 ns at the fast corner. Static IR drop is VDD
+8.35 mV (0.70 %) against release 1.0's 8.34 mV, and the workload's power
+67.36 mW against 67.35 mW, both at the typical corner and estimates.
+
 The ECO
 =======
 

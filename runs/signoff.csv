@@ -15,3 +15,19 @@ atyrau_fdeq,setup_slack_ns,0.132359
 atyrau_fdeq,synth_cells,87214
 atyrau_fdeq,timed_endpoints,101205
 atyrau_fdeq,wire_length_um,6.09667e+06
+atyrau_fdeq_eco1,bench_block_cycles,3315
+atyrau_fdeq_eco1,bench_llr_latency_ns,95718
+atyrau_fdeq_eco1,cell_area_um2,1.5997e+06
+atyrau_fdeq_eco1,core_area_um2,4.60978e+06
+atyrau_fdeq_eco1,die_area_um2,8.22542e+06
+atyrau_fdeq_eco1,excepted_endpoints,1900
+atyrau_fdeq_eco1,exceptions,18
+atyrau_fdeq_eco1,hold_slack_ns,0.096135
+atyrau_fdeq_eco1,max_delays_ns,42.5
+atyrau_fdeq_eco1,multicycles,15
+atyrau_fdeq_eco1,period_ns,7.5
+atyrau_fdeq_eco1,power_mw,67.357
+atyrau_fdeq_eco1,setup_slack_ns,0.132316
+atyrau_fdeq_eco1,synth_cells,87389
+atyrau_fdeq_eco1,timed_endpoints,101217
+atyrau_fdeq_eco1,wire_length_um,6.09796e+06
