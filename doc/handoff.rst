@@ -216,6 +216,13 @@ The memory test of revision B expects the ID 0xFDE1, and its idle power is
 simulated through revision B's testbench. Both power figures are estimates
 at the typical corner, as for release 1.0.
 
+Revision B's tapeout checklist comes from its own sign-off run and layout
+checks (``make checklist-eco1``, copied here by ``make
+doc-checklist-eco1``). The DRC with the kit's extra rules has not run on its
+GDS.
+
+.. include:: checklist_eco1.rst
+
 Tapeout checklist
 =================
 

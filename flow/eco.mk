@@ -18,7 +18,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/src/rtl/%,$(RTL_FILES))
 ECO_TB_PATCH := eco/tb.patch
 
 .PHONY: sources-eco1 synth-eco1 final-eco1 gds-eco1 views-eco1 handoff-eco1 own-checks-eco1 check-views-eco1
-.PHONY: fill-timing-eco1 signoff-eco1 eco-gds-test checklist-eco1
+.PHONY: fill-timing-eco1 signoff-eco1 eco-gds-test checklist-eco1 doc-checklist-eco1
 
 eco-gds-test:
 	python3 flow/test_eco_gds.py --work $(ECO)/tests
@@ -174,3 +174,6 @@ checklist-eco1:
 	$(MAKE) --no-print-directory checklist SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json LAYOUT_DEF=$(ECO)/final/$(TOP).def \
 		LAYOUT_CHECKS=build/checks/layout_eco1 CHECKLIST_GDS=$(ECO)/gds/$(TOP).gds GDS_LOG=$(ECO)/gds/gds.log \
 		CHECKLIST=build/checklist_eco1/checklist.rst EXTRA_DRC_DIR= CHECKLIST_RUN=$(CHECKLIST_RUN)
+
+doc-checklist-eco1: checklist-eco1
+	sed 's/make doc-checklist writes/make doc-checklist-eco1 writes/' build/checklist_eco1/checklist.rst > doc/checklist_eco1.rst
