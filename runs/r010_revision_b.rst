@@ -105,6 +105,17 @@ slow corner and hold +0.110 ns at the fast corner. Static IR drop is VDD
 8.35 mV (0.70 %) against release 1.0's 8.34 mV, and the workload's power
 67.36 mW against 67.35 mW, both at the typical corner and estimates.
 
+The release run of revision B on the same build
+(``signoff run signoff/atyrau_fdeq_eco1.toml --release``, 15:16 to 16:13,
+with ``make test`` of a fresh clone beside it) held its figures to
+``runs/signoff.csv`` and ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS atyrau_fdeq_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+``make test`` on a fresh clone of commit 700b203 ended ``11 passed, 0
+failed`` in 14 minutes.
+
 The ECO
 =======
 
