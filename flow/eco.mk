@@ -4,6 +4,7 @@
 #   make synth-eco1          the patched RTL synthesized with release 1.0's settings, for the equivalence check
 #   make final-eco1 | gds-eco1 | views-eco1 | handoff-eco1     the ECO on the release database, to its hand-off
 #   make eco-gds-test        the mask table against its bad inputs
+#   make drc-extra-eco1      the kit's extra DRC rules on this revision's GDS (flow/drc_extra.mk)
 #   make checklist-eco1      the tapeout checklist of this revision, from its sign-off run and layout checks
 #   make own-checks-eco1     release 1.0's own checks on this revision's netlist and layout; check-NAME-eco1 runs one
 #   make check-views-eco1 | fill-timing-eco1                   the hand-off and the fill timing against its sign-off run
@@ -18,7 +19,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/src/rtl/%,$(RTL_FILES))
 ECO_TB_PATCH := eco/tb.patch
 
 .PHONY: sources-eco1 synth-eco1 final-eco1 gds-eco1 views-eco1 handoff-eco1 own-checks-eco1 check-views-eco1
-.PHONY: fill-timing-eco1 signoff-eco1 eco-gds-test checklist-eco1 doc-checklist-eco1
+.PHONY: fill-timing-eco1 signoff-eco1 eco-gds-test checklist-eco1 doc-checklist-eco1 drc-extra-eco1
 
 eco-gds-test:
 	python3 flow/test_eco_gds.py --work $(ECO)/tests
@@ -169,11 +170,17 @@ signoff-eco1:
 	$(call step_time,fill-timing-eco1)
 	$(MAKE) fill-timing-eco1
 
-# tapeout checklist; the extra DRC rules have not run on this revision's GDS
+# the extra DRC rules, apart from the sign-off run as for release 1.0
+ECO_DRC_EXTRA_DIR := build/signoff/drc_extra_eco1
+drc-extra-eco1:
+	$(MAKE) drc-extra DRC_EXTRA_NAME=$(TOP)_eco1 DRC_EXTRA_SOURCE=signoff/$(TOP)_eco1.toml \
+		DRC_EXTRA_GDS=$(ECO)/gds/$(TOP).gds DRC_EXTRA_DIR=$(ECO_DRC_EXTRA_DIR)
+
+# tapeout checklist; its extra-rules row reads "not yet run" until make drc-extra-eco1 has run
 checklist-eco1:
 	$(MAKE) --no-print-directory checklist SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json LAYOUT_DEF=$(ECO)/final/$(TOP).def \
 		LAYOUT_CHECKS=build/checks/layout_eco1 CHECKLIST_GDS=$(ECO)/gds/$(TOP).gds GDS_LOG=$(ECO)/gds/gds.log \
-		CHECKLIST=build/checklist_eco1/checklist.rst EXTRA_DRC_DIR= CHECKLIST_RUN=$(CHECKLIST_RUN)
+		CHECKLIST=build/checklist_eco1/checklist.rst EXTRA_DRC_DIR='$(wildcard $(ECO_DRC_EXTRA_DIR))' CHECKLIST_RUN=$(CHECKLIST_RUN)
 
 doc-checklist-eco1: checklist-eco1
 	sed 's/make doc-checklist writes/make doc-checklist-eco1 writes/' build/checklist_eco1/checklist.rst > doc/checklist_eco1.rst
