@@ -1,7 +1,8 @@
 # layout checks of the finished chip beyond the sign-off run
 #
 #   make check-spares | check-decap | check-clocks | check-final-floorplan    on the final layout
-#   make check-layout-tests                                                 each check against its bad inputs
+#   make check-seal-ring                                                    on the final GDS (SEAL_RING_GDS)
+#   make check-layout-tests | check-seal-ring-test                          each check against its bad inputs
 #
 # LAYOUT_DEF and LAYOUT_DB name another layout, such as LAYOUT_DEF=build/flow/mult2/cts/cts.def.
 
@@ -26,6 +27,7 @@ CLOCK_MODE := func
 CLOCK_SPEF ?= $(BUILD)/views/$(TOP)_CORNER.spef
 
 .PHONY: own-checks check-spares check-decap check-clocks check-final-floorplan check-layout-tests
+.PHONY: check-seal-ring check-seal-ring-test
 own-checks: check-spares check-decap check-clocks check-final-floorplan
 
 check-spares:
@@ -48,6 +50,14 @@ check-clocks: views
 check-final-floorplan:
 	python3 checks/layout_floorplan.py --def $(LAYOUT_DEF) --start $(LAYOUT_START_DEF) --lef $(LAYOUT_LEFS) \
 		--pads doc/interface.rst
+
+# the seal ring, which the sign-off DRC holds to its rules but does not require; the checklist runs it
+SEAL_RING_GDS ?= $(BUILD)/gds/$(TOP).gds
+check-seal-ring: $(SEAL_RING_GDS)
+	python3 checks/layout_seal_ring.py --gds $(SEAL_RING_GDS) --top $(TOP) -v
+
+check-seal-ring-test:
+	python3 checks/tests/test_seal_ring.py --work $(LAYOUT_CHECKS)/tests/seal_ring
 
 # the floorplan cases run on a copy of the placed chip
 check-layout-tests: $(BUILD)/layout/placed.def

@@ -10,11 +10,10 @@
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 DENSITY_REPORT ?= $(wildcard $(dir $(SIGNOFF_REPORT))drc/density.log)
 EXTRA_DRC_DIR ?= $(wildcard build/signoff/drc_extra)
-GDS_LOG ?= $(BUILD)/gds/gds.log
 CHECKLIST_RUN ?= 9
 CHECKLIST ?= build/checklist/checklist.rst
 CHECKLIST_GDS ?= $(BUILD)/gds/$(TOP).gds
-CHECKLIST_FINDINGS := $(addprefix $(LAYOUT_CHECKS)/,decap.txt spares.txt floorplan.txt)
+CHECKLIST_FINDINGS := $(addprefix $(LAYOUT_CHECKS)/,decap.txt spares.txt floorplan.txt seal_ring.txt)
 
 .PHONY: checklist doc-checklist checklist-test
 
@@ -30,6 +29,10 @@ $(LAYOUT_CHECKS)/spares.txt: FORCE
 	python3 checks/layout_spares.py --def $(LAYOUT_DEF) --lef $(LAYOUT_LEFS) --pattern '$(SPARE_PATTERN)' \
 		--square $(SPARE_SQUARE_UM) -v > $@ 2>&1; echo "exit $$?" >> $@
 
+$(LAYOUT_CHECKS)/seal_ring.txt: FORCE
+	mkdir -p $(LAYOUT_CHECKS)
+	python3 checks/layout_seal_ring.py --gds $(CHECKLIST_GDS) --top $(TOP) -v > $@ 2>&1; echo "exit $$?" >> $@
+
 $(LAYOUT_CHECKS)/floorplan.txt: FORCE
 	mkdir -p $(LAYOUT_CHECKS)
 	python3 checks/layout_floorplan.py --def $(LAYOUT_DEF) --start $(LAYOUT_START_DEF) --lef $(LAYOUT_LEFS) \
@@ -38,7 +41,7 @@ $(LAYOUT_CHECKS)/floorplan.txt: FORCE
 checklist: $(CHECKLIST_FINDINGS)
 	mkdir -p $(dir $(CHECKLIST))
 	python3 flow/checklist.py --report $(SIGNOFF_REPORT) --def $(LAYOUT_DEF) --gds $(CHECKLIST_GDS) \
-		--gds-log $(GDS_LOG) --layout-checks $(LAYOUT_CHECKS) --density '$(DENSITY_REPORT)' \
+		--layout-checks $(LAYOUT_CHECKS) --density '$(DENSITY_REPORT)' \
 		--extra-drc '$(EXTRA_DRC_DIR)' --run $(CHECKLIST_RUN) -o $(CHECKLIST)
 
 doc-checklist: checklist

@@ -288,18 +288,22 @@ def pads_row(folder, run):
                state_of(not findings["failed"]), run)
 
 
-def seal_ring_row(log_path, report, run):
-    match = re.search(r"seal ring ([\d.]+) x ([\d.]+) um", read_text(log_path, "GDS log"))
-    if not match:
-        raise Unreadable(f"{log_path}: no seal ring line")
-    width, height = float(match.group(1)), float(match.group(2))
-    die = (figure(report, "die_width_um"), figure(report, "die_height_um"))
-    text = f"{width:,.1f} x {height:,.1f} um"
-    text += ", the die outline," if (width, height) == die else f" on a die of {die[0]:,.1f} x {die[1]:,.1f} um,"
-    text += " as the GDS stage drew it (its log)"
-    text += (". No check tests that the ring is present. The sign-off DRC holds it to the kit's seal-ring rules "
-             "with the rest of the layout.")
-    return row("seal ring", text, "none", "not checked", run)
+def seal_ring_row(folder, report, run):
+    findings = read_findings(folder, "seal_ring")
+    text = ""
+    if not findings["failed"]:
+        layers, near, far, width, height = line_of(
+            findings, r"seal ring on (\d+) layers, each closed around the core, ([\d.]+) to ([\d.]+) um inside a die "
+                      r"of ([\d,.]+) x ([\d,.]+) um")
+        die = (figure(report, "die_width_um"), figure(report, "die_height_um"))
+        if (float(width.replace(",", "")), float(height.replace(",", ""))) != die:
+            raise Unreadable(f"{findings['path']}: a die of {width} x {height} um, the sign-off run's is "
+                             f"{die[0]} x {die[1]} um")
+        text = (f"one closed ring on each of its {layers} layers, {near} to {far} um inside the die edge, around "
+                f"the core, and the die's boundary on EdgeSeal. The sign-off DRC holds its shapes to the kit's "
+                "seal-ring rules.")
+    return row("seal ring", failure_text(findings, text), "own ``check-seal-ring``",
+               state_of(not findings["failed"]), run)
 
 
 # table
@@ -330,8 +334,7 @@ def main():
     parser.add_argument("--report", required=True, help="report.json of the whole sign-off run")
     parser.add_argument("--def", dest="layout", required=True, help="the routed DEF that the run judged")
     parser.add_argument("--gds", required=True, help="the GDS that the run judged")
-    parser.add_argument("--gds-log", required=True, help="the GDS stage's log")
-    parser.add_argument("--layout-checks", required=True, help="folder of the decap, spares and floorplan findings")
+    parser.add_argument("--layout-checks", required=True, help="folder of the decap, spares, floorplan and seal-ring findings")
     parser.add_argument("--density", default="", help="the kit's density table of the GDS, empty when not yet run")
     parser.add_argument("--extra-drc", default="", help="a sign-off run folder of the extra rules, empty when not yet run")
     parser.add_argument("--run", required=True, help="the run's number")
@@ -347,7 +350,7 @@ def main():
         same_file(report, args.gds, "GDS")
         rows = [
             antenna_row(report, run),
-            seal_ring_row(args.gds_log, report, run),
+            seal_ring_row(args.layout_checks, report, run),
             density_row(args.density, run),
             decap_row(args.layout_checks, run),
             spares_row(args.layout_checks, run),

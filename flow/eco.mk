@@ -179,7 +179,7 @@ drc-extra-eco1:
 # tapeout checklist; its extra-rules row reads "not yet run" until make drc-extra-eco1 has run
 checklist-eco1:
 	$(MAKE) --no-print-directory checklist SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json LAYOUT_DEF=$(ECO)/final/$(TOP).def \
-		LAYOUT_CHECKS=build/checks/layout_eco1 CHECKLIST_GDS=$(ECO)/gds/$(TOP).gds GDS_LOG=$(ECO)/gds/gds.log \
+		LAYOUT_CHECKS=build/checks/layout_eco1 CHECKLIST_GDS=$(ECO)/gds/$(TOP).gds \
 		CHECKLIST=build/checklist_eco1/checklist.rst EXTRA_DRC_DIR='$(wildcard $(ECO_DRC_EXTRA_DIR))' CHECKLIST_RUN=$(CHECKLIST_RUN)
 
 doc-checklist-eco1: checklist-eco1

@@ -53,7 +53,7 @@ step unit_infra env WORK="$root/$logs/unit_infra" bash tests/unit/infra/run.sh
 step signoff_function signoff_function
 step signoff_eco1_bench signoff_eco1_bench
 step flow make ci
-step report_tests make checklist-test worst-paths-test fill-timing-test size-table-test eco-gds-test
+step report_tests make checklist-test worst-paths-test fill-timing-test size-table-test eco-gds-test check-seal-ring-test
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -88,7 +88,10 @@ def good_inputs():
         "report": signoff_report(),
         "extra": None,
         "density": density_table(),
-        "gds_log": "23:43:05 seal ring 2868.0 x 2868.0 um\n23:45:21 wrote gds/chip.gds\n",
+        "seal_ring": findings("", ["EdgeSeal.boundary: the die, 2,868.0 x 2,868.0 um",
+                                   "Metal3: one closed ring, 47,029.9 um2, 32.2 um inside the die edge"]).replace(
+            "\n2 passed", "\nseal ring on 18 layers, each closed around the core, 25.0 to 34.2 um inside a die of "
+                          "2,868.0 x 2,868.0 um\n2 passed").lstrip("\n"),
         "decap": findings("1936946 row sites: 990478 under 149263 decap cells, 64797 free (43779 fill cells); "
                           "the smallest decap (sg13g2_decap_4) takes 4 sites",
                           ["149263 decap cells", "no free run of 4 sites or more"]),
@@ -120,8 +123,7 @@ def write_case(folder, inputs):
         target.write_text(json.dumps(content))
     if inputs["density"] is not None:
         (folder / "signoff/drc/density.log").write_text(inputs["density"])
-    (folder / "gds/gds.log").write_text(inputs["gds_log"])
-    for name in ("decap", "spares", "floorplan"):
+    for name in ("decap", "spares", "floorplan", "seal_ring"):
         if inputs[name] is not None:
             (folder / f"layout/{name}.txt").write_text(inputs[name])
 
@@ -139,7 +141,7 @@ class Cases:
         folder = self.work / re.sub(r"\W+", "_", label).strip("_")
         write_case(folder, inputs)
         arguments = {"--report": "signoff/report.json", "--def": "final/chip.def", "--gds": "gds/chip.gds",
-                     "--gds-log": "gds/gds.log", "--layout-checks": "layout", "--density": "signoff/drc/density.log",
+                     "--layout-checks": "layout", "--density": "signoff/drc/density.log",
                      "--extra-drc": "extra" if inputs["extra"] is not None else "", "--run": "8",
                      "-o": "checklist.rst"}
         arguments.update(options or {})
@@ -199,7 +201,8 @@ def main():
 
     # good inputs
     cases.run("good inputs, extra rules not yet run", lambda inputs: None, 0,
-              r"(?s)0 nets over an antenna rule.*not yet run.*64 slots as the interface specification")
+              r"(?s)0 nets over an antenna rule.*one closed ring on each of its 18 layers, 25.0 to 34.2 um.*not yet run"
+              r".*64 slots as the interface specification")
     cases.run("good inputs with the extra-rule run", extra_run, 0, r"met +DRC, the kit's extra rules: 0 violations of 612")
     cases.run("no density table given", lambda inputs: None, 0, r"no density table of this GDS",
               {"--density": ""})
@@ -214,8 +217,10 @@ def main():
               r"the lvs check has no verdict")
     cases.run("DEF changed after the sign-off run", lambda inputs: inputs.update({"def": "DESIGN other ;\n"}), 2,
               r"is not the DEF that .* judged")
-    cases.run("GDS log without the seal ring",
-              lambda inputs: inputs.update(gds_log="23:45:21 wrote gds/chip.gds\n"), 2, r"no seal ring line")
+    cases.run("no seal-ring findings", lambda inputs: inputs.update(seal_ring=None), 2, r"no seal_ring findings at")
+    cases.run("seal ring on another die",
+              lambda inputs: inputs.update(seal_ring=inputs["seal_ring"].replace("die of 2,868.0", "die of 2,000.0")),
+              2, r"a die of 2,000.0 x 2,868.0 um, the sign-off run's is 2868.0 x 2868.0 um")
     cases.run("decap findings cut short",
               lambda inputs: inputs.update(decap=inputs["decap"].split("ok ")[0]), 2, r"no exit code at the end")
     cases.run("floorplan check that could not read its layout",
@@ -239,6 +244,10 @@ def main():
               2, r"left the extra rules out")
 
     # items that fail
+    cases.run("seal ring broken on Metal3",
+              lambda inputs: inputs.update(seal_ring=findings("", ["EdgeSeal.boundary: the die, 2,868.0 x 2,868.0 um"],
+                                                              ["Metal3: the ring is not closed (0 holes)"]).lstrip("\n")),
+              1, r"failed +seal ring: 1 findings failed, among them Metal3: the ring is not closed")
     cases.run("antenna violations",
               report_change("antenna", set_item("nets", "3 nets break an antenna rule", "fail")), 1,
               r"failed +antenna: 3 nets over an antenna rule")
