@@ -66,7 +66,13 @@ fill in the timing          setup and hold of ``func`` and ``mbist`` at the slow
 ECO masks                   XOR of every layer of revision B's GDS against release    ``gds-eco1``
                             1.0's, and no change outside Metal1 to Metal5 and the
                             vias between them
+seal ring                   one closed ring on each of its 18 layers within 60 um of  ``check-seal-ring``
+                            the die edge, around the core, and the die's boundary
+                            on EdgeSeal; the tapeout checklist runs it
 ==========================  ========================================================  ==================
+
+The seal-ring check was added after run 10. Its bad-input test is ``make
+check-seal-ring-test`` (12 made-up cases, each ending as expected).
 
 Revision B
 ----------
@@ -109,8 +115,23 @@ revision B, and with revision A's RTL every run fails. Hand-made mutants of
 the patched lines in scratch copies (``IRQ_LOW`` without reset, the XOR
 left out, the read-back bit left out, ID bit 0 wrong, ``IRQ_LOW`` cleared by
 either soft reset, ``irq`` one cycle early, ``irq`` without reset) were each
-caught by at least one run. No mutant that glitches ``irq`` was tried, so
-the once-only check has not been seen to fail.
+caught by at least one run.
+
+Two mutants that glitch ``irq`` were then tried on 2026-12-23, each in a
+scratch copy of commit 7ae40c4's patched sources, with the sign-off
+command's bench check alone (``--only lock,design,bench``); each failed
+only the line of the four ``IRQ_LOW`` runs:
+
+- ``irq`` XORed with the write strobe, so that every register write pulses
+  it for a cycle, failed with 14 errors, among them ``CTRL with every bit
+  set: irq moved 2 times for one write``;
+- ``irq`` XORed with ``|irq_set`` and with that term one cycle late, so
+  that each interrupt event pulses it back for a cycle, failed with 6
+  errors, among them ``IRQ_LOW 1, block done: irq moved 3 times for one
+  event``.
+
+So both once-only checks, after a write and after an event, have been seen
+to fail.
 
 The FIFO overflow cannot occur at the specified clocks, and the RTL asserts
 so (``no_overflow`` in ``cap_fifo.sv``). To raise it, ``irq_low_sources``
@@ -253,7 +274,8 @@ mutant checks, revision B's lock, design and bench checks on its patched
 sources, the flow through placement with its checks and their bad-input
 tests, the equivalence check of the placed netlist and the early sign-off
 run, and the bad-input tests of the tapeout checklist, the worst-path tables,
-the fill timing, the size table and the ECO's mask table. It ends with a line
+the fill timing, the size table, the ECO's mask table and the seal-ring
+check. It ends with a line
 ``N passed, N failed``.
 
 ``make signoff`` builds everything from a clean checkout to the GDS and the
@@ -286,8 +308,9 @@ target                        result
                               ``build/flow/mult2/eco1/handoff``
 ``make drc-extra``            the sign-off DRC alone with the kit's extra rules, in
                               ``build/signoff/drc_extra`` (over an hour)
-``make checklist``            the tapeout checklist from the sign-off run and the
-                              extra-rule DRC; ``make doc-checklist`` copies it to ``doc/``
+``make checklist``            the tapeout checklist from the sign-off run, the
+                              extra-rule DRC and the layout checks, the seal ring's
+                              among them; ``make doc-checklist`` copies it to ``doc/``
 ``make fill-density``         each layer's density over the die and in 800 um windows
 ``make fill-timing-layers``   the fill timing with each layer's fill left out in turn
 ``make size-units``           cells and area by unit, for ``doc/size_units.rst``
@@ -295,5 +318,8 @@ target                        result
                               and their synthesis, the ECO stage, its GDS and mask table,
                               hand-off folder, own checks, sign-off run, view check and
                               fill timing
-``make checklist-eco1``       revision B's tapeout checklist from its sign-off run
+``make drc-extra-eco1``       the same DRC on revision B's GDS, in
+                              ``build/signoff/drc_extra_eco1``
+``make checklist-eco1``       revision B's tapeout checklist from its sign-off run and
+                              its extra-rule DRC
 ============================  ===========================================================
