@@ -118,7 +118,7 @@ either soft reset, ``irq`` one cycle early, ``irq`` without reset) were each
 caught by at least one run.
 
 Two mutants that glitch ``irq`` were then tried on 2026-12-23, each in a
-scratch copy of commit 7ae40c4's patched sources, with the sign-off
+scratch copy of commit 05e2078's patched sources, with the sign-off
 command's bench check alone (``--only lock,design,bench``); each failed
 only the line of the four ``IRQ_LOW`` runs:
 
