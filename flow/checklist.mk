@@ -10,6 +10,8 @@
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 DENSITY_REPORT ?= $(wildcard $(dir $(SIGNOFF_REPORT))drc/density.log)
 EXTRA_DRC_DIR ?= $(wildcard build/signoff/drc_extra)
+# the run that made that DRC, when it ran on the same GDS in an earlier run's build
+EXTRA_DRC_RUN ?=
 CHECKLIST_RUN ?= 9
 CHECKLIST ?= build/checklist/checklist.rst
 CHECKLIST_GDS ?= $(BUILD)/gds/$(TOP).gds
@@ -42,7 +44,7 @@ checklist: $(CHECKLIST_FINDINGS)
 	mkdir -p $(dir $(CHECKLIST))
 	python3 flow/checklist.py --report $(SIGNOFF_REPORT) --def $(LAYOUT_DEF) --gds $(CHECKLIST_GDS) \
 		--layout-checks $(LAYOUT_CHECKS) --density '$(DENSITY_REPORT)' \
-		--extra-drc '$(EXTRA_DRC_DIR)' --run $(CHECKLIST_RUN) -o $(CHECKLIST)
+		--extra-drc '$(EXTRA_DRC_DIR)' --extra-drc-run '$(EXTRA_DRC_RUN)' --run $(CHECKLIST_RUN) -o $(CHECKLIST)
 
 doc-checklist: checklist
 	cp $(CHECKLIST) doc/checklist.rst

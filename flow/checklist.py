@@ -135,7 +135,7 @@ def drc_row(report, run):
     return row("DRC, the kit's main rules", text, "sign-off ``drc``", state_of(good), run)
 
 
-def extra_drc_row(folder, report, gds, run):
+def extra_drc_row(folder, report, gds, run, extra_run=""):
     name = "DRC, the kit's extra rules"
     if not folder:
         text = "left out of the whole sign-off run"
@@ -150,8 +150,10 @@ def extra_drc_row(folder, report, gds, run):
     violations = figure(extra, "drc_violations")
     (rules,) = item(extra, "drc", "deck", r"ran (\d+) KLayout rules")
     good = passed(extra, "drc") and violations == 0
-    return row(name, f"{violations:.0f} violations of {rules} rules", "sign-off ``drc`` with the extra rules",
-               state_of(good), run)
+    text = f"{violations:.0f} violations of {rules} rules"
+    if extra_run and extra_run != run:
+        text += f", from the DRC of {extra_run} on the same GDS (the same SHA-256)"
+    return row(name, text, "sign-off ``drc`` with the extra rules", state_of(good), extra_run or run)
 
 
 def lvs_row(report, top, run):
@@ -337,6 +339,8 @@ def main():
     parser.add_argument("--layout-checks", required=True, help="folder of the decap, spares, floorplan and seal-ring findings")
     parser.add_argument("--density", default="", help="the kit's density table of the GDS, empty when not yet run")
     parser.add_argument("--extra-drc", default="", help="a sign-off run folder of the extra rules, empty when not yet run")
+    parser.add_argument("--extra-drc-run", default="",
+                        help="the number of the run that made the extra-rule DRC, when it is not --run")
     parser.add_argument("--run", required=True, help="the run's number")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -355,7 +359,7 @@ def main():
             decap_row(args.layout_checks, run),
             spares_row(args.layout_checks, run),
             drc_row(report, run),
-            extra_drc_row(args.extra_drc, report, args.gds, run),
+            extra_drc_row(args.extra_drc, report, args.gds, run, f"run {args.extra_drc_run}" if args.extra_drc_run else ""),
             lvs_row(report, report.get("top", ""), run),
             pads_row(args.layout_checks, run),
             layers_row(report, run),

@@ -204,6 +204,9 @@ def main():
               r"(?s)0 nets over an antenna rule.*one closed ring on each of its 18 layers, 25.0 to 34.2 um.*not yet run"
               r".*64 slots as the interface specification")
     cases.run("good inputs with the extra-rule run", extra_run, 0, r"met +DRC, the kit's extra rules: 0 violations of 612")
+    cases.run("extra-rule run of an earlier run", extra_run, 0,
+              r"0 violations of 612 rules, from the DRC of run 7 on the same GDS \(the same SHA-256\)\n +- sign-off "
+              r"``drc`` with the extra rules\n +- run 7\n", {"--extra-drc-run": "7"})
     cases.run("no density table given", lambda inputs: None, 0, r"no density table of this GDS",
               {"--density": ""})
 
