@@ -268,7 +268,7 @@ def spares_row(folder, run):
     if not findings["failed"]:
         (size,) = line_of(findings, rf"ok    {groups} groups of (\d+) cells each")
         text = (f"{groups} groups of {size} cells ({int(cells):,} in all), one in each of the {needed} squares of "
-                f"{square} um that hold rows, and {spent} drive other logic")
+                f"{square} um that hold rows, and {spent} of the groups {'drives' if spent == '1' else 'drive'} other logic")
     return row(f"one spare group per {square} um square", failure_text(findings, text), "own ``check-spares``",
                state_of(not findings["failed"]), run)
 
