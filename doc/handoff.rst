@@ -190,7 +190,9 @@ handoff-eco1``, ``build/flow/mult2/eco1/handoff``), with the same views as
 release 1.0's. Its GDS differs from release 1.0's on eight masks alone, Via1
 and Metal2 to Metal5 with the vias between them (record of run 10, section
 Masks). The own checks ran on its netlist and layout, and their figures stand
-beside release 1.0's.
+beside release 1.0's. Run 11, one call of ``make signoff`` for both
+revisions, rebuilt the same DEF and GDS of each and gave the figures of the
+table again (record of run 11).
 
 ================================  ===============================  ===============================
 report                            release 1.0 (run 9)              revision B (run 10)
@@ -217,9 +219,9 @@ simulated through revision B's testbench. Both power figures are estimates
 at the typical corner, as for release 1.0.
 
 Revision B's tapeout checklist comes from its own sign-off run and layout
-checks (``make checklist-eco1``, copied here by ``make
+checks of run 11 (``make checklist-eco1``, copied here by ``make
 doc-checklist-eco1``). The DRC with the kit's extra rules has not run on its
-GDS.
+GDS; ``make drc-extra-eco1`` runs it, in about three hours.
 
 .. include:: checklist_eco1.rst
 
@@ -228,15 +230,16 @@ Tapeout checklist
 
 ``make checklist`` writes the table below into ``build/checklist`` from the
 whole sign-off run's report (``SIGNOFF_REPORT``), the kit's density table of
-the same run (``DENSITY_REPORT``), the GDS stage's log and the findings of the
-decap, spare-cell and floorplan checks, which it runs again on the routed
-layout. It first makes sure that the sign-off run judged the same DEF and GDS,
-and it stops on an input that is missing or cannot be read. ``make
+the same run (``DENSITY_REPORT``) and the findings of the decap, spare-cell,
+floorplan and seal-ring checks, which it runs again on the routed layout and
+its GDS. It first makes sure that the sign-off run judged the same DEF and
+GDS, and it stops on an input that is missing or cannot be read. ``make
 doc-checklist`` copies the table here. The extra DRC rules run apart, and
-their row is filled when ``EXTRA_DRC_DIR`` names that run's folder, as it did
-for the table below (a sign-off run of the DRC alone, with the
-extra rules, on run 9's GDS, ``make drc-extra``). ``make checklist-test``
-shows the generator failing on each of its bad inputs.
+their row is filled when ``EXTRA_DRC_DIR`` names that run's folder. The
+table below is run 11's, and its extra-rule row is run 9's DRC alone with
+the extra rules (``make drc-extra``), whose report judged the same GDS, as
+the generator checks by its SHA-256 (``EXTRA_DRC_RUN=9``). ``make
+checklist-test`` shows the generator failing on each of its bad inputs.
 
 The density figures are each layer's share of the die, which the kit's
 density deck reports with its limits. Its window rules count among the DRC

@@ -71,8 +71,10 @@ seal ring                   one closed ring on each of its 18 layers within 60 u
                             on EdgeSeal; the tapeout checklist runs it
 ==========================  ========================================================  ==================
 
-The seal-ring check was added after run 10. Its bad-input test is ``make
-check-seal-ring-test`` (12 made-up cases, each ending as expected).
+The seal-ring check was added after run 10. It passed on the GDS of both
+revisions of run 11, through their tapeout checklists, and its bad-input
+test is ``make check-seal-ring-test`` (12 made-up cases, each ending as
+expected).
 
 Revision B
 ----------
@@ -88,7 +90,9 @@ chain views list the spare flop that the ECO put on a chain. The mask table
 of ``flow/eco_gds.py`` fails on a base layer or a TopMetal layer that
 differs, and ``make eco-gds-test`` shows it failing on its bad inputs. The
 figures of run 10 stand in the hand-off reports (section Revision B) and in
-the record of run 10.
+the record of run 10. Run 11 ran every own check of both revisions again in
+one call of ``make signoff`` and all passed with the same figures (record of
+run 11).
 
 Revision B's testbench is ``eco/tb.patch`` on a copy of ``tb/``. It expects
 0xFDE1 from ``ID`` and three bits of ``CTRL``, and adds four runs, which

@@ -12,8 +12,9 @@ every mode; hold at the fast corner). The commit of runs 4 and 5 is the one
 that holds their stage scripts; their RTL is run 3's.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
-revision, run 10, as the sign-off command's ``--record`` option writes them
-(``make signoff``). Runs 9 and 10 wrote release 1.0's figures of run 8 again.
+revision, run 11, as the sign-off command's ``--record`` option writes them
+(``make signoff``). Runs 9, 10 and 11 wrote release 1.0's figures of run 8
+again, and run 11 revision B's figures of run 10.
 Rows B1 and B2 are trials of revision B's ECO in scratch folders.
 
 .. list-table::
@@ -152,3 +153,14 @@ Rows B1 and B2 are trials of revision B's ECO in scratch folders.
      - 0
      - 1.496
      - ``r010_revision_b.rst``
+   * - 11
+     - 1908e38
+     - one uninterrupted call of ``make signoff`` from a clean clone: SIGNOFF
+       PASS on both revisions with every own check, then both release runs
+     - +0.132
+     - 0
+     - +0.096
+     - none; run 8's layout, ECO as run 10
+     - 0
+     - 1.496
+     - ``r011_one_call_both_revisions.rst``
