@@ -27,7 +27,8 @@ foreach parameter [setting SYNTH_PARAMETERS] { lappend rtl_options -parameter $p
 read_rtl {*}$rtl_options {*}[setting SYNTH_FILES]
 
 link_design
-read_sdc -read_dir [setting SIGNOFF_DIR /opt/signoff] [setting SYNTH_SDC]
+# a speed grade's mode files read the shared constraints from the folder above them
+read_sdc -read_dir [setting SIGNOFF_DIR /opt/signoff] -read_dir constraints [setting SYNTH_SDC]
 
 # instantiated clock gates stay as written
 set kept {}
