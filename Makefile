@@ -42,9 +42,22 @@ EQUIV_CLOCKS := clk sym_clk spi_sck
 MODES := func mbist scan_capture scan_shift
 TIMING_MODE := $(firstword $(MODES))
 
-RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+# the 150 MHz grade (GRADE=150) builds from its own file list and mode files into a folder of its own, and its
+# layout settings follow flow/grade150.tcl (flow/grade150.mk)
+GRADE ?=
+DESIGN_JSON := design.json
+SDC_DIR := constraints
+ifeq ($(GRADE),150)
+DESIGN_JSON := grade150/design.json
+SDC_DIR := constraints/grade150
+BUILD := build/flow/grade150
+SIGNOFF_EARLY := build/flow/signoff_early_grade150
+endif
+export GRADE
+
+RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 PARAMETERS := NUM_MULT=$(NUM_MULT)
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+CONSTRAINTS := $(wildcard $(SDC_DIR)/*.sdc) $(if $(GRADE),constraints/atyrau_fdeq.sdc)
 FLOW_COMMON := flow/settings.tcl flow/stamp.py
 
 include tools/tools.mk
@@ -60,7 +73,7 @@ all: place check picture
 $(BUILD)/synth.key: FORCE
 	@$(call stamp,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(LEFS))
 $(BUILD)/synth/synth.v: $(BUILD)/synth.key
-	$(call synthesize,$(BUILD)/synth,$(RTL_FILES),constraints/func.sdc,$(PARAMETERS))
+	$(call synthesize,$(BUILD)/synth,$(RTL_FILES),$(SDC_DIR)/func.sdc,$(PARAMETERS))
 synth: $(BUILD)/synth/synth.v counts
 
 counts: $(BUILD)/synth/synth.v
@@ -92,9 +105,9 @@ $(BUILD)/place.key: FORCE | $(BUILD)/layout/power.odb
 	@$(call stamp,$(BUILD)/power.key flow/place.tcl flow/scan_chains.tcl flow/constraints.tcl flow/checks.tcl $(CONSTRAINTS) --value "MODES=$(MODES)")
 $(BUILD)/layout/placed.def: $(BUILD)/place.key
 	for mode in $(MODES); do \
-		MODE=$$mode SDC=constraints/$$mode.sdc $(call layout,flow/constraints.tcl,$(BUILD)/layout,constraints_$$mode) || exit 1; \
+		MODE=$$mode SDC=$(SDC_DIR)/$$mode.sdc $(call layout,flow/constraints.tcl,$(BUILD)/layout,constraints_$$mode) || exit 1; \
 	done
-	MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc $(call layout,flow/place.tcl,$(BUILD)/layout,place)
+	MODE=$(TIMING_MODE) SDC=$(SDC_DIR)/$(TIMING_MODE).sdc $(call layout,flow/place.tcl,$(BUILD)/layout,place)
 	@cat $(BUILD)/layout/reports/summary.txt
 place: $(BUILD)/layout/placed.def
 
@@ -140,9 +153,9 @@ $(BUILD)/cts.key: FORCE | $(BUILD)/layout/placed.def
 	@$(call stage_stamp,$(BUILD)/place.key flow/cts.tcl flow/test_hold.tcl $(TIMING_COMMON) $(CONSTRAINTS) --value "TEST_MODES=$(TEST_MODES)")
 $(BUILD)/cts/cts.odb: $(BUILD)/cts.key
 	mkdir -p $(BUILD)/cts
-	MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc $(call layout_stage,flow/cts.tcl,$(BUILD)/layout,$(BUILD)/cts,cts)
+	MODE=$(TIMING_MODE) SDC=$(SDC_DIR)/$(TIMING_MODE).sdc $(call layout_stage,flow/cts.tcl,$(BUILD)/layout,$(BUILD)/cts,cts)
 	for mode in $(TEST_MODES); do \
-		MODE=$$mode SDC=constraints/$$mode.sdc $(call layout_stage,flow/test_hold.tcl,$(BUILD)/cts,$(BUILD)/cts,test_hold_$$mode) || exit 1; \
+		MODE=$$mode SDC=$(SDC_DIR)/$$mode.sdc $(call layout_stage,flow/test_hold.tcl,$(BUILD)/cts,$(BUILD)/cts,test_hold_$$mode) || exit 1; \
 		cat $(BUILD)/cts/reports/test_hold_$$mode.txt; \
 	done
 	@cat $(BUILD)/cts/reports/summary.txt
@@ -153,7 +166,7 @@ $(BUILD)/groute.key: FORCE | $(BUILD)/cts/cts.odb
 	@$(call stage_stamp,$(BUILD)/cts.key flow/groute.tcl $(TIMING_COMMON))
 $(BUILD)/groute/groute.odb: $(BUILD)/groute.key
 	mkdir -p $(BUILD)/groute
-	MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc $(call layout_stage,flow/groute.tcl,$(BUILD)/cts,$(BUILD)/groute,groute)
+	MODE=$(TIMING_MODE) SDC=$(SDC_DIR)/$(TIMING_MODE).sdc $(call layout_stage,flow/groute.tcl,$(BUILD)/cts,$(BUILD)/groute,groute)
 	@cat $(BUILD)/groute/reports/summary.txt
 groute: $(BUILD)/groute/groute.odb
 
@@ -163,7 +176,7 @@ $(BUILD)/droute.key: FORCE | $(BUILD)/groute/groute.odb
 $(BUILD)/droute/droute.odb: $(BUILD)/droute.key
 	$(call check_global_route,$(BUILD)/groute/groute.log)
 	mkdir -p $(BUILD)/droute
-	MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc $(call layout_stage,flow/droute.tcl,$(BUILD)/groute,$(BUILD)/droute,droute)
+	MODE=$(TIMING_MODE) SDC=$(SDC_DIR)/$(TIMING_MODE).sdc $(call layout_stage,flow/droute.tcl,$(BUILD)/groute,$(BUILD)/droute,droute)
 	@cat $(BUILD)/droute/reports/summary.txt
 droute: $(BUILD)/droute/droute.odb
 
@@ -183,7 +196,7 @@ $(BUILD)/gds.key: FORCE | $(BUILD)/final/$(TOP).def
 $(BUILD)/gds/$(TOP).gds: $(BUILD)/gds.key
 	rm -rf $(BUILD)/gds && mkdir -p $(BUILD)/gds
 	for mode in $(FILL_NET_MODES); do \
-		MODE=$$mode SDC=constraints/$$mode.sdc $(call layout_stage,flow/fill_nets.tcl,$(BUILD)/final,$(BUILD)/gds,fill_nets_$$mode) || exit 1; \
+		MODE=$$mode SDC=$(SDC_DIR)/$$mode.sdc $(call layout_stage,flow/fill_nets.tcl,$(BUILD)/final,$(BUILD)/gds,fill_nets_$$mode) || exit 1; \
 	done
 	python3 flow/gds.py --def $(BUILD)/final/$(TOP).def --lef $(LEFS) $(PLATFORM)/lef/bondpad_70x70.lef \
 		--gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
@@ -202,14 +215,14 @@ $(BUILD)/views/$(TOP).lef: $(BUILD)/views.key
 	mkdir -p $(BUILD)/views
 	rm -f $(BUILD)/views/$(TOP)*
 	for corner in $(VIEW_CORNERS); do \
-		VIEW=$$corner INPUT_DIR=$(BUILD)/final MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc \
+		VIEW=$$corner INPUT_DIR=$(BUILD)/final MODE=$(TIMING_MODE) SDC=$(SDC_DIR)/$(TIMING_MODE).sdc \
 		$(call layout,flow/views.tcl,$(BUILD)/views,views_$$corner) || exit 1; \
 	done
 	for mode in $(MODES); do \
-		VIEW=sdc INPUT_DIR=$(BUILD)/final MODE=$$mode SDC=constraints/$$mode.sdc \
+		VIEW=sdc INPUT_DIR=$(BUILD)/final MODE=$$mode SDC=$(SDC_DIR)/$$mode.sdc \
 		$(call layout,flow/views.tcl,$(BUILD)/views,views_sdc_$$mode) || exit 1; \
 	done
-	VIEW=abstract INPUT_DIR=$(BUILD)/final MODE=$(TIMING_MODE) SDC=constraints/$(TIMING_MODE).sdc \
+	VIEW=abstract INPUT_DIR=$(BUILD)/final MODE=$(TIMING_MODE) SDC=$(SDC_DIR)/$(TIMING_MODE).sdc \
 		$(call layout,flow/views.tcl,$(BUILD)/views,views_abstract)
 views: $(BUILD)/views/$(TOP).lef
 

@@ -1,10 +1,13 @@
 # read from a mode file, which sets scan_mode and the case analysis first
 
-# clocks
+# clocks; a speed grade's mode files set its own core period first
+if {![info exists core_period]} {
+    set core_period 7.5
+}
 if {$scan_mode} {
     create_clock -name clk -period 50.0 [get_ports clk]
 } else {
-    create_clock -name clk -period 7.5 [get_ports clk]
+    create_clock -name clk -period $core_period [get_ports clk]
     create_clock -name sym_clk -period 92.9 [get_ports sym_clk]
     create_clock -name spi_sck -period 50.0 [get_ports spi_sck]
 
@@ -74,7 +77,7 @@ set_output_delay -clock clk -max 10.0 [get_ports {scan_out[*]}]
 set_max_delay 20.0 -from [get_ports {scan_in[*]}]
 
 # the chip reset is asserted asynchronously and released through the synchronizers
-set_max_delay -ignore_clock_latency 7.5 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # irq is a level for the host's interrupt input, which samples it asynchronously
@@ -84,6 +87,6 @@ set_false_path -hold -to [get_ports irq]
 # crossings between the pad clocks go through synchronizers and held words; a bound of one
 # core period keeps each word's bits within a cycle of each other
 foreach {from to} {sym_clk clk clk sym_clk spi_sck clk clk spi_sck} {
-    set_max_delay -ignore_clock_latency 7.5 -from [get_clocks $from] -to [get_clocks $to]
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
