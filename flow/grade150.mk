@@ -1,6 +1,7 @@
 # the 150 MHz grade, atyrau_fdeq_150: make TARGET GRADE=150 runs a stage of the Makefile on the grade's file
 # list, mode files and layout settings, in build/flow/grade150
 #
+#   make grade-design                  grade150/design.json from revision B's and the grade's own modules
 #   make endpoint-count [GRADE=150]    setup endpoints of the placed design below ENDPOINT_SLACK, by unit and kind
 
 .PHONY: endpoint-count
@@ -14,3 +15,15 @@ endpoint-count: $(BUILD)/layout/placed.def
 	python3 flow/endpoint_count.py $(BUILD)/count/endpoints_$(ENDPOINT_SLACK).txt --below $(ENDPOINT_SLACK) \
 		> $(BUILD)/count/table_$(ENDPOINT_SLACK).txt
 	@cat $(BUILD)/count/table_$(ENDPOINT_SLACK).txt
+
+# the grade's file list names revision B's patched sources, which the release build folder holds
+ifeq ($(GRADE),150)
+$(BUILD)/synth.key: | grade-sources
+endif
+.PHONY: grade-sources grade-design
+grade-sources:
+	$(MAKE) --no-print-directory sources-eco1 GRADE=
+
+# grade150/design.json, generated from revision B's and the modules in rtl/grade150
+grade-design:
+	python3 flow/grade_design.py --base eco/design.json --modules rtl/grade150 --period 6.666 -o grade150/design.json

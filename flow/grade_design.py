@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+"""Write a speed grade's design.json: revision B's file list and bench, with the grade's own version of each
+module that it changes in place of the released one, and the grade's core clock period."""
+import argparse
+import json
+import pathlib
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--base', type=pathlib.Path, required=True, help="revision B's design.json")
+    parser.add_argument('--modules', type=pathlib.Path, required=True, help="folder of the grade's modules")
+    parser.add_argument('--clock', default='clk')
+    parser.add_argument('--period', type=float, required=True)
+    parser.add_argument('--check', action='store_true', help='compare with the output file instead of writing it')
+    parser.add_argument('-o', '--output', type=pathlib.Path, required=True)
+    args = parser.parse_args()
+
+    design = json.loads(args.base.read_text())
+    own = {path.name: path for path in sorted(args.modules.glob('*.sv'))}
+    names = [pathlib.Path(name).name for name in design['files']]
+    unknown = sorted(set(own) - set(names))
+    if unknown:
+        raise SystemExit('%s: no released file of the same name for %s' % (args.modules, ', '.join(unknown)))
+    design['files'] = [str(own[pathlib.Path(name).name]) if pathlib.Path(name).name in own else name
+                       for name in design['files']]
+
+    clocks = [clock for clock in design['clocks'] if clock['port'] == args.clock]
+    if len(clocks) != 1 or design['clocks'][0] is not clocks[0]:
+        raise SystemExit('%s: %s is not the first and only clock of its name' % (args.base, args.clock))
+    clocks[0]['period_ns'] = args.period
+    clocks[0]['target_ns'] = args.period
+
+    text = json.dumps(design, indent=1) + '\n'
+    if args.check:
+        if not args.output.exists() or args.output.read_text() != text:
+            print('%s is not what %s writes today' % (args.output, pathlib.Path(__file__).name))
+            return 1
+        return 0
+    args.output.write_text(text)
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
