@@ -58,7 +58,7 @@ export GRADE
 RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 PARAMETERS := NUM_MULT=$(NUM_MULT)
 CONSTRAINTS := $(wildcard $(SDC_DIR)/*.sdc) $(if $(GRADE),constraints/atyrau_fdeq.sdc)
-FLOW_COMMON := flow/settings.tcl flow/stamp.py
+FLOW_COMMON := flow/settings.tcl flow/stamp.py $(if $(GRADE),flow/grade$(GRADE).tcl)
 
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk))) $(sort $(wildcard checks/*.mk)) $(sort $(wildcard flow/*.mk))
@@ -144,7 +144,7 @@ signoff-early: $(BUILD)/layout/placed.def
 
 # from the clock tree to the GDS, each stage in a folder of its own and timed at both corners
 stage_stamp = python3 flow/stamp.py $@ $(1) --value NUM_MULT=$(NUM_MULT) --value ROUTE_THREADS=$(ROUTE_THREADS)
-TIMING_COMMON := flow/timing.tcl flow/checks.tcl flow/settings.tcl
+TIMING_COMMON := flow/timing.tcl flow/checks.tcl flow/settings.tcl $(if $(GRADE),flow/grade$(GRADE).tcl)
 # modes whose hold is repaired behind the functional repair, on the same tree
 TEST_MODES := scan_capture scan_shift
 
