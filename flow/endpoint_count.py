@@ -68,8 +68,9 @@ def main():
     counts = collections.Counter()
     worst = {}
     for endpoint, startpoint, master, slack in rows:
-        if slack >= args.below:
-            raise SystemExit('%s: slack %.4f ns is not below %.3f ns' % (endpoint, slack, args.below))
+        # the timer's slack_max takes its bound too
+        if slack > args.below:
+            raise SystemExit('%s: slack %.4f ns is over %.3f ns' % (endpoint, slack, args.below))
         key = (unit_of(endpoint), kind_of(endpoint, master))
         counts[key] += 1
         worst[key] = min(worst.get(key, slack), slack)

@@ -20,10 +20,14 @@ endpoint-count: $(BUILD)/layout/placed.def
 ifeq ($(GRADE),150)
 $(BUILD)/synth.key: | grade-sources
 endif
-.PHONY: grade-sources grade-design
+.PHONY: grade-sources grade-design grade-design-check
 grade-sources:
 	$(MAKE) --no-print-directory sources-eco1 GRADE=
 
-# grade150/design.json, generated from revision B's and the modules in rtl/grade150
+# grade150/design.json, generated from revision B's and the modules in rtl/grade150. The overrun run raises the
+# symbol rate past what the core sustains, so its symbol period scales with the core's: 55 ns x 6.666 / 7.5
+GRADE_DESIGN_OPTIONS := --base eco/design.json --modules rtl/grade150 --period 6.666 --add-plusarg overrun=+overrun_ns=48.88
 grade-design:
-	python3 flow/grade_design.py --base eco/design.json --modules rtl/grade150 --period 6.666 -o grade150/design.json
+	python3 flow/grade_design.py $(GRADE_DESIGN_OPTIONS) -o grade150/design.json
+grade-design-check:
+	python3 flow/grade_design.py $(GRADE_DESIGN_OPTIONS) -o grade150/design.json --check

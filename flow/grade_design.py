@@ -13,6 +13,8 @@ def main():
     parser.add_argument('--modules', type=pathlib.Path, required=True, help="folder of the grade's modules")
     parser.add_argument('--clock', default='clk')
     parser.add_argument('--period', type=float, required=True)
+    parser.add_argument('--add-plusarg', action='append', default=[], metavar='TEST=PLUSARG',
+                        help='append a plusarg to the run of a test')
     parser.add_argument('--check', action='store_true', help='compare with the output file instead of writing it')
     parser.add_argument('-o', '--output', type=pathlib.Path, required=True)
     args = parser.parse_args()
@@ -31,6 +33,14 @@ def main():
         raise SystemExit('%s: %s is not the first and only clock of its name' % (args.base, args.clock))
     clocks[0]['period_ns'] = args.period
     clocks[0]['target_ns'] = args.period
+
+    runs = design['bench']['plusargs']
+    for addition in args.add_plusarg:
+        test, _, plusarg = addition.partition('=')
+        matches = [index for index, run in enumerate(runs) if '+test=%s' % test in run.split()]
+        if len(matches) != 1 or not plusarg.startswith('+'):
+            raise SystemExit('--add-plusarg %s: %d runs of test %s, or no plusarg' % (addition, len(matches), test))
+        runs[matches[0]] += ' ' + plusarg
 
     text = json.dumps(design, indent=1) + '\n'
     if args.check:

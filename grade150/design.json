@@ -89,7 +89,7 @@
    "+test=reset_capture +passes=2",
    "+test=reset_datapath +passes=2",
    "+test=reset_spi +passes=2",
-   "+test=overrun +passes=2",
+   "+test=overrun +passes=2 +overrun_ns=48.88",
    "+test=gap,sync +passes=2",
    "+test=regs +passes=2",
    "+test=mbist +passes=2",
