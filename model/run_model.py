@@ -67,7 +67,7 @@ def command_case(args):
 
 
 def command_schedule(args):
-    print(schedule.report(tuple(args.passes), args.blocks, args.sustained))
+    print(schedule.report(tuple(args.passes), args.blocks, args.sustained, schedule.GRADES[args.grade]))
     return 0
 
 
@@ -85,6 +85,9 @@ def main():
     timing.add_argument('--blocks', type=int, default=24)
     timing.add_argument('--sustained', type=int, default=120,
                         help='blocks for the second drop-rate search, 0 to skip it')
+    timing.add_argument('--grade', choices=sorted(schedule.GRADES), default='1.0',
+                        help='speed grade: 1.0 is the release at 7.5 ns, 150 the 6.666 ns core with four more '
+                             'per-bin stages')
     timing.set_defaults(handler=command_schedule)
     args = parser.parse_args()
     return args.handler(args)

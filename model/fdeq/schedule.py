@@ -1,3 +1,4 @@
+import math
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -42,13 +43,35 @@ def step_names(passes):
     return names + ['OUT']
 
 
+@dataclass(frozen=True)
+class Grade:
+    name: str = 'atyrau_fdeq'
+    core_ns: float = CORE_NS
+    sweep_stages: int = 0
+
+
+# no per-bin product of the 150 MHz grade failed its placed endpoint count, so its sweeps keep their length
+RELEASE = Grade()
+GRADES = {'1.0': RELEASE, '150': Grade('atyrau_fdeq_150', 6.666, 0)}
+
+
 @dataclass
 class Timing:
     symbol_mhz: float = SYMBOL_MHZ
+    grade: Grade = RELEASE
 
     @property
     def cycles_per_symbol(self):
-        return 1000.0 / self.symbol_mhz / CORE_NS
+        return 1000.0 / self.symbol_mhz / self.grade.core_ns
+
+    @property
+    def block_cycles(self):
+        return math.ceil(chip.BLOCK * self.cycles_per_symbol)
+
+    @property
+    def sweep(self):
+        # the grade's extra per-bin stages lengthen every sweep; the slot rule stays
+        return SWEEP + self.grade.sweep_stages
 
     def arrival(self, symbol_cycle):
         # core cycle in which the sample of a sym_clk cycle reaches the ring writer
@@ -220,7 +243,7 @@ class BlockSchedule:
         if step[0] in 'FI':
             return engine_step(self.passes)
         if step[0] == 'X':
-            return SWEEP
+            return self.timing.sweep
         if step[0] == 'S':
             return 2 * state.block.data_count + 12 * SISO_OVERHEAD
         return FORMAT_LATENCY + FORMAT_SYMBOL * state.block.data_count
@@ -377,8 +400,8 @@ def continuous_stream(blocks, gap_before=4):
     return chip.Stream(valid, zero.astype(bool), zero, zero)
 
 
-def simulate(stream, passes, symbol_mhz=SYMBOL_MHZ, fates=None):
-    return BlockSchedule(stream, passes, Timing(symbol_mhz), fates).run()
+def simulate(stream, passes, symbol_mhz=SYMBOL_MHZ, fates=None, grade=RELEASE):
+    return BlockSchedule(stream, passes, Timing(symbol_mhz, grade), fates).run()
 
 
 def unit_cycles(state, unit):
@@ -386,8 +409,8 @@ def unit_cycles(state, unit):
                if name in state.ended and UNIT_OF[name[0]] == unit)
 
 
-def figures(passes, symbol_mhz=SYMBOL_MHZ, blocks=24):
-    schedule = simulate(continuous_stream(blocks), passes, symbol_mhz)
+def figures(passes, symbol_mhz=SYMBOL_MHZ, blocks=24, grade=RELEASE):
+    schedule = simulate(continuous_stream(blocks), passes, symbol_mhz, grade=grade)
     period = chip.BLOCK * schedule.timing.cycles_per_symbol
     margin_ns = 2 * 1000.0 / symbol_mhz
     done = [state for state in schedule.states if state.fate == 'ok' and 'OUT' in state.ended]
@@ -398,7 +421,7 @@ def figures(passes, symbol_mhz=SYMBOL_MHZ, blocks=24):
         accept = [state.deadline - state.accepted for state in states if state.deadline]
         window = [state.overwrite - state.ended['F0'] for state in states if state.overwrite]
         engine = [state.engine_busy for state in states]
-        return (label, min(latency), max(latency), max(latency) * CORE_NS + margin_ns,
+        return (label, min(latency), max(latency), max(latency) * grade.core_ns + margin_ns,
                 min(accept), min(window), min(engine), max(engine))
 
     rows = [row('block 0', done[:1]), row('block 1', done[1:2]), row('steady', steady)]
@@ -407,22 +430,24 @@ def figures(passes, symbol_mhz=SYMBOL_MHZ, blocks=24):
     return schedule, rows, occupancy, len(schedule.fates())
 
 
-def first_drop_rate(passes, low=SYMBOL_MHZ, high=24.0, step=0.05, blocks=120):
-    if figures(passes, high, blocks)[3] == 0:
+def first_drop_rate(passes, low=SYMBOL_MHZ, high=24.0, step=0.05, blocks=120, grade=RELEASE):
+    if figures(passes, high, blocks, grade)[3] == 0:
         return None
     while high - low > step:
         middle = (low + high) / 2
-        if figures(passes, middle, blocks)[3]:
+        if figures(passes, middle, blocks, grade)[3]:
             high = middle
         else:
             low = middle
     return high
 
 
-def report(passes_list=(3, 2), blocks=24, sustained=120):
-    lines = []
+def report(passes_list=(3, 2), blocks=24, sustained=120, grade=RELEASE):
+    timing = Timing(SYMBOL_MHZ, grade)
+    lines = ['%s, core clock %g ns, X sweep %d cycles, block period %d core cycles at %.3f MHz' %
+             (grade.name, grade.core_ns, timing.sweep, timing.block_cycles, SYMBOL_MHZ), '']
     for passes in passes_list:
-        schedule, rows, occupancy, drops = figures(passes, SYMBOL_MHZ, blocks)
+        schedule, rows, occupancy, drops = figures(passes, SYMBOL_MHZ, blocks, grade)
         lines.append('NUM_MULT %d, %d passes, %d contiguous blocks at %.3f MHz, %d dropped' %
                      (passes, passes, blocks, SYMBOL_MHZ, drops))
         lines.append('')
@@ -438,11 +463,11 @@ def report(passes_list=(3, 2), blocks=24, sustained=120):
             lines.append('u_soft overlaps of engine and SISO on one slot: %d' % len(schedule.overlaps))
             lines.append('')
         for length in (blocks, sustained)[:2 if sustained else 1]:
-            rate = first_drop_rate(passes, blocks=length)
+            rate = first_drop_rate(passes, blocks=length, grade=grade)
             if rate is None:
                 lines.append('%d blocks: no drops up to 24 MHz' % length)
                 continue
-            below = figures(passes, rate - 0.05, length)[1][2]
+            below = figures(passes, rate - 0.05, length, grade)[1][2]
             lines.append('%d blocks: drops start at %.2f MHz (%.2f times the nominal rate); at %.2f MHz the '
                          'steady-state latency is %d to %d cycles' % (length, rate, rate / SYMBOL_MHZ, rate - 0.05,
                                                                     below[1], below[2]))
@@ -461,5 +486,5 @@ def rst_table(header, rows):
     return text
 
 
-def expected_fates(stream, passes, symbol_mhz=SYMBOL_MHZ):
-    return simulate(stream, passes, symbol_mhz).fates()
+def expected_fates(stream, passes, symbol_mhz=SYMBOL_MHZ, grade=RELEASE):
+    return simulate(stream, passes, symbol_mhz, grade=grade).fates()

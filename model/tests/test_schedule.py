@@ -83,5 +83,53 @@ class Limits(unittest.TestCase):
         self.assertEqual(run.states[-1].slot, 0)
 
 
+
+class Grades(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.fast = schedule.GRADES['150']
+        cls.runs = {grade: schedule.simulate(schedule.continuous_stream(8), 2, grade=grade)
+                    for grade in (schedule.RELEASE, cls.fast)}
+
+    def sweep_lengths(self, run):
+        return {state.ended[name] - state.started[name] for state in run.states for name in state.names
+                if name[0] == 'X'}
+
+    def test_sweep_length(self):
+        self.assertEqual(self.sweep_lengths(self.runs[schedule.RELEASE]), {532})
+        self.assertEqual(self.sweep_lengths(self.runs[self.fast]), {532})
+        staged = schedule.Grade('staged', 6.666, 4)
+        run = schedule.simulate(schedule.continuous_stream(4), 2, grade=staged)
+        self.assertEqual(self.sweep_lengths(run), {536})
+
+    def test_block_period(self):
+        self.assertEqual(schedule.Timing().block_cycles, 4758)
+        self.assertEqual(schedule.Timing(grade=self.fast).block_cycles, 5353)
+        self.assertAlmostEqual(schedule.Timing(grade=self.fast).cycles_per_symbol, 13.939, places=3)
+
+    def test_fast_grade_keeps_up(self):
+        run = self.runs[self.fast]
+        self.assertEqual(run.fates(), {})
+        for state in run.states:
+            self.assertLess(run.latency(state) * self.fast.core_ns, 107000)
+
+    def test_release_figures(self):
+        # the cycle budget's table of the specification
+        expected = {3: ((12178, 12273), 92233, (3451, 3672), (76.8, 33.5, 50.7, 64.7)),
+                    2: ((12546, 12677), 95263, (3240, 3499), (73.2, 22.4, 33.8, 64.7))}
+        for passes, (latency, worst_ns, busy, occupancy) in expected.items():
+            _, rows, units, drops = schedule.figures(passes)
+            self.assertEqual(drops, 0)
+            self.assertEqual((min(row[1] for row in rows), max(row[2] for row in rows)), latency)
+            self.assertEqual(round(max(row[3] for row in rows)), worst_ns)
+            self.assertEqual((min(row[6] for row in rows), max(row[7] for row in rows)), busy)
+            self.assertEqual(tuple(round(100 * value, 1) for value in units.values()), occupancy)
+
+    def test_fast_grade_latency_in_ns(self):
+        _, rows, _, _ = schedule.figures(2, grade=self.fast)
+        worst = max(row[2] for row in rows)
+        self.assertAlmostEqual(max(row[3] for row in rows), worst * 6.666 + 2000 / schedule.SYMBOL_MHZ)
+
+
 if __name__ == '__main__':
     unittest.main()
