@@ -135,8 +135,12 @@ equiv: $(BUILD)/layout/placed.def
 
 # constraints and taps before routing; only a verdict of PARTIAL (or better) passes
 SIGNOFF_DESIGN ?= design.json
+SIGNOFF_EARLY_CONFIG := signoff/atyrau_fdeq.toml -D design=$(SIGNOFF_DESIGN)
+ifeq ($(GRADE),150)
+SIGNOFF_EARLY_CONFIG := signoff/atyrau_fdeq_150.toml
+endif
 signoff-early: $(BUILD)/layout/placed.def
-	signoff run signoff/atyrau_fdeq.toml -j $(THREADS) -D design=$(SIGNOFF_DESIGN) --early $(BUILD)/layout/placed.def \
+	signoff run $(SIGNOFF_EARLY_CONFIG) -j $(THREADS) --early $(BUILD)/layout/placed.def \
 		--out $(SIGNOFF_EARLY) > $(SIGNOFF_EARLY).log 2>&1; status=$$?; \
 	tail -n 12 $(SIGNOFF_EARLY).log; \
 	verdict=$$(tail -n 1 $(SIGNOFF_EARLY).log | cut -d ' ' -f 1-2); \

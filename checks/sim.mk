@@ -51,7 +51,7 @@ check-idle-power: $(SIM_CELL_MODELS)
 	python3 checks/sim_checks.py activity --netlist $(SIM_NETLIST) --work $(SIM_CHECKS)/power --top $(TOP) $(if $(SIM_BENCH),--bench $(SIM_BENCH)) \
 		--scope $(POWER_SCOPE) --simulator "$(SIM_RUN)" --activity-options '$(SIM_ACTIVITY)' --time-limit $(SIM_TIME_LIMIT)
 	CORNER=$(POWER_CORNER) POWER_DB=$(SIM_DB) POWER_SCOPE=$(POWER_SCOPE) REPORT=$(SIM_CHECKS)/power/power.txt \
-		POWER_WINDOWS="$$(cat $(SIM_CHECKS)/power/windows.txt)" MODE=$(POWER_MODE) SDC=constraints/$(POWER_MODE).sdc \
+		POWER_WINDOWS="$$(cat $(SIM_CHECKS)/power/windows.txt)" MODE=$(POWER_MODE) SDC=$(SDC_DIR)/$(POWER_MODE).sdc \
 		$(call layout,checks/window_power.tcl,$(SIM_CHECKS)/power,power)
 	python3 checks/sim_checks.py power --report $(SIM_CHECKS)/power/power.txt --limit $(IDLE_POWER_LIMIT)
 

@@ -26,7 +26,7 @@ grade-sources:
 
 # grade150/design.json, generated from revision B's and the modules in rtl/grade150. The overrun run raises the
 # symbol rate past what the core sustains, so its symbol period scales with the core's: 55 ns x 6.666 / 7.5
-GRADE_DESIGN_OPTIONS := --base eco/design.json --modules rtl/grade150 --period 6.666 --add-plusarg overrun=+overrun_ns=48.88
+GRADE_DESIGN_OPTIONS := --base eco/design.json --modules rtl/grade150 --period 6.666 --sdc constraints/grade150/func.sdc --add-plusarg overrun=+overrun_ns=48.88
 grade-design:
 	python3 flow/grade_design.py $(GRADE_DESIGN_OPTIONS) -o grade150/design.json
 grade-design-check:

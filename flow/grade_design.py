@@ -13,6 +13,7 @@ def main():
     parser.add_argument('--modules', type=pathlib.Path, required=True, help="folder of the grade's modules")
     parser.add_argument('--clock', default='clk')
     parser.add_argument('--period', type=float, required=True)
+    parser.add_argument('--sdc', nargs='+', required=True, help="the grade's constraints of its main mode")
     parser.add_argument('--add-plusarg', action='append', default=[], metavar='TEST=PLUSARG',
                         help='append a plusarg to the run of a test')
     parser.add_argument('--check', action='store_true', help='compare with the output file instead of writing it')
@@ -33,6 +34,8 @@ def main():
         raise SystemExit('%s: %s is not the first and only clock of its name' % (args.base, args.clock))
     clocks[0]['period_ns'] = args.period
     clocks[0]['target_ns'] = args.period
+
+    design['flow']['sdc'] = args.sdc
 
     runs = design['bench']['plusargs']
     for addition in args.add_plusarg:

@@ -13,7 +13,7 @@ WORST_HOLD_COUNT := 20
 
 # one timer session: $(1) corner, $(2) path delay, $(3) path count
 define worst_paths_timing
-	CORNER=$(1) PATH_DELAY=$(2) PATH_COUNT=$(3) SIGNOFF_RUN=$(WORST_PATHS_RUN) SDC=constraints/$(WORST_PATHS_MODE).sdc \
+	CORNER=$(1) PATH_DELAY=$(2) PATH_COUNT=$(3) SIGNOFF_RUN=$(WORST_PATHS_RUN) SDC=$(SDC_DIR)/$(WORST_PATHS_MODE).sdc \
 	REPORT_DIR=$(WORST_PATHS) THREADS=$(THREADS) openroad -no_splash -no_init -threads $(THREADS) \
 		-exit flow/worst_paths.tcl > $(WORST_PATHS)/$(1)_$(2).log 2>&1 || (tail -n 20 $(WORST_PATHS)/$(1)_$(2).log; false)
 endef
@@ -23,7 +23,7 @@ worst-paths:
 	$(call worst_paths_timing,slow,max,$(WORST_SETUP_COUNT))
 	$(call worst_paths_timing,fast,min,$(WORST_HOLD_COUNT))
 	python3 flow/worst_paths.py --run $(WORST_PATHS_RUN) --report $(WORST_PATHS_RUN)/report.json \
-		--mode $(WORST_PATHS_MODE) --sdc constraints/$(WORST_PATHS_MODE).sdc --macros $(MACROS) \
+		--mode $(WORST_PATHS_MODE) --sdc $(SDC_DIR)/$(WORST_PATHS_MODE).sdc --macros $(MACROS) \
 		--setup $(WORST_PATHS)/slow_max.json --setup-count $(WORST_SETUP_COUNT) \
 		--hold $(WORST_PATHS)/fast_min.json --hold-count $(WORST_HOLD_COUNT) -o $(WORST_PATHS)/worst_paths.rst
 

@@ -109,7 +109,7 @@
  "flow": {
   "config": null,
   "sdc": [
-   "constraints/func.sdc"
+   "constraints/grade150/func.sdc"
   ]
  },
  "goal": {
