@@ -7,7 +7,8 @@
 #   make handoff the GDS, views, final netlist and scan chain order in one folder, with their sums, for
 #                release 1.0 and for revision B (flow/eco.mk)
 #   make signoff the whole flow from a clean checkout to the hand-off, the own checks, the whole sign-off run,
-#                then the hand-off held against the run; release 1.0 first, then revision B
+#                then the hand-off held against the run; release 1.0 first, then revision B, then the 150 MHz
+#                grade (flow/grade150.mk)
 #
 # Each stage writes into build/flow/mult$(NUM_MULT) and is redone only when the content of one of its inputs changes.
 
@@ -263,6 +264,7 @@ signoff:
 	$(call step_time,worst-paths)
 	$(MAKE) worst-paths
 	$(MAKE) signoff-eco1
+	$(MAKE) signoff-150
 	$(call step_time,end)
 
 # the flow part of CI, stage by stage in this order

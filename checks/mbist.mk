@@ -9,7 +9,8 @@
 MBIST_WORK = $(SIM_CHECKS)/mbist
 MBIST_SRAM_MODELS = $(SIM_KIT)/sg13g2_sram/verilog
 MBIST_CHIP_ID ?=
-MBIST_ARGS = --netlist $(SIM_NETLIST) --simulator "$(SIM_RUN)" --time-limit $(SIM_TIME_LIMIT)$(if $(MBIST_CHIP_ID), --chip-id $(MBIST_CHIP_ID))
+MBIST_PERIOD ?= 7.5
+MBIST_ARGS = --netlist $(SIM_NETLIST) --simulator "$(SIM_RUN)" --time-limit $(SIM_TIME_LIMIT) --period $(MBIST_PERIOD)$(if $(MBIST_CHIP_ID), --chip-id $(MBIST_CHIP_ID))
 
 # bit 17 of word 90 in bank 2 reads as 1, so the r0 reads of port A fail
 MBIST_FAULT = --sram-models $(MBIST_SRAM_MODELS) --fault u_core.u_engine.u_bank2.u_macro \

@@ -33,7 +33,6 @@ WRITES = 5 * WORDS
 READS = 6 * WORDS
 RUN_CYCLES = 2823
 RUN_LATENCY = 32
-PERIOD_NS = 7.5
 
 MACRO_LINE = re.compile(
     r"^MACRO (\d+) (\S+) operations (\d+) writes (\d+) reads_a (\d+) reads_b (\d+) deviations (\d+) "
@@ -138,7 +137,7 @@ def algorithm(macro):
     return f"other ({macro['deviations']} deviations)"
 
 
-def table(netlist, cells, run_cycles, status, fail_bits, macros):
+def table(netlist, cells, run_cycles, status, fail_bits, macros, period):
     head = ("bit", "instance", "macro", "algorithm", "writes", "reads A", "reads B", "cycles", "time (us)",
             "wrong reads", "result")
     rows = []
@@ -148,10 +147,10 @@ def table(netlist, cells, run_cycles, status, fail_bits, macros):
                      str(macro["reads_b"]), str(macro["cycles"]), f"{macro['time_ns'] / 1000:.2f}",
                      str(macro["wrong_reads"] + macro["unknown_reads"]), "fail" if macro["fail"] else "pass"))
     widths = [max(len(row[column]) for row in rows + [head]) for column in range(len(head))]
-    lines = [f"MBIST of {netlist}, core clock {PERIOD_NS} ns ({1000 / PERIOD_NS:.1f} MHz)", ""]
+    lines = [f"MBIST of {netlist}, core clock {period} ns ({1000 / period:.1f} MHz)", ""]
     for row in [head] + rows:
         lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines += ["", f"START to the done interrupt: {run_cycles:.1f} cycles ({run_cycles * PERIOD_NS / 1000:.2f} us), "
+    lines += ["", f"START to the done interrupt: {run_cycles:.1f} cycles ({run_cycles * period / 1000:.2f} us), "
                   f"MBIST_STATUS 0x{status:04x}, MBIST_FAIL 0x{fail_bits:04x}"]
     return lines
 
@@ -185,7 +184,7 @@ def check(args):
     if args.log:
         status, text = 0, pathlib.Path(args.log).read_text(errors="replace")
     else:
-        plusargs = [f"+chip_id={args.chip_id}"] if args.chip_id else []
+        plusargs = ([f"+chip_id={args.chip_id}"] if args.chip_id else []) + [f"+period_ns={args.period}"]
         status, text = simulate(args.simulator, extra_models + [CHECKS / "mbist_tb.sv", netlist] + plusargs,
                                 work / "mbist.log", args.time_limit)
     errors = error_lines(text)
@@ -201,7 +200,7 @@ def check(args):
     if extra:
         raise CheckFailed(f"results for macros {extra} beyond the {len(MACROS)} collars")
 
-    lines = table(args.netlist, cells, run_cycles, mbist_status, fail_bits, macros)
+    lines = table(args.netlist, cells, run_cycles, mbist_status, fail_bits, macros, args.period)
     if args.fault:
         lines.insert(1, f"with bit {args.fault_bit} of word {args.fault_word} of {args.fault} reading {args.fault_value} "
                         f"on port A, from the model copy {model} bound to that instance alone")
@@ -259,6 +258,7 @@ def main():
     parser.add_argument("--fault-word", type=int, default=0)
     parser.add_argument("--fault-bit", type=int, default=0)
     parser.add_argument("--fault-value", type=int, choices=(0, 1), default=1)
+    parser.add_argument("--period", type=float, default=7.5, help="core clock period in ns")
     parser.add_argument("--chip-id", help="the ID that the chip must read, in hex, if not the bench's")
     parser.add_argument("--sram-models", help="folder of the kit's SRAM models, for the fault copy")
     args = parser.parse_args()

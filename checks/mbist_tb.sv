@@ -150,7 +150,7 @@ module mbist_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_PERIOD = 7.5;
+  real core_period = 7.5;
   localparam real SYM_PERIOD = 92.9;
   localparam real SCK_PERIOD = 50.0;
   localparam real CSN_LEAD = 40.0;
@@ -208,8 +208,9 @@ module mbist_tb;
   );
 
   initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
     forever begin
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       clk = ~clk;
     end
   end
@@ -316,10 +317,10 @@ module mbist_tb;
 
     // chip reset, asserted and released between clock edges
     repeat (4) @(posedge clk);
-    #(0.3 * CORE_PERIOD);
+    #(0.3 * core_period);
     rst_n = 1'b0;
     repeat (RESET_CYCLES) @(posedge clk);
-    #(0.3 * CORE_PERIOD);
+    #(0.3 * core_period);
     rst_n = 1'b1;
     repeat (64) @(posedge clk);
 
@@ -359,11 +360,11 @@ module mbist_tb;
     end
 
     // done interrupt at the pin
-    limit = $realtime + 4.0 * RUN_CYCLES * CORE_PERIOD;
+    limit = $realtime + 4.0 * RUN_CYCLES * core_period;
     while (irq !== 1'b1 && $realtime < limit) begin
       @(posedge clk);
     end
-    run_cycles = ($realtime - start_edge) / CORE_PERIOD;
+    run_cycles = ($realtime - start_edge) / core_period;
     if (irq !== 1'b1) begin
       fail($sformatf("no done interrupt within %0d cycles of START", 4 * RUN_CYCLES));
     end
@@ -380,17 +381,17 @@ module mbist_tb;
     end
 
     $display("RUN start_to_irq_cycles %0.1f mbist_status %h mbist_fail %h", run_cycles, mbist_status, fail_bits);
-    monitor_0.report(CORE_PERIOD, fail_bits[0]);
-    monitor_1.report(CORE_PERIOD, fail_bits[1]);
-    monitor_2.report(CORE_PERIOD, fail_bits[2]);
-    monitor_3.report(CORE_PERIOD, fail_bits[3]);
-    monitor_4.report(CORE_PERIOD, fail_bits[4]);
-    monitor_5.report(CORE_PERIOD, fail_bits[5]);
-    monitor_6.report(CORE_PERIOD, fail_bits[6]);
-    monitor_7.report(CORE_PERIOD, fail_bits[7]);
-    monitor_8.report(CORE_PERIOD, fail_bits[8]);
-    monitor_9.report(CORE_PERIOD, fail_bits[9]);
-    monitor_10.report(CORE_PERIOD, fail_bits[10]);
+    monitor_0.report(core_period, fail_bits[0]);
+    monitor_1.report(core_period, fail_bits[1]);
+    monitor_2.report(core_period, fail_bits[2]);
+    monitor_3.report(core_period, fail_bits[3]);
+    monitor_4.report(core_period, fail_bits[4]);
+    monitor_5.report(core_period, fail_bits[5]);
+    monitor_6.report(core_period, fail_bits[6]);
+    monitor_7.report(core_period, fail_bits[7]);
+    monitor_8.report(core_period, fail_bits[8]);
+    monitor_9.report(core_period, fail_bits[9]);
+    monitor_10.report(core_period, fail_bits[10]);
 
     if (errors == 0) begin
       $display("MBIST BENCH DONE");

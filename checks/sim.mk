@@ -12,8 +12,10 @@ SIM_NETLIST ?= $(SIM_FINAL)/$(TOP).v
 SIM_DB ?= $(SIM_FINAL)/$(TOP).odb
 SCAN_VIEW ?= $(SIM_FINAL)/scan_chains.txt
 SIM_TIME_LIMIT ?= 300
-# another testbench for the workload of the idle power, with its folder first on the include path
+# another testbench for the workload of the idle power, with its folder first on the include path, and more
+# plusargs of its runs
 SIM_BENCH ?=
+SIM_PLUSARGS ?=
 
 # power at the typical corner, in the func mode's constraints, scope of the chip in the bench
 POWER_CORNER := typ
@@ -48,7 +50,7 @@ check-four-state: $(SIM_CELL_MODELS)
 
 check-idle-power: $(SIM_CELL_MODELS)
 	rm -rf $(SIM_CHECKS)/power && mkdir -p $(SIM_CHECKS)/power
-	python3 checks/sim_checks.py activity --netlist $(SIM_NETLIST) --work $(SIM_CHECKS)/power --top $(TOP) $(if $(SIM_BENCH),--bench $(SIM_BENCH)) \
+	python3 checks/sim_checks.py activity --netlist $(SIM_NETLIST) --work $(SIM_CHECKS)/power --top $(TOP) $(if $(SIM_BENCH),--bench $(SIM_BENCH)) --plusargs '$(SIM_PLUSARGS)' \
 		--scope $(POWER_SCOPE) --simulator "$(SIM_RUN)" --activity-options '$(SIM_ACTIVITY)' --time-limit $(SIM_TIME_LIMIT)
 	CORNER=$(POWER_CORNER) POWER_DB=$(SIM_DB) POWER_SCOPE=$(POWER_SCOPE) REPORT=$(SIM_CHECKS)/power/power.txt \
 		POWER_WINDOWS="$$(cat $(SIM_CHECKS)/power/windows.txt)" MODE=$(POWER_MODE) SDC=$(SDC_DIR)/$(POWER_MODE).sdc \

@@ -225,7 +225,8 @@ def windows(text):
 def record_activity(args):
     work = pathlib.Path(args.work)
     sources = [args.bench, CHECKS / "power_windows.sv", args.netlist]
-    status, text = simulate(args.simulator, sources + ["+test=workload"], work / "workload.log", args.time_limit)
+    plusargs = ["+test=workload"] + shlex.split(args.plusargs)
+    status, text = simulate(args.simulator, sources + plusargs, work / "workload.log", args.time_limit)
     verdict = re.search(r"^BENCH (PASS|FAIL.*)$", text, re.M)
     if not verdict:
         raise CheckFailed("the workload did not reach the bench's verdict")
@@ -248,7 +249,7 @@ def record_activity(args):
             stale.unlink(missing_ok=True)
         options = [word.format(file=net_file, scope=args.scope.replace("/", "."), start=round(start * 1000))
                    for word in shlex.split(args.activity_options)]
-        status, text = simulate(args.simulator, sources + ["+test=workload", f"+window_end_ns={end:.1f}"] + options,
+        status, text = simulate(args.simulator, sources + plusargs + [f"+window_end_ns={end:.1f}"] + options,
                                 work / f"{name}.log", args.time_limit)
         stop = re.search(r"^WINDOW end at ([\d.]+) ns$", text, re.M)
         if not stop or abs(float(stop.group(1)) - end) > 0.5:
@@ -346,6 +347,7 @@ def main():
     activity.add_argument("--activity-options", required=True, help="the simulator's activity options, with {file}, {scope} and {start}")
     activity.add_argument("--top", required=True)
     activity.add_argument("--bench", default=str(ROOT / "tb" / "atyrau_fdeq_tb.sv"), help="the testbench whose workload run gives the activity")
+    activity.add_argument("--plusargs", default="", help="more plusargs of the workload runs, such as the core period")
     activity.add_argument("--scope", required=True, help="path of the design in the testbench, such as tb/dut")
     activity.add_argument("--min-bursts", type=int, default=3)
     activity.add_argument("--min-idle-ns", type=float, default=2000.0)

@@ -13,7 +13,7 @@ VIEWS_WORK := $(BUILD)/views/check
 VIEWS_MODEL := $(BUILD)/views/model
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 VIEWS_CHECK_ARGS = --views $(VIEWS_DIR) --top $(TOP) --def $(VIEWS_FINAL)/$(TOP).def --final-netlist $(VIEWS_FINAL)/$(TOP).v \
-	--gds $(VIEWS_GDS) --signoff-report $(SIGNOFF_REPORT) --constraints constraints --modes $(MODES) \
+	--gds $(VIEWS_GDS) --signoff-report $(SIGNOFF_REPORT) --constraints $(SDC_DIR) --modes $(MODES) \
 	--model-mode $(TIMING_MODE) --model-without-listed $(VIEWS_MODEL)/listed/$(TOP)_$(firstword $(VIEW_CORNERS)).lib \
 	--model-without-kept $(VIEWS_MODEL)/kept/$(TOP)_$(firstword $(VIEW_CORNERS)).lib --corners $(VIEW_CORNERS) \
 	--settings flow/settings.tcl --spares '$(SPARE_PATTERN)' --lef $(LEFS) $(PLATFORM)/lef/bondpad_70x70.lef \

@@ -3,8 +3,12 @@
 #
 #   make grade-design                  grade150/design.json from revision B's and the grade's own modules
 #   make endpoint-count [GRADE=150]    setup endpoints of the placed design below ENDPOINT_SLACK, by unit and kind
+#   make endpoint-count-test           the endpoint table against made-up lists
+#   make signoff-150 | handoff-150 | own-checks-150 | check-NAME-150 | check-views-150 | drc-extra-150
 
-.PHONY: endpoint-count
+.PHONY: endpoint-count endpoint-count-test
+endpoint-count-test:
+	python3 flow/test_endpoint_count.py
 
 # placed endpoints, slow corner and ideal clocks, as placement times them
 ENDPOINT_SLACK ?= 0.3
@@ -31,3 +35,54 @@ grade-design:
 	python3 flow/grade_design.py $(GRADE_DESIGN_OPTIONS) -o grade150/design.json
 grade-design-check:
 	python3 flow/grade_design.py $(GRADE_DESIGN_OPTIONS) -o grade150/design.json --check
+
+# the grade's own checks, hand-off and sign-off, each in folders of its own; the memory test expects revision B's
+# ID and runs at the grade's period, and the idle power comes from revision B's bench at 150 MHz
+GRADE_SIGNOFF := build/signoff/$(TOP)_150
+GRADE_BUILD := build/flow/grade150
+GRADE_CHECK_SETTINGS = GRADE=150 SIM_CHECKS=build/checks/sim_150 LAYOUT_CHECKS=build/checks/layout_150 \
+	MBIST_CHIP_ID=FDE1 MBIST_PERIOD=6.666 SIM_BENCH=$(BUILD)/eco1/src/tb/atyrau_fdeq_tb.sv SIM_PLUSARGS=+period_ns=6.666 \
+	SIGNOFF_REPORT=$(GRADE_SIGNOFF)/report.json FILL_TIMING=build/fill_timing_150 FILL_TIMING_SIGNOFF=$(GRADE_SIGNOFF) \
+	WORST_PATHS_RUN=$(GRADE_SIGNOFF) WORST_PATHS=build/worst_paths_150
+GRADE_DRC_EXTRA_DIR := build/signoff/drc_extra_150
+
+.PHONY: handoff-150 own-checks-150 signoff-150 drc-extra-150 check-views-150
+handoff-150:
+	$(MAKE) --no-print-directory $(GRADE_BUILD)/handoff/SHA256SUMS GRADE=150
+ifeq ($(GRADE),)
+handoff: handoff-150
+endif
+
+own-checks-150: grade-sources
+	$(MAKE) --no-print-directory own-checks $(GRADE_CHECK_SETTINGS)
+
+check-%-150: grade-sources
+	$(MAKE) --no-print-directory check-$* $(GRADE_CHECK_SETTINGS)
+
+drc-extra-150:
+	$(MAKE) drc-extra GRADE=150 DRC_EXTRA_NAME=$(TOP)_150 DRC_EXTRA_SOURCE=signoff/$(TOP)_150.toml DRC_EXTRA_DIR=$(GRADE_DRC_EXTRA_DIR)
+
+# the grade's part of make signoff, as release 1.0's
+signoff-150:
+	$(call step_time,place-150)
+	$(MAKE) place GRADE=150
+	$(call step_time,gds-150)
+	$(MAKE) gds GRADE=150
+	$(call step_time,handoff-150)
+	$(MAKE) handoff-150
+	$(call step_time,own-checks-150)
+	$(MAKE) own-checks-150
+	$(call step_time,signoff-150)
+	mkdir -p build/signoff
+	signoff run signoff/$(TOP)_150.toml -j $(ROUTE_THREADS) --record --out $(GRADE_SIGNOFF)
+	$(call step_time,check-views-150)
+	$(MAKE) check-views-150
+	$(call step_time,fill-timing-150)
+	$(MAKE) --no-print-directory fill-timing $(GRADE_CHECK_SETTINGS)
+	$(call step_time,worst-paths-150)
+	$(MAKE) --no-print-directory worst-paths $(GRADE_CHECK_SETTINGS)
+
+# against the grade's sign-off run
+.PHONY: check-views-150
+check-views-150:
+	$(MAKE) --no-print-directory check-views $(GRADE_CHECK_SETTINGS)

@@ -43,6 +43,12 @@ signoff_eco1_bench() {
   make sources-eco1 && signoff run signoff/atyrau_fdeq_eco1.toml --only lock,design,bench -j 8 --out build/signoff_eco1_bench
 }
 
+# the 150 MHz grade's design file as its generator writes it, and revision B's bench on the grade's sources
+signoff_150_bench() {
+  make grade-design-check && make sources-eco1 && \
+    signoff run signoff/atyrau_fdeq_150.toml --only lock,design,bench -j 8 --out build/signoff_150_bench
+}
+
 step model bash -c 'cd model && python3 -m unittest discover -s tests'
 step cases cases_current
 step unit_fft bash tests/unit/fft/run.sh "$root/$logs/unit_fft"
@@ -53,7 +59,9 @@ step unit_infra env WORK="$root/$logs/unit_infra" bash tests/unit/infra/run.sh
 step signoff_function signoff_function
 step signoff_eco1_bench signoff_eco1_bench
 step flow make ci
-step report_tests make checklist-test worst-paths-test fill-timing-test size-table-test eco-gds-test check-seal-ring-test
+step signoff_150_bench signoff_150_bench
+step flow_150 make ci GRADE=150
+step report_tests make checklist-test worst-paths-test fill-timing-test size-table-test eco-gds-test check-seal-ring-test endpoint-count-test
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
