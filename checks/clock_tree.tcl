@@ -59,9 +59,22 @@ foreach inst [$block getInsts] {
 }
 puts $report "clock_gates [llength $gates] [lsort $gates]"
 
+# with CLOCK_LEADS set, the branches hold the registers alone, and each macro's clock pins are timed
+# against its read registers
+set leads [expr {[info exists ::env(CLOCK_LEADS)] && $::env(CLOCK_LEADS) eq "1"}]
 puts $report "branch_latencies"
-write_branch_latencies $report [list $corner]
+write_branch_latencies $report [list $corner] [expr {!$leads}]
 puts $report "end"
+if {$leads} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getName] }
+    }
+    puts $report "macros [llength $macros] [lsort $macros]"
+    puts $report "macro_leads"
+    write_macro_leads $report [list $corner]
+    puts $report "end"
+}
 
 # early and late arrival of a clock edge at a pin, after the edge itself, from the timer's own report
 proc edge_arrival {pin clock edge transition} {

@@ -23,6 +23,21 @@ CLOCK_SKEW_LIMIT_NS ?= 0.70
 CLOCK_INSERTION_LIMIT_NS ?= 4.00
 CLOCK_CORNERS := slow fast
 CLOCK_MODE := func
+
+# the 150 MHz grade, in a folder of its own, clocks each macro ahead of its read registers, so its
+# branches are held over the registers alone, and every macro's lead to a window at each corner. The
+# read needs the lead at the slow corner; at the fast one the tree's delays are less than half as long,
+# and the lead has only to stay clearly positive.
+ifeq ($(GRADE),150)
+LAYOUT_CHECKS := build/checks/layout_150
+CLOCK_SKEW_LIMIT_NS := 0.30
+CLOCK_INSERTION_LIMIT_NS := 3.00
+CLOCK_LEAD_slow_NS := 0.30 0.70
+CLOCK_LEAD_fast_NS := 0.10 0.70
+CLOCK_MACRO_COUNT := 11
+endif
+CLOCK_LEAD_OPTIONS := $(if $(CLOCK_MACRO_COUNT),$(foreach corner,$(CLOCK_CORNERS),--lead $(corner) $(CLOCK_LEAD_$(corner)_NS)) --macro-count $(CLOCK_MACRO_COUNT))
+
 # the hand-off views' parasitics, CORNER standing for the corner's name; without them the routed wires are extracted
 CLOCK_SPEF ?= $(BUILD)/views/$(TOP)_CORNER.spef
 
@@ -42,10 +57,11 @@ check-clocks: views
 	mkdir -p $(LAYOUT_CHECKS)
 	for corner in $(CLOCK_CORNERS); do \
 		CORNER=$$corner LAYOUT_DB=$(LAYOUT_DB) CLOCK_SPEF=$(CLOCK_SPEF) REPORT=$(LAYOUT_CHECKS)/clocks_$$corner.txt \
-		MODE=$(CLOCK_MODE) SDC=constraints/$(CLOCK_MODE).sdc $(call layout,checks/clock_tree.tcl,$(LAYOUT_CHECKS),clocks_$$corner) || exit 1; \
+		$(if $(CLOCK_MACRO_COUNT),CLOCK_LEADS=1) MODE=$(CLOCK_MODE) SDC=$(SDC_DIR)/$(CLOCK_MODE).sdc \
+		$(call layout,checks/clock_tree.tcl,$(LAYOUT_CHECKS),clocks_$$corner) || exit 1; \
 	done
 	python3 checks/clock_limits.py $(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_CHECKS)/clocks_$(corner).txt) \
-		--corners $(CLOCK_CORNERS) --skew $(CLOCK_SKEW_LIMIT_NS) --insertion $(CLOCK_INSERTION_LIMIT_NS)
+		--corners $(CLOCK_CORNERS) --skew $(CLOCK_SKEW_LIMIT_NS) --insertion $(CLOCK_INSERTION_LIMIT_NS) $(CLOCK_LEAD_OPTIONS)
 
 check-final-floorplan:
 	python3 checks/layout_floorplan.py --def $(LAYOUT_DEF) --start $(LAYOUT_START_DEF) --lef $(LAYOUT_LEFS) \

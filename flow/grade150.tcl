@@ -10,3 +10,17 @@ set band_shares {0.45 0.45 0.10}
 # halo, because a slow-corner read leaves little of the 6.666 ns for wire. The 64 scan flops of a
 # 1P 256x64 or 2P 256x32 macro (4,064 um2) fill three rows of its width to 46 % and 51 %.
 set read_register_rows 3
+
+# clock tree
+# the macros' clock pins leave the tree while it is built and hang on it afterwards, at the tap that
+# clocks the macro this far ahead of the mean arrival of its read registers at the slow corner, behind
+# a buffer at the tap and, from a tap further away than the reach (in um), a driver beside the macro.
+# The read path gains the lead and the address path, from flops beside the macro, gives it up. A tap is
+# taken only where its buffer delays the tap net's other loads by at most the shift.
+set macro_clock_lead 0.50
+set macro_clock_tolerance 0.05
+set macro_clock_trials 4
+set macro_clock_shift 0.02
+set macro_clock_reach 400.0
+set macro_clock_tap_buffer sg13g2_buf_16
+set macro_clock_buffer sg13g2_buf_4

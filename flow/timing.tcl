@@ -69,8 +69,9 @@ proc clock_branch {iterm} {
     return "too deep"
 }
 
-# late rising-edge latency of every register and macro clock pin at each corner, by branch
-proc write_branch_latencies {channel corners} {
+# late rising-edge latency of every register and macro clock pin at each corner, by branch; macros 0
+# leaves the macros out
+proc write_branch_latencies {channel corners {macros 1}} {
     set sinks [all_registers -clock_pins]
     foreach inst [$::block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -83,7 +84,9 @@ proc write_branch_latencies {channel corners} {
     set found {}
     foreach pin $sinks {
         set name [get_full_name $pin]
-        set branch [clock_branch [$::block findITerm $name]]
+        set iterm [$::block findITerm $name]
+        if {!$macros && [[[$iterm getInst] getMaster] isBlock]} continue
+        set branch [clock_branch $iterm]
         foreach corner $corners {
             with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
             foreach line [split $text \n] {
@@ -100,6 +103,77 @@ proc write_branch_latencies {channel corners} {
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
         puts $channel [format "%-8s %-28s %-6s %6d %8.3f %8.3f %8.3f" $clock $branch $corner [llength $times] $low $high [expr {$high - $low}]]
+    }
+}
+
+# clock pins of a macro that are on a net
+proc macro_clock_pins {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend pins $iterm }
+    }
+    return $pins
+}
+
+# flops that load a macro's read data, from its *_DOUT* pins through buffers and inverters
+proc macro_read_registers {inst} {
+    set front {}
+    foreach iterm [$inst getITerms] {
+        if {[string match *_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend front [$iterm getNet] }
+    }
+    set registers {}
+    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                if {[$load findITerm CLK] ne "NULL"} {
+                    dict set registers [$load getName] [$load findITerm CLK]
+                } elseif {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict values $registers]
+}
+
+# late rising-edge arrival of the clock at a pin, as the branch table reads it
+proc clock_pin_arrival {iterm corner} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    with_output_to_variable text { report_arrival -scene $corner -digits 6 [get_pins $name] }
+    foreach line [split $text \n] {
+        if {[regexp {^\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> clock early late]} { return $late }
+    }
+    error "no rising clock arrival at $name at $corner"
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
+}
+
+# each macro's read registers against its clock pins: their mean arrival, the pins' first and last, and the lead
+proc write_macro_leads {channel corners} {
+    puts $channel [format "%-36s %-6s %9s %8s %8s %8s %8s" macro corner registers "mean ns" "first ns" "last ns" "lead ns"]
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set registers [macro_read_registers $inst]
+        set pins [macro_clock_pins $inst]
+        if {![llength $registers] || ![llength $pins]} {
+            error "[$inst getName]: [llength $registers] read registers, [llength $pins] clock pins on a net"
+        }
+        foreach corner $corners {
+            set mean [mean [lmap iterm $registers { clock_pin_arrival $iterm $corner }]]
+            set times [lmap iterm $pins { clock_pin_arrival $iterm $corner }]
+            set first [tcl::mathfunc::min {*}$times]
+            set last [tcl::mathfunc::max {*}$times]
+            puts $channel [format "%-36s %-6s %9d %8.3f %8.3f %8.3f %8.3f" [$inst getName] $corner [llength $registers] \
+                $mean $first $last [expr {$mean - $last}]]
+        }
     }
 }
 

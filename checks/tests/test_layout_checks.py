@@ -88,7 +88,30 @@ def decap_layout(fill_in_place_of_decap=False, empty_gap=False):
     return def_text(components, [], x // SITE, 1)
 
 
-def clock_figures(corner, skew=0.1, gate_missing=False, base=2.0, extra_line=None):
+MACROS = [f"u_core.u_engine.u_bank{index}.u_macro" for index in range(4)] + \
+    ["u_core.u_bin.u_chan.u_macro", "u_core.u_bin.u_spec0.u_macro", "u_core.u_bin.u_spec1.u_macro",
+     "u_core.u_capture.u_cap0.u_macro", "u_core.u_capture.u_cap1.u_macro",
+     "u_core.u_siso.u_soft0.u_macro", "u_core.u_siso.u_soft1.u_macro"]
+
+
+def lead_lines(corner, base, lead=0.5, odd_lead=None, missing=None, unlisted=None):
+    """The lead table of clock_tree.tcl: every macro's pins this far ahead of its read registers,
+    u_bank2 odd_lead ahead, the macro named missing without a row and the one named unlisted gone
+    from the layout."""
+    listed = [macro for macro in MACROS if macro != unlisted]
+    lines = [f"macros {len(listed)} {' '.join(sorted(listed))}", "macro_leads",
+             "macro                                corner registers  mean ns first ns  last ns  lead ns"]
+    for macro in listed:
+        if macro == missing:
+            continue
+        ahead = odd_lead if odd_lead is not None and "u_bank2" in macro else lead
+        mean = base + 0.05
+        pin = mean - ahead
+        lines.append(f"{macro:<36} {corner:<6} {64:9d} {mean:8.3f} {pin:8.3f} {pin:8.3f} {ahead:8.3f}")
+    return lines + ["end"]
+
+
+def clock_figures(corner, skew=0.1, gate_missing=False, base=2.0, extra_line=None, leads=None):
     gates = ["u_core.u_cg_eng.u_cell", "u_core.u_cg_bin.u_cell"]
     rows = [("clk", "u_core.u_cg_eng.u_cell", 900), ("clk", "u_pad_n03", 300), ("sym_clk", "u_sym_clk_mux.u_cell", 40),
             ("spi_sck", "u_spi_clk_mux.u_cell", 20)]
@@ -98,7 +121,10 @@ def clock_figures(corner, skew=0.1, gate_missing=False, base=2.0, extra_line=Non
              "branch_latencies", "clock    branch                       corner  sinks   min ns   max ns  skew ns"]
     for clock, branch, sinks in rows:
         lines.append(f"{clock:<8} {branch:<28} {corner:<6} {sinks:6d} {base:8.3f} {base + skew:8.3f} {skew:8.3f}")
-    lines += ["end", "forwarded llr_clk rise 7.500000 8.300000 fall 6.800000 7.600000",
+    lines.append("end")
+    if leads is not None:
+        lines += lead_lines(corner, base, **leads)
+    lines += ["forwarded llr_clk rise 7.500000 8.300000 fall 6.800000 7.600000",
               "launch llr_clk 11 11 2.400000 2.430000"]
     if extra_line:
         lines.append(extra_line)
@@ -199,6 +225,32 @@ def main():
     cases.run("clocks, corners swapped", limits + pair("good")[::-1], 1, r"the file holds the fast corner")
     cases.run("clocks, unread line", limits + pair("unread"), 2, r"unread line")
     cases.run("clocks, a corner missing", limits + pair("good")[:1], 2, r"1 files for 2 corners")
+
+    # macro leads, as the 150 MHz grade checks them
+    leads = [CHECKS / "clock_limits.py", "--corners", "slow", "fast", "--skew", "0.30", "--insertion", "3.00",
+             "--lead", "slow", "0.30", "0.70", "--lead", "fast", "0.30", "0.70", "--macro-count", "11"]
+    lead_cases = {
+        "good": {},
+        "small": {"odd_lead": 0.25},
+        "large": {"odd_lead": 0.75},
+        "missing": {"missing": "u_core.u_bin.u_spec1.u_macro"},
+    }
+    for name, options in lead_cases.items():
+        (work / f"leads_{name}_slow.txt").write_text(clock_figures("slow", leads=options))
+        (work / f"leads_{name}_fast.txt").write_text(clock_figures("fast", leads={}))
+    (work / "leads_short_slow.txt").write_text(clock_figures("slow", leads={"unlisted": "u_core.u_siso.u_soft1.u_macro"}))
+    lead_pair = lambda name: [work / f"leads_{name}_slow.txt", work / f"leads_{name}_fast.txt"]
+    cases.run("leads, within the window", leads + lead_pair("good"), 0, r"0 failed")
+    cases.run("leads, one too small", leads + lead_pair("small"), 1,
+              r"slow u_core\.u_engine\.u_bank2\.u_macro: lead 0\.250 to 0\.250 ns, window 0\.30 to 0\.70 ns")
+    cases.run("leads, one too large", leads + lead_pair("large"), 1,
+              r"slow u_core\.u_engine\.u_bank2\.u_macro: lead 0\.750 to 0\.750 ns, window 0\.30 to 0\.70 ns")
+    cases.run("leads, a macro missing", leads + lead_pair("missing"), 1, r"slow u_core\.u_bin\.u_spec1\.u_macro: no lead measured")
+    cases.run("leads, a macro short of the count", leads + [work / "leads_short_slow.txt", work / "leads_good_fast.txt"], 1,
+              r"slow: 10 macros found, 11 expected")
+    cases.run("leads, no lead table", leads + pair("good"), 1, r"slow: the file has no macro lead table")
+    cases.run("leads, a corner without a window", leads[:12] + leads[16:] + lead_pair("good"), 2,
+              r"lead windows for slow, corners slow fast")
 
     # floorplan targets on a copy of the placed chip
     floorplan = [CHECKS / "layout_floorplan.py", "--start", args.start, "--lef", *args.lef,
