@@ -43,7 +43,7 @@ define patched_copy
 endef
 
 $(ECO)/rtl.key: FORCE
-	@$(call stamp,$(wildcard rtl/*) eco/rtl.patch)
+	@$(call stamp,$(wildcard rtl/*.sv) eco/rtl.patch)
 $(ECO)/src/rtl.log: $(ECO)/rtl.key
 	$(call patched_copy,rtl,eco/rtl.patch)
 
