@@ -15,12 +15,12 @@
   "build/flow/mult2/eco1/src/rtl/clk_mux.sv",
   "build/flow/mult2/eco1/src/rtl/fdeq_core.sv",
   "build/flow/mult2/eco1/src/rtl/fft_addr_gen.sv",
-  "build/flow/mult2/eco1/src/rtl/fft_butterfly.sv",
-  "build/flow/mult2/eco1/src/rtl/fft_complex_mult.sv",
-  "build/flow/mult2/eco1/src/rtl/fft_engine.sv",
+  "rtl/grade150/fft_butterfly.sv",
+  "rtl/grade150/fft_complex_mult.sv",
+  "rtl/grade150/fft_engine.sv",
   "build/flow/mult2/eco1/src/rtl/fft_soft_port.sv",
   "build/flow/mult2/eco1/src/rtl/fft_tail_store.sv",
-  "build/flow/mult2/eco1/src/rtl/fft_twiddle_mult.sv",
+  "rtl/grade150/fft_twiddle_mult.sv",
   "build/flow/mult2/eco1/src/rtl/fft_twiddle_rom.sv",
   "build/flow/mult2/eco1/src/rtl/llr_formatter.sv",
   "build/flow/mult2/eco1/src/rtl/mbist.sv",

@@ -1,9 +1,15 @@
 #!/usr/bin/env bash
-# transform engine unit bench at both multiplier counts; usage: run.sh [build folder]
+# transform engine unit bench at both multiplier counts; usage: run.sh [--grade NAME] [build folder]
+# --grade 150 takes each module of rtl/grade150 in place of the released file of the same name
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${1:-$root/build/fft/unit}
+grade=
+if [ "${1:-}" = --grade ]; then
+  grade=${2:?--grade needs a speed grade, such as 150}
+  shift 2
+fi
+build=${1:-$root/build/fft/unit${grade:+_grade$grade}}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
@@ -17,6 +23,23 @@ sources=(
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$root/tests/unit/fft/fft_engine_tb.sv"
 )
+
+if [ -n "$grade" ]; then
+  modules=$root/rtl/grade$grade
+  replaced=0
+  for number in "${!sources[@]}"; do
+    own=$modules/$(basename "${sources[$number]}")
+    if [[ ${sources[$number]} == "$root"/rtl/* && -f $own ]]; then
+      sources[$number]=$own
+      replaced=$((replaced + 1))
+      echo "grade $grade: ${own#"$root"/}"
+    fi
+  done
+  if [ "$replaced" -eq 0 ]; then
+    echo "grade $grade: no module in $modules replaces a source of this bench"
+    exit 1
+  fi
+fi
 
 passed=0
 failed=0
