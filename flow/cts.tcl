@@ -204,7 +204,7 @@ estimate_parasitics -placement
 
 # repair behind the tree: setup at the slow corner, hold at both
 repair_design -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -11,6 +11,11 @@ set band_shares {0.45 0.45 0.10}
 # 1P 256x64 or 2P 256x32 macro (4,064 um2) fill three rows of its width to 46 % and 51 %.
 set read_register_rows 3
 
+# timing repair
+# the tree and global routing repair setup to a margin, which the grade keeps for detailed routing, the
+# sign-off extraction and the metal fill
+set setup_repair_options {-setup_margin 0.10}
+
 # clock tree
 # the macros' clock pins leave the tree while it is built and hang on it afterwards, at the tap that
 # clocks the macro this far ahead of the mean arrival of its read registers at the slow corner, behind

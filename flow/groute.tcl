@@ -153,7 +153,7 @@ write_slacks $report $timing_corners
 close $report
 global_route -start_incremental
 repair_design -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
