@@ -52,6 +52,7 @@ signoff_150_bench() {
 step model bash -c 'cd model && python3 -m unittest discover -s tests'
 step cases cases_current
 step unit_fft bash tests/unit/fft/run.sh "$root/$logs/unit_fft"
+step unit_fft_150 bash tests/unit/fft/run.sh --grade 150 "$root/$logs/unit_fft_150"
 step unit_bin python3 tests/unit/bin/run.py --out "$root/$logs/unit_bin"
 step unit_siso bash tests/unit/siso/run.sh "$root/$logs/unit_siso"
 step unit_seqcap bash tests/unit/seqcap/run.sh "$root/$logs/unit_seqcap"
