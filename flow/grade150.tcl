@@ -12,8 +12,10 @@ set band_shares {0.45 0.45 0.10}
 set read_register_rows 3
 
 # timing repair
-# the tree and global routing repair setup to a margin, which the grade keeps for detailed routing, the
-# sign-off extraction and the metal fill
+# placement repairs setup up to the placed target of +0.3 ns, which covers what release 1.0 lost from
+# placement to sign-off with the fill; the tree and global routing keep a margin of their own for
+# detailed routing, the sign-off extraction and the fill
+set place_setup_repair_options {-setup_margin 0.30}
 set setup_repair_options {-setup_margin 0.10}
 
 # clock tree

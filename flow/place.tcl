@@ -136,7 +136,7 @@ global_placement -timing_driven -incremental -density $placement_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
-repair_timing -setup
+repair_timing -setup {*}$place_setup_repair_options
 detailed_placement
 check_placement
 check_macros

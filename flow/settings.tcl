@@ -156,8 +156,9 @@ proc timing_libs {corner} {
 set cts_cluster_size 8
 set timing_corners {slow fast}
 
-# setup repair from the tree on, to zero slack; hold repair after the tree, with more in hand at the
-# macros' inputs, whose hold time is long
+# setup repair at placement and from the tree on, to zero slack; hold repair after the tree, with more in
+# hand at the macros' inputs, whose hold time is long
+set place_setup_repair_options {}
 set setup_repair_options {}
 set hold_margin 0.05
 set macro_hold_margin 0.10
