@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module bin_unit_tb;
+module bin_unit_tb #(
+  parameter int EXTRA_STAGES = 0
+);
 
   localparam int POINTS = 512;
   localparam int MAX_OPS = 32;
@@ -97,7 +99,32 @@ module bin_unit_tb;
   int          active_slot = 0;
   bit          idle_port_error = 1'b0;
 
+  // sweep cycle 0 is the first grant after the x_start cycle; -1 outside a sweep
+  localparam int WRITE_START = 28 + EXTRA_STAGES;
+  localparam int DONE_CYCLE = WRITE_START + 8 * 63 + 4 + 1;
+  bit          sweep_armed = 1'b0;
+  int          sweep_cycle = -1;
+  int          timing_errors = 0;
+  int          chan_reads = 0;
+  int          chan_writes = 0;
+  int          spec_reads = 0;
+  int          spec_writes = 0;
+
+  task automatic timing_error(input string what, input int expected_cycle);
+    timing_errors++;
+    if (timing_errors <= 8) begin
+      $display("BENCH FAIL %s in sweep cycle %0d, %0d expected", what, sweep_cycle, expected_cycle);
+    end
+  endtask
+
   always @(posedge clk) begin
+    if (sweep_cycle >= 0) begin
+      sweep_cycle++;
+    end else if (sweep_armed && phase_seen && !start_phase) begin
+      sweep_armed = 1'b0;
+      sweep_cycle = 0;
+    end
+
     // port values must hold from the marked cycle through the granted one
     if (phase_seen && start_phase) begin
       start_phase <= 1'b0;
@@ -124,7 +151,52 @@ module bin_unit_tb;
           banks[bank][xb_wr_addr] = xb_wr_data[32 * bank +: 32];
         end
         bank_writes++;
+        if (sweep_cycle != WRITE_START + 8 * int'(xb_wr_addr[6:1]) + 4 * int'(xb_wr_addr[0])) begin
+          timing_error($sformatf("bank write of address %h", xb_wr_addr),
+                       WRITE_START + 8 * int'(xb_wr_addr[6:1]) + 4 * int'(xb_wr_addr[0]));
+        end
       end
+    end
+
+    // u_chan and u_spec words at their fixed sweep cycles
+    if (sweep_cycle >= 0 && dut.u_chan.req) begin
+      if (dut.u_chan.we) begin
+        chan_writes++;
+        if (sweep_cycle != 14 + 2 * int'(dut.u_chan.addr)) begin
+          timing_error($sformatf("u_chan write of word %0d", dut.u_chan.addr), 14 + 2 * int'(dut.u_chan.addr));
+        end
+      end else begin
+        chan_reads++;
+        if (sweep_cycle != 5 + 2 * int'(dut.u_chan.addr)) begin
+          timing_error($sformatf("u_chan read of word %0d", dut.u_chan.addr), 5 + 2 * int'(dut.u_chan.addr));
+        end
+      end
+    end
+    if (sweep_cycle >= 0 && (dut.u_spec0.req || dut.u_spec1.req)) begin
+      if (dut.u_spec0.req !== (active_slot == 0) || dut.u_spec1.req !== (active_slot == 1)) begin
+        timing_errors++;
+        $display("BENCH FAIL u_spec request to the other slot's macro in sweep cycle %0d", sweep_cycle);
+      end
+      if (dut.u_spec0.we) begin
+        spec_writes++;
+        if (sweep_cycle != 10 + 2 * int'(dut.u_spec0.addr)) begin
+          timing_error($sformatf("u_spec write of word %0d", dut.u_spec0.addr), 10 + 2 * int'(dut.u_spec0.addr));
+        end
+      end else begin
+        spec_reads++;
+        if (sweep_cycle != 6 + 2 * int'(dut.u_spec0.addr)) begin
+          timing_error($sformatf("u_spec read of word %0d", dut.u_spec0.addr), 6 + 2 * int'(dut.u_spec0.addr));
+        end
+      end
+    end
+    if (x_done) begin
+      if (sweep_cycle != DONE_CYCLE) begin
+        timing_error("x_done", DONE_CYCLE);
+      end
+      sweep_cycle = -1;
+    end
+    if (x_start) begin
+      sweep_armed = 1'b1;
     end
 
     read_valid <= {read_valid[1:0], phase_seen && xb_rd_en};
@@ -243,6 +315,10 @@ module bin_unit_tb;
     end
     active_cycles = 0;
     writes_before = bank_writes;
+    chan_reads = 0;
+    chan_writes = 0;
+    spec_reads = 0;
+    spec_writes = 0;
     x_slot = 1'(slot);
     x_first = ops[op * OP_WORDS + 2][0];
     x_vbar = ops[op * OP_WORDS + 3][10:0];
@@ -287,6 +363,12 @@ module bin_unit_tb;
     if (bank_writes - writes_before != 128) begin
       mismatches++;
       $display("BENCH FAIL op %0d: %0d bank writes, 128 expected", op, bank_writes - writes_before);
+    end
+    if (chan_reads != 256 || chan_writes != (x_first ? 0 : 256) ||
+        spec_reads != (x_first ? 0 : 256) || spec_writes != (x_first ? 256 : 0)) begin
+      mismatches++;
+      $display("BENCH FAIL op %0d: u_chan %0d reads and %0d writes, u_spec %0d reads and %0d writes",
+               op, chan_reads, chan_writes, spec_reads, spec_writes);
     end
     errors += mismatches;
     $display("op %0d: sweep slot %0d first %0d vbar %0d noise_var %h lms_step %h, phase offset %0d, x_start to x_done %0d cycles, %0d mismatches",
@@ -377,6 +459,10 @@ module bin_unit_tb;
       run_bist(1'b1, 4'd6, 3'b001);
       run_bist(1'b1, 4'd5, 3'b000);
       run_bist(1'b0, 4'd7, 3'b000);
+    end
+    if (timing_errors != 0) begin
+      errors += timing_errors;
+      $display("BENCH FAIL %0d accesses off their sweep cycle (per-bin stages added: %0d)", timing_errors, EXTRA_STAGES);
     end
     if (errors == 0) begin
       $display("BENCH PASS");

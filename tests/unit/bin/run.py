@@ -7,6 +7,9 @@ import sys
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 SRAM = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+sys.path.insert(0, str(ROOT / "model"))
+
+from fdeq import schedule  # noqa: E402
 
 SOURCES = sorted((ROOT / "rtl").glob("bin_*.sv")) + [
     ROOT / "rtl/sram_1p256x64.sv",
@@ -26,14 +29,41 @@ RUNS = [
 ]
 
 
+def grade_sources(grade):
+    # each module of rtl/gradeNAME in place of the released file of the same name
+    modules = ROOT / f"rtl/grade{grade}"
+    sources = []
+    for source in SOURCES:
+        own = modules / source.name
+        if source.parent == ROOT / "rtl" and own.is_file():
+            print(f"grade {grade}: {own.relative_to(ROOT)}")
+            source = own
+        sources.append(source)
+    if sources == SOURCES:
+        raise SystemExit(f"grade {grade}: no module in {modules} replaces a source of this bench")
+    return sources
+
+
 def main():
     parser = argparse.ArgumentParser(description="bin_unit bench against the reference model")
-    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build/bin/unit")
+    parser.add_argument("--grade", choices=sorted(name for name in schedule.GRADES if name != "1.0"),
+                        help="take the grade's own modules from rtl/gradeNAME and check its sweep timing")
+    parser.add_argument("--out", type=pathlib.Path)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected bit in every scenario; every run must then fail")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
+    if args.out is None:
+        args.out = ROOT / ("build/bin/unit" + (f"_grade{args.grade}" if args.grade else ""))
+
+    sources = SOURCES
+    parameters = []
+    if args.grade:
+        sources = grade_sources(args.grade)
+        stages = schedule.GRADES[args.grade].sweep_stages
+        print(f"grade {args.grade}: {stages} per-bin stages added")
+        parameters = [f"-GEXTRA_STAGES={stages}"]
 
     vectors = args.out / "vectors"
     subprocess.run([sys.executable, str(HERE / "gen_vectors.py"), str(vectors), "--seed", str(args.seed)]
@@ -42,7 +72,7 @@ def main():
     objects = args.out / "obj"
     build = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-DFUNCTIONAL", "--top-module", "bin_unit_tb", "-j", str(args.threads),
-             "--Mdir", str(objects), "-o", "bin_unit_tb"] + [str(source) for source in SOURCES]
+             "--Mdir", str(objects), "-o", "bin_unit_tb"] + parameters + [str(source) for source in sources]
     result = subprocess.run(build, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-4000:], result.stderr[-4000:])
