@@ -86,3 +86,9 @@ signoff-150:
 .PHONY: check-views-150
 check-views-150:
 	$(MAKE) --no-print-directory check-views $(GRADE_CHECK_SETTINGS)
+
+# the grade's routed picture, reduced for the documents
+.PHONY: doc-picture-150
+doc-picture-150:
+	$(MAKE) --no-print-directory $(GRADE_BUILD)/final/routed.png GRADE=150
+	convert $(GRADE_BUILD)/final/routed.png -resize 900x900 -colors 128 doc/pictures/grade150_routed.png

@@ -81,14 +81,18 @@ if {$view eq "abstract"} {
 } else {
     # the model is timed without driving cells at the ports, since write_timing_model counts a port's
     # driving cell into every arc, and one that names the slow library is wrong at the other corners
+    # the copy keeps the folders under the constraints, since a grade's mode files read the shared ones
+    # above them
+    set sdc_root [expr {[string match constraints/* $::env(SDC)] ? "constraints" : [file dirname $::env(SDC)]}]
     set sdc_dir $out_dir/constraints
-    file mkdir $sdc_dir
-    foreach path [glob [file dirname $::env(SDC)]/*.sdc] {
+    foreach path [concat [glob $sdc_root/*.sdc] [glob -nocomplain $sdc_root/*/*.sdc]] {
+        set copy $sdc_dir/[string range $path [string length $sdc_root/] end]
+        file mkdir [file dirname $copy]
         set text [read_text $path]
         regsub -all -line {^[ \t]*set_driving_cell\M(?:[^\n]*\\\n)*[^\n]*} $text {} text
-        write_text $sdc_dir/[file tail $path] $text
+        write_text $copy $text
     }
-    read_mode_constraints $mode $sdc_dir/[file tail $::env(SDC)]
+    read_mode_constraints $mode $sdc_dir/[string range $::env(SDC) [string length $sdc_root/] end]
     set_propagated_clock [all_clocks]
 
     # parasitics: the kit's rules hold a single model, which every corner takes
