@@ -9,7 +9,7 @@ UNITS_TABLE := doc/size_units.rst
 .PHONY: size-units
 size-units: $(BUILD)/synth/synth.v
 	mkdir -p $(UNITS_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_OUT_DIR=$(UNITS_DIR) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_TOP=$(TOP) SYNTH_OUT_DIR=$(UNITS_DIR) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_DIR)/func.sdc \
 	SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_THREADS=$(THREADS) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_CELLS="$(SYNTH_KEEP_CELLS)" SYNTH_KEEP_MODULES="$(UNITS_KEEP_MODULES)" \
 	$(SYNTH_TOOL) --run-record $(UNITS_DIR)/run.json tools/units.tcl > $(UNITS_DIR)/units.log 2>&1 \
