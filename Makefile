@@ -186,11 +186,16 @@ $(BUILD)/droute/droute.odb: $(BUILD)/droute.key
 droute: $(BUILD)/droute/droute.odb
 
 # fill cells and the hand-off database, DEF and netlist
-$(BUILD)/final.key: FORCE | $(BUILD)/droute/droute.odb
-	@$(call stage_stamp,$(BUILD)/droute.key flow/final.tcl $(TIMING_COMMON))
+# the 150 MHz grade's final stage starts from its timing ECO (flow/grade150.mk)
+ROUTED_STAGE := droute
+ifeq ($(GRADE),150)
+ROUTED_STAGE := eco
+endif
+$(BUILD)/final.key: FORCE | $(BUILD)/$(ROUTED_STAGE)/$(ROUTED_STAGE).odb
+	@$(call stage_stamp,$(BUILD)/$(ROUTED_STAGE).key flow/final.tcl $(TIMING_COMMON))
 $(BUILD)/final/$(TOP).def: $(BUILD)/final.key
 	mkdir -p $(BUILD)/final
-	$(call layout_stage,flow/final.tcl,$(BUILD)/droute,$(BUILD)/final,final)
+	ROUTED_DB=$(ROUTED_STAGE).odb $(call layout_stage,flow/final.tcl,$(BUILD)/$(ROUTED_STAGE),$(BUILD)/final,final)
 final: $(BUILD)/final/$(TOP).def
 
 # GDS: the kit's cells, macros, pads and bond pads, seal ring and density fill. The fill keeps further

@@ -6,7 +6,7 @@ set out_dir $::env(STAGE_DIR)
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [corner_libs slow] { read_liberty $lib }
-read_db $in_dir/droute.odb
+read_db $in_dir/$::env(ROUTED_DB)
 set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 

@@ -27,6 +27,19 @@ proc free_row {x y width} {
     return ""
 }
 
+# the placement region and group whose box holds a point, if any; legalization keeps other cells out
+# of a region, so a spare cell placed in one joins its group
+proc region_group_at {x y} {
+    foreach region [$::block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                return [lindex [$region getGroups] 0]
+            }
+        }
+    }
+    return ""
+}
+
 # spare cells
 # a square whose rows are all under macros gets no group; the others take theirs at the free
 # point nearest their centre
@@ -71,6 +84,8 @@ for {set y0 [$core yMin]} {$y0 < [$core yMax]} {incr y0 $pitch} {
                     set tie [new_inst $spare_tie spare_${groups}_tie_$ties]
                     $tie setLocation $x $y
                     $tie setPlacementStatus PLACED
+                    set group [region_group_at $x $y]
+                    if {$group ne ""} { $group addInst $tie }
                     set x [expr {$x + [[$tie getMaster] getWidth]}]
                     set net [odb::dbNet_create $block spare_${groups}_low_$ties]
                     [$tie findITerm L_LO] connect $net
@@ -83,6 +98,8 @@ for {set y0 [$core yMin]} {$y0 < [$core yMax]} {incr y0 $pitch} {
             }
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
+            set group [region_group_at $x $y]
+            if {$group ne ""} { $group addInst $inst }
             set x [expr {$x + [[$inst getMaster] getWidth]}]
             incr index
         }
