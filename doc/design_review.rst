@@ -249,3 +249,42 @@ chip; "open" means that the finding still needs work or a later stage.
        clock muxes are.
      - sign-off crossings check (runs 6 and 7)
      - closed
+   * - 25
+     - 150 MHz grade: macro reads have no room at 6.666 ns even with the
+       read register at the pins. A slow-corner 256x64 read takes 5.15 to
+       5.46 ns (5.41 to 5.73 ns derated), and release 1.0's skew limit of
+       0.70 ns, derived from a 7.5 ns read path, would let a tree pass its
+       own check and fail every macro read.
+     - serious
+     - Read registers at the pins of all eleven macros, the macros' clock
+       pins about 0.5 ns ahead of their read registers, and a macro-read
+       budget at 6.666 ns from the slow-corner Liberty that sets the grade's
+       own skew, insertion and lead limits (grade specification, sections
+       Macro reads and Clock tree limits).
+     - the grade's macro-read budget; the placed slack of every macro read
+       (runs 13 and 14); the grade's clock check with its own limits
+     - open
+   * - 26
+     - 150 MHz grade: a placed-slack target of +0.2 ns is below the loss that
+       release 1.0 measured between placement and sign-off with the fill
+       (0.25 to 0.27 ns), and placement with ideal clocks hides late launch
+       registers.
+     - serious
+     - Placed target of at least +0.3 ns at the slow corner, every endpoint
+       below it counted by unit and kind on release 1.0's RTL at 6.666 ns
+       (run 12), and placement repair up to it in the grade.
+     - the endpoint count of run 12; the placed, routed and signed-off slack
+       of each grade run (runs table)
+     - open
+   * - 27
+     - 150 MHz grade: splitting every per-bin multiplier adds 1,160 to 1,230
+       scan flops and puts the start of placement past the floorplan check's
+       53 %.
+     - serious
+     - Only the products whose endpoints fail the placed count get a stage.
+       None failed on release 1.0's RTL (run 12), so the per-bin unit keeps
+       its pipeline, and the grade's placement repair holds its products at
+       the target (run 17).
+     - the floorplan check on the grade's placement (52.6 % at the start in
+       run 17); the grade's size table by unit
+     - open
