@@ -17,6 +17,11 @@ revision, run 11, as the sign-off command's ``--record`` option writes them
 again, and run 11 revision B's figures of run 10.
 Rows B1 and B2 are trials of revision B's ECO in scratch folders.
 
+Runs 12 and later build the 150 MHz grade at 6.666 ns (``GRADE=150``), and
+their slack is against that period. Their cell area is taken from the start
+of placement's utilization over the core, less the macros. Rows T1 to T4 are
+trials of the grade in scratch folders or on uncommitted settings.
+
 .. list-table::
    :header-rows: 1
 
@@ -164,3 +169,105 @@ Rows B1 and B2 are trials of revision B's ECO in scratch folders.
      - 0
      - 1.496
      - ``r011_one_call_both_revisions.rst``
+   * - 12
+     - 1bb3089
+     - release 1.0's RTL placed with the grade's constraints; endpoint count
+     - +0.200
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 1.466
+     - ``r012_grade150_endpoint_count.rst``
+   * - 13
+     - 38314f0
+     - grade placement: revision B's RTL, bands of 45, 45 and 10 %
+     - -0.181
+     - -0.527
+     - not timed
+     - not routed
+     - not routed
+     - 1.447
+     - ``r013_grade150_read_registers_and_clock.rst``
+   * - T1
+     - 38314f0
+     - as run 13 with release 1.0's bands, scratch folder
+     - +0.202
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 1.447
+     - ``r013_grade150_read_registers_and_clock.rst``
+   * - 14
+     - 127dcee
+     - read registers in regions at the macros' pins; routed with release
+       1.0's tree (placed +0.308)
+     - -0.077
+     - -0.153
+     - +0.068
+     - none
+     - 0
+     - 1.447
+     - ``r013_grade150_read_registers_and_clock.rst``
+   * - T2
+     - 38314f0 and the tree stage of 02c33c4
+     - macro clocking without the regions, to the tree
+     - +0.049
+     - 0
+     - +0.150
+     - not routed
+     - not routed
+     - 1.447
+     - ``r013_grade150_read_registers_and_clock.rst``
+   * - 15
+     - 02c33c4
+     - macros clocked 0.36 to 0.66 ns ahead of their read registers
+     - +0.003
+     - 0
+     - +0.058
+     - none
+     - 0
+     - 1.447
+     - ``r013_grade150_read_registers_and_clock.rst``
+   * - 16
+     - f02a810
+     - the grade's engine; setup margin 0.10 ns in the tree and global
+       route (placed +0.286)
+     - +0.191
+     - 0
+     - +0.071
+     - none
+     - 0
+     - 1.475
+     - ``r016_grade150_engine_and_margins.rst``
+   * - T3
+     - f02a810, placement margin 0.10 ns
+     - uncommitted settings (placed +0.254)
+     - +0.197
+     - 0
+     - +0.054
+     - none
+     - 0
+     - 1.475
+     - ``r016_grade150_engine_and_margins.rst``
+   * - T4
+     - bd3dc65 (branch)
+     - per-bin ``G*K`` and ``GX*E`` staged, N = 4, 332 flops; placement only
+     - +0.323
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 1.490
+     - ``r016_grade150_engine_and_margins.rst``
+   * - 17
+     - b08c5b0
+     - placement repair up to +0.3 ns (placed +0.332)
+     - +0.230
+     - 0
+     - +0.038
+     - none
+     - 0
+     - 1.475
+     - ``r016_grade150_engine_and_margins.rst``

@@ -119,3 +119,19 @@ extra rules not yet run.
 
 CI's test command on a fresh clone of commit 1908e38, beside the call,
 ended ``11 passed, 0 failed`` in 14 minutes.
+
+Revision B's extra-rule DRC
+===========================
+
+The kit's extra DRC rules ran on revision B's GDS later, alone on the
+machine, on a build of commit 11f85f8 made from an empty folder (``make
+gds-eco1``, then ``make drc-extra-eco1``), which gave revision B's released
+GDS again (SHA-256 9e66ac214623). The run took 9,756 s (2 h 43 min) with two
+threads and ended::
+
+    PASS  drc          3 of 3 items passed, 9756 s
+        note: not counted: 841 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The deck ran 863 KLayout rules with density and found no violation, as on
+release 1.0's GDS in run 9, and the 841 markers where a bond pad meets its
+pad cell lie inside the kit's black boxes, as there.

@@ -68,8 +68,9 @@ no edge short of tracks (135 tracks of overflow on 102 edges before the
 last pass), detailed routing no marker and no antenna violation.
 
 Release 1.0 and revision B were rebuilt from commit fe33851, which holds
-every flow change up to run 17, in a scratch folder: release 1.0's final DEF
-and GDS kept their SHA-256 (a57fe417b229 and 2a5a5b0e3acc).
+every flow change up to run 17, in a scratch folder with an empty build:
+release 1.0's final DEF and GDS kept their SHA-256 (a57fe417b229 and
+2a5a5b0e3acc), and so did revision B's (98ffba21541d and 9e66ac214623).
 
 Not checked in these runs: the sign-off run, the other modes at the
 routed stage, and the own checks.
