@@ -24,8 +24,8 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# flops that clustering left far from their leaf driver, with a slow clock edge, get a driver of their
-# own beside them
+# flops that clustering left far from their leaf driver, with a slow clock edge, get a copy of that driver
+# of their own beside them, on the same parent net, so that they keep the leaves' arrival
 set added 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -34,7 +34,13 @@ foreach net [$block getNets] {
         if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] isPad]} continue
-    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set leaf [$driver getInst]
+    set input ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
+    }
+    if {$input eq ""} continue
+    lassign [$leaf getLocation] driver_x driver_y
     foreach iterm [$net getITerms] {
         # flops on the tree's leaves alone; the tree's own buffers and the macros' drivers stay as built
         if {$iterm eq $driver || ![[[$iterm getInst] getMaster] isSequential] || [[$iterm getInst] isDoNotTouch]} continue
@@ -42,12 +48,27 @@ foreach net [$block getNets] {
         if {abs($x - $driver_x) + abs($y - $driver_y) <= $eco_clock_reach * $units} continue
         set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         if {[get_property [get_pins $name] slew_max] <= $eco_clock_slew} continue
-        set buffer [insert_buffer -buffer_cell $eco_clock_buffer -load_pins [get_pins $name] \
-            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-            -buffer_name eco_clock -net_name eco_clock]
-        puts $report [format "clock sink %s, %.0f um from %s, behind %s" $name \
-            [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $units}] [[$driver getInst] getName] \
-            [get_full_name $buffer]]
+        set parent [$input getNet]
+        set fanout 0
+        foreach load [$parent getITerms] {
+            if {![$load isOutputSignal]} { incr fanout }
+        }
+        if {$fanout >= $eco_clock_fanout} {
+            puts $report "clock sink $name: the parent net [$parent getName] of [$leaf getName] has $fanout loads, left as it is"
+            continue
+        }
+        set copy [odb::dbInst_create $block [$leaf getMaster] eco_clock_$added]
+        set copy_net [odb::dbNet_create $block eco_clock_net_$added]
+        $copy_net setSigType CLOCK
+        [$copy findITerm [[$input getMTerm] getName]] connect $parent
+        [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+        $iterm disconnect
+        $iterm connect $copy_net
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        puts $report [format "clock sink %s, %.0f um from %s, behind its copy %s on %s" $name \
+            [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $units}] [$leaf getName] [$copy getName] \
+            [$parent getName]]
         incr added
     }
 }
@@ -143,6 +164,9 @@ foreach inst $moving {
     puts $report "reverted: $name, no room for [$master getName]"
 }
 puts $report "resized cells taken back for want of room: $reverted"
+
+# the sites that the changed cells left or did not take get decap again, as before routing
+filler_placement -prefix ECO_DECAP_ $decap_cells
 check_placement
 
 # nets of every cell that changed or moved lose their wires and are routed again

@@ -34,13 +34,14 @@ set macro_clock_buffer sg13g2_buf_4
 
 # timing ECO on the routed database
 # flops further than the clock reach (um) from their leaf driver whose clock slew at the slow corner is
-# over the limit (ns) get a buffer of their own, and setup is
+# over the limit (ns) get a copy of that driver, where its parent net has fewer loads than the library's
+# fanout limit, and setup is
 # repaired by cell sizes to the margin; each changed cell takes the nearest spot within the reach (um)
 # where only decap cells stand, before the nets that changed are routed again. The stage times nominal
 # wires, while sign-off takes the slow corner's maximum RC, about 11 % more, which cost a weak driver on
 # a long wire 0.24 ns, so the margin is that of placement.
 set eco_clock_reach 150.0
 set eco_clock_slew 0.20
-set eco_clock_buffer sg13g2_buf_4
+set eco_clock_fanout 8
 set eco_setup_margin 0.30
 set eco_reach 20.0
