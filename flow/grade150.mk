@@ -105,3 +105,16 @@ $(GRADE_BUILD)/eco/eco.odb: $(GRADE_BUILD)/eco.key
 	@cat $(GRADE_BUILD)/eco/reports/eco.txt
 eco-150:
 	$(MAKE) --no-print-directory $(GRADE_BUILD)/eco/eco.odb GRADE=150
+
+# every macro's worst read at the slow corner and worst input hold at the fast corner, on the grade's
+# sign-off run
+.PHONY: macro-reads-150
+MACRO_READS := build/macro_reads_150
+macro-reads-150:
+	rm -rf $(MACRO_READS) && mkdir -p $(MACRO_READS)
+	for check in slow:max fast:min; do \
+		CORNER=$${check%:*} PATH_DELAY=$${check#*:} SIGNOFF_RUN=$(GRADE_SIGNOFF) SDC=constraints/grade150/func.sdc \
+		OUTPUT=$(MACRO_READS)/$${check%:*}_$${check#*:}.txt THREADS=$(THREADS) openroad -no_splash -no_init -threads $(THREADS) \
+			-exit flow/macro_reads.tcl > $(MACRO_READS)/$${check%:*}.log 2>&1 || { tail -n 20 $(MACRO_READS)/$${check%:*}.log; exit 1; }; \
+	done
+	@cat $(MACRO_READS)/slow_max.txt $(MACRO_READS)/fast_min.txt
