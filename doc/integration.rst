@@ -142,6 +142,31 @@ to it and must do the following:
 The revision can be told from ``ID``, so one host program can serve both.
 ``irq`` keeps its budget of 15 ns from the ``clk`` edge.
 
+150 MHz grade
+-------------
+
+The 150 MHz grade (``atyrau_fdeq_150``, grade specification) has revision
+B's pins, pads, package, register map and ``ID`` (0xFDE1), so a host cannot
+tell it from revision B by ``ID``, and the package marking must. A board
+takes it in place of revision A or B with these changes:
+
+=====================  ==========================  ==========================================
+item                   revisions A and B           150 MHz grade
+=====================  ==========================  ==========================================
+``clk``                7.5 ns (133.3 MHz)          6.666 ns (150.0 MHz), 50 % duty cycle
+``llr_clk``            60 ns (16.67 MHz)           53.328 ns (18.75 MHz)
+LLR output budget      27.0 ns before the next     27.0 ns before the next ``llr_clk`` rising
+                       ``llr_clk`` rising edge     edge, so the data is stable 6.7 ns less
+``rst_n`` to the       7.5 ns                      6.666 ns
+flops, crossings
+=====================  ==========================  ==========================================
+
+The M/H decoder must take LLRs at 18.75 MHz. The symbol input, SPI and test
+budgets are unchanged. In the cycle model a block's latency from its last
+symbol to its last LLR falls from at most 95,263 ns to at most 88,757 ns
+(grade specification, section Schedule). The memory test takes the same 2,823
+core cycles, 18.8 us at 6.666 ns.
+
 Clocks
 ======
 

@@ -165,8 +165,9 @@ foreach inst $moving {
 }
 puts $report "resized cells taken back for want of room: $reverted"
 
-# the sites that the changed cells left or did not take get decap again, as before routing
-filler_placement -prefix ECO_DECAP_ $decap_cells
+# the sites that the changed cells left or did not take get decap again, as before routing; the placer
+# must close every gap, so the narrow ones take the plain fill that the final stage would give them
+filler_placement -prefix ECO_DECAP_ [concat $decap_cells $narrow_fill_cells]
 check_placement
 
 # nets of every cell that changed or moved lose their wires and are routed again
@@ -176,7 +177,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-    if {[is_decap $inst]} continue
+    if {[is_decap $inst] || [lsearch -exact $narrow_fill_cells [[$inst getMaster] getName]] >= 0} continue
     incr changed
     puts $report "changed: $name [lindex $now 0]"
     foreach iterm [$inst getITerms] {
