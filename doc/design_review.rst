@@ -262,7 +262,9 @@ chip; "open" means that the finding still needs work or a later stage.
        own skew, insertion and lead limits (grade specification, sections
        Macro reads and Clock tree limits).
      - the grade's macro-read budget; the placed slack of every macro read
-       (runs 13 and 14); the grade's clock check with its own limits
+       (runs 13 and 14) and the signed-off slack (run 18, +0.42 ns or more);
+       the grade's clock check with its own limits, which fails the lead of
+       8 macros in run 19
      - open
    * - 26
      - 150 MHz grade: a placed-slack target of +0.2 ns is below the loss that
@@ -274,8 +276,9 @@ chip; "open" means that the finding still needs work or a later stage.
        below it counted by unit and kind on release 1.0's RTL at 6.666 ns
        (run 12), and placement repair up to it in the grade.
      - the endpoint count of run 12; the placed, routed and signed-off slack
-       of each grade run (runs table)
-     - open
+       of each grade run (runs table): run 19 placed at +0.332 ns and signed
+       off at +0.077 ns
+     - closed
    * - 27
      - 150 MHz grade: splitting every per-bin multiplier adds 1,160 to 1,230
        scan flops and puts the start of placement past the floorplan check's
@@ -286,5 +289,5 @@ chip; "open" means that the finding still needs work or a later stage.
        its pipeline, and the grade's placement repair holds its products at
        the target (run 17).
      - the floorplan check on the grade's placement (52.6 % at the start in
-       run 17); the grade's size table by unit
-     - open
+       runs 17 and 19); the grade's size table by unit
+     - closed

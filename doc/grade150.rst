@@ -258,7 +258,9 @@ same ratio of symbol period to core period (55 ns x 6.666 / 7.5).
 Power
 =====
 
-Dynamic power grows with the clock by about 12.5 %, so release 1.0's IR drop
-of 0.70 % becomes about 0.8 % against the limit of 1.6 %. The idle ratio is a
-ratio at one clock and stays near 7 %. Both are estimates until the grade's
-own checks have run.
+Dynamic power grows with the clock by about 12.5 %. In run 19 the sign-off
+run's analysis gave 69.4 mW under the workload (67.3 mW in release 1.0) and
+a static drop of 0.71 % on VDD and 0.69 % on VSS against the limit of 1.6 %,
+1.07 % with the three-pass factor of 1.5. The idle power is 7.7 % of the
+power under load. All of these rest on the typical corner and are
+estimates.

@@ -246,3 +246,35 @@ density deck reports with its limits. Its window rules count among the DRC
 rules of the main deck.
 
 .. include:: checklist.rst
+
+150 MHz grade
+=============
+
+The 150 MHz grade is handed off from run 19 in a folder of its own (``make
+handoff-150``, ``build/flow/grade150/handoff``), with the views of release
+1.0. Its own checks ran on its netlist and layout (``make own-checks-150``),
+the memory test at 6.666 ns and expecting revision B's ID, and the idle power
+through revision B's testbench at 150 MHz.
+
+=============================  ==================================================================
+report                         150 MHz grade (run 19)
+=============================  ==================================================================
+memory test                    11 of 11 macros pass, 2,827.4 cycles (18.85 us),
+                               ``MBIST_STATUS`` 0x0002
+memory test, fault run         ``u_bank2`` alone fails, ``MBIST_FAIL`` 0x0010
+idle power (standard cells)    4.758 mW against 61.424 mW under load, 7.7 % (limit 15 %)
+scan chains                    2,816, 2,815, 2,816, 2,815
+spare cells                    1,134 in 81 groups, none used
+decap                          fails: 2 runs of free sites (12 sites) hold no decap
+clock trees, slow corner       register skew 0.237 ns at most (limit 0.30 ns), insertion up to
+                               2.13 ns (limit 3.0 ns); macro leads 0.07 to 0.35 ns, 8 of 11
+                               below the window of 0.3 to 0.7 ns, so the check fails
+static IR drop, VDD and VSS    8.54 mV (0.71 %), 8.26 mV (0.69 %)
+power under the workload       69.43 mW
+=============================  ==================================================================
+
+The power figures are estimates at the typical corner. The three-pass bound
+of section Three passes (a factor of 1.5 on the analysed power) puts the
+grade's VDD drop at 1.07 % against the limit of 1.6 %. The grade has no
+tapeout checklist yet: its extra-rule DRC, fill timing and view check have
+not run.

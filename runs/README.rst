@@ -271,3 +271,25 @@ trials of the grade in scratch folders or on uncommitted settings.
      - 0
      - 1.475
      - ``r016_grade150_engine_and_margins.rst``
+   * - 18
+     - 2a7d535
+     - timing ECO on the routed database, spares in the regions; whole
+       sign-off run: SIGNOFF PASS
+     - +0.078
+     - 0
+     - +0.004
+     - none
+     - 0
+     - 1.475
+     - ``r018_grade150_eco_and_signoff.rst``
+   * - 19
+     - 8fa0514
+     - the ECO's far flop on a copy of its leaf driver, decap refilled;
+       own checks and whole sign-off run: SIGNOFF PASS
+     - +0.077
+     - 0
+     - +0.004
+     - none
+     - 0
+     - 1.475
+     - ``r018_grade150_eco_and_signoff.rst``
