@@ -220,8 +220,12 @@ at the typical corner, as for release 1.0.
 
 Revision B's tapeout checklist comes from its own sign-off run and layout
 checks of run 11 (``make checklist-eco1``, copied here by ``make
-doc-checklist-eco1``). The DRC with the kit's extra rules has not run on its
-GDS; ``make drc-extra-eco1`` runs it, in about three hours.
+doc-checklist-eco1``). The DRC with the kit's extra rules ran later, alone
+on its released GDS, and found no violation of its 863 rules (record of
+run 11). The table below was generated before that run, so its row still
+reads not yet run; ``make doc-checklist-eco1`` gives the row once it is run
+on a build that holds revision B's sign-off run beside that DRC, which was
+not done.
 
 .. include:: checklist_eco1.rst
 
@@ -275,6 +279,9 @@ power under the workload       69.43 mW
 
 The power figures are estimates at the typical corner. The three-pass bound
 of section Three passes (a factor of 1.5 on the analysed power) puts the
-grade's VDD drop at 1.07 % against the limit of 1.6 %. The grade has no
-tapeout checklist yet: its extra-rule DRC, fill timing and view check have
-not run.
+grade's VDD drop at 1.07 % against the limit of 1.6 %. The view check passed
+on the grade's hand-off folder against run 19's sign-off report (``make
+check-views-150``), and with the metal fill in the timing setup is +0.057 ns
+at the slow corner and hold +0.006 ns at the fast corner (``make
+fill-timing`` with the grade's settings). The grade has no tapeout checklist
+yet, since the kit's extra DRC rules have not run on its GDS.

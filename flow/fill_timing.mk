@@ -13,7 +13,7 @@ FILL_TIMING_SIGNOFF ?= build/signoff/$(TOP)
 FILL_TIMING_MODES ?= func mbist
 
 fill_timing = python3 flow/fill_timing.py --def $(FILL_TIMING_DEF) --gds $(FILL_TIMING_GDS) --signoff $(FILL_TIMING_SIGNOFF) \
-	--map $(PLATFORM)/sg13g2.map --modes $(FILL_TIMING_MODES) --threads $(THREADS)
+	--map $(PLATFORM)/sg13g2.map --modes $(FILL_TIMING_MODES) --constraints $(SDC_DIR) --threads $(THREADS)
 
 .PHONY: fill-timing fill-timing-layers fill-timing-test
 fill-timing:

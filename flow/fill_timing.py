@@ -118,8 +118,12 @@ def extraction(def_path, shapes, spef):
     return HERE / "fill_timing_extract.tcl", env, str(spef.with_suffix(".log"))
 
 
+# the folder of the mode files, the project's constraints unless a grade has its own
+CONSTRAINTS = HERE.parent / "constraints"
+
+
 def timing(def_path, mode, corner, spef, report):
-    env = {"DEF": str(def_path), "CORNER": corner, "SDC": str(HERE.parent / "constraints" / f"{mode}.sdc"),
+    env = {"DEF": str(def_path), "CORNER": corner, "SDC": str(CONSTRAINTS / f"{mode}.sdc"),
            "SPEF": str(spef), "REPORT": str(report)}
     return HERE / "fill_timing.tcl", env, str(report.with_suffix(".log"))
 
@@ -463,11 +467,15 @@ def main():
                         help="sign-off run folder, with parasitics/ and report.json")
     parser.add_argument("--map", required=True, type=pathlib.Path, help="the platform's GDS layer map")
     parser.add_argument("--modes", nargs="+", default=["func", "mbist"])
+    parser.add_argument("--constraints", type=pathlib.Path, help="folder of the mode files, if not constraints/")
     parser.add_argument("--work", required=True, type=pathlib.Path)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--layers", action="store_true", help="also leave out each layer's fill in turn")
     parser.add_argument("--report-only", action="store_true", help="tables from the results in --work alone")
     args = parser.parse_args()
+    if args.constraints:
+        global CONSTRAINTS
+        CONSTRAINTS = args.constraints.resolve()
 
     started = time.monotonic()
     work = args.work.resolve()

@@ -129,6 +129,12 @@ grade's figures into ``runs/signoff.csv``. CI's test command on a fresh
 clone of commit 8fa0514, beside the run, ended ``14 passed, 0 failed`` in
 25.5 minutes.
 
-Not run on the grade: its release run, the kit's extra DRC rules, the fill
-timing and the view check, and one call of ``make signoff`` for all three
-designs.
+On the same build the view check passed on the grade's hand-off folder
+(``views: PASS, files, lef, liberty, spef, sdc, exceptions, chains, gds``)
+and the fill timing passed with setup +0.057 ns at the slow corner and hold
++0.006 ns at the fast corner. Its first try read the release's mode files
+and failed, since its timing without the fill was 0.834 ns off the sign-off
+run's; it now reads the grade's (commit after 8fa0514).
+
+Not run on the grade: its release run, the kit's extra DRC rules, and one
+call of ``make signoff`` for all three designs.
