@@ -278,8 +278,11 @@ mutant checks, revision B's lock, design and bench checks on its patched
 sources, the flow through placement with its checks and their bad-input
 tests, the equivalence check of the placed netlist and the early sign-off
 run, and the bad-input tests of the tapeout checklist, the worst-path tables,
-the fill timing, the size table, the ECO's mask table and the seal-ring
-check. It ends with a line
+the fill timing, the size table, the ECO's mask table, the seal-ring check
+and the endpoint table. For the 150 MHz grade it also runs the engine's unit
+bench on the grade's modules, the check that ``grade150/design.json`` is
+what its generator writes, the grade's bench at 6.666 ns and its flow
+through placement with equivalence and the early sign-off run. It ends with a line
 ``N passed, N failed``.
 
 ``make signoff`` builds everything from a clean checkout to the GDS and the
@@ -326,4 +329,14 @@ target                        result
                               ``build/signoff/drc_extra_eco1``
 ``make checklist-eco1``       revision B's tapeout checklist from its sign-off run and
                               its extra-rule DRC
+``make TARGET GRADE=150``     a flow or check target on the 150 MHz grade, in
+                              ``build/flow/grade150``, with its mode files and settings
+``make signoff-150``          the grade's part of ``make signoff``: flow, timing ECO, GDS,
+                              hand-off folder, own checks, sign-off run, view check, fill
+                              timing and worst paths
+``make endpoint-count``       setup endpoints of the placed design below
+                              ``ENDPOINT_SLACK``, by unit and kind
+``make macro-reads-150``      every macro's worst read (slow) and input hold (fast) on the
+                              grade's sign-off run
+``make drc-extra-150``        the extra-rule DRC on the grade's GDS
 ============================  ===========================================================
