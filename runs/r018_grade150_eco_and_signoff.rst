@@ -136,5 +136,9 @@ and the fill timing passed with setup +0.057 ns at the slow corner and hold
 and failed, since its timing without the fill was 0.834 ns off the sign-off
 run's; it now reads the grade's (commit after 8fa0514).
 
-Not run on the grade: its release run, the kit's extra DRC rules, and one
-call of ``make signoff`` for all three designs.
+The release run on the same build, at commit 13db9c2, ended ``SIGNOFF PASS
+atyrau_fdeq_150: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``, its record item 18 of 18.
+
+Not run on the grade: the kit's extra DRC rules and one call of ``make
+signoff`` for all three designs.
