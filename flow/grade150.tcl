@@ -27,10 +27,22 @@ set setup_repair_options {-setup_margin 0.10}
 set macro_clock_lead 0.50
 set macro_clock_tolerance 0.05
 set macro_clock_trials 4
+set macro_clock_trims 3
 set macro_clock_shift 0.02
 set macro_clock_reach 400.0
 set macro_clock_tap_buffer sg13g2_buf_16
 set macro_clock_buffer sg13g2_buf_4
+
+# every register of clk is delayed by a chain of these buffers below the node where the macros hang:
+# between each clock gate and its tree, and above each subtree of the root branch that holds registers
+# alone. A branch with macros gets a root buffer on its gate's output, above the chain, for them.
+set branch_delay_buffers {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+set macro_root_buffer sg13g2_buf_8
+
+# a register further than this reach (um) from its leaf driver moves to the nearest leaf of its branch that
+# drives fewer registers than the fanout limit
+set clock_leaf_reach 150.0
+set clock_leaf_fanout 8
 
 # timing ECO on the routed database
 # flops further than the clock reach (um) from their leaf driver whose clock slew at the slow corner is
