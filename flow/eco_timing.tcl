@@ -165,8 +165,77 @@ foreach inst $moving {
 }
 puts $report "resized cells taken back for want of room: $reverted"
 
-# the sites that the changed cells left or did not take get decap again, as before routing; the placer
-# must close every gap, so the narrow ones take the plain fill that the final stage would give them
+# the sites that the changed cells left or did not take get decap again, as before routing: each gap
+# in a row beside a spot that a cell left or took is filled from its left end with the widest decap
+# cells that fit. The placer then closes every other gap, so the narrow ones take the plain fill that
+# the final stage would give them; given decap and fill together, it filled the gaps that the cells
+# left with fill alone.
+proc refill_decap {spots} {
+    set rows [row_index]
+    set site [expr {round(0.48 * $::units)}]
+    set masters [lsort -decreasing -integer -index 0 [lmap name $::decap_cells {
+        set master [[ord::get_db] findMaster $name]
+        list [expr {[$master getWidth] / $site}] $master
+    }]]
+    set placed 0
+    set done {}
+    foreach spot $spots {
+        lassign $spot x y width
+        foreach row [$::block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] != $y || [$box xMin] > $x || [$box xMax] < $x + $width} continue
+            # the cells of the row, as spans in sites from the row's start
+            set spans {}
+            if {[dict exists $rows $y]} {
+                foreach inst [dict get $rows $y] {
+                    set cell [$inst getBBox]
+                    lappend spans [list [expr {([$cell xMin] - [$box xMin]) / $site}] \
+                        [expr {([$cell xMax] - [$box xMin] + $site - 1) / $site}]]
+                }
+            }
+            lappend spans [list -1 0] [list [$row getSiteCount] [expr {[$row getSiteCount] + 1}]]
+            set spans [lsort -integer -index 0 $spans]
+            set low [expr {($x - [$box xMin]) / $site - round(10.0 * $::units) / $site}]
+            set high [expr {($x + $width - [$box xMin]) / $site + round(10.0 * $::units) / $site}]
+            set end 0
+            foreach span $spans {
+                lassign $span start stop
+                set gap_start $end
+                set gap_stop $start
+                set end [expr {max($end, $stop)}]
+                if {$gap_stop - $gap_start < [lindex $masters end 0] || $gap_stop < $low || $gap_start > $high} continue
+                if {[dict exists $done "$y $gap_start"]} continue
+                dict set done "$y $gap_start" 1
+                set at $gap_start
+                foreach pair $masters {
+                    lassign $pair sites master
+                    while {$at + $sites <= $gap_stop} {
+                        set inst [odb::dbInst_create $::block $master ECO_DECAP_refill_[incr ::refills]]
+                        $inst setOrient [$row getOrient]
+                        $inst setLocation [expr {[$box xMin] + $at * $site}] $y
+                        $inst setPlacementStatus PLACED
+                        incr at $sites
+                        incr placed
+                    }
+                }
+            }
+        }
+    }
+    return $placed
+}
+set spots {}
+foreach inst $moving {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lappend spots [list [$box xMin] [$box yMin] [$box dx]]
+    if {[dict exists $placed $name]} {
+        lassign [dict get $placed $name] master_name location
+        lassign $location x y
+        lappend spots [list $x $y [[[ord::get_db] findMaster $master_name] getWidth]]
+    }
+}
+set refills 0
+puts $report "decap cells placed in the gaps beside the changed cells: [refill_decap $spots]"
 filler_placement -prefix ECO_DECAP_ [concat $decap_cells $narrow_fill_cells]
 check_placement
 
