@@ -5,6 +5,7 @@
 #   make endpoint-count [GRADE=150]    setup endpoints of the placed design below ENDPOINT_SLACK, by unit and kind
 #   make endpoint-count-test           the endpoint table against made-up lists
 #   make signoff-150 | handoff-150 | own-checks-150 | check-NAME-150 | check-views-150 | drc-extra-150
+#   make checklist-150 | doc-checklist-150
 
 .PHONY: endpoint-count endpoint-count-test
 endpoint-count-test:
@@ -61,6 +62,16 @@ check-%-150: grade-sources
 
 drc-extra-150:
 	$(MAKE) drc-extra GRADE=150 DRC_EXTRA_NAME=$(TOP)_150 DRC_EXTRA_SOURCE=signoff/$(TOP)_150.toml DRC_EXTRA_DIR=$(GRADE_DRC_EXTRA_DIR)
+
+# the grade's tapeout checklist, from its sign-off run and layout checks; the extra-rules row reads "not yet
+# run" until make drc-extra-150 has run on the same build
+.PHONY: checklist-150 doc-checklist-150
+checklist-150:
+	$(MAKE) --no-print-directory checklist $(GRADE_CHECK_SETTINGS) LAYOUT_DEF=$(GRADE_BUILD)/final/$(TOP).def \
+		LAYOUT_START_DEF=$(GRADE_BUILD)/layout/start.def CHECKLIST_GDS=$(GRADE_BUILD)/gds/$(TOP).gds \
+		CHECKLIST=build/checklist_150/checklist.rst EXTRA_DRC_DIR='$(wildcard $(GRADE_DRC_EXTRA_DIR))' CHECKLIST_RUN=$(CHECKLIST_RUN)
+doc-checklist-150: checklist-150
+	sed 's/make doc-checklist writes/make doc-checklist-150 writes/' build/checklist_150/checklist.rst > doc/checklist_150.rst
 
 # the grade's part of make signoff, as release 1.0's
 signoff-150:
