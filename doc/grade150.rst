@@ -204,6 +204,23 @@ clocked 0.24 to 0.33 ns late against their capture registers. Each macro's
 clock pins are then hung on a node of its branch that meets the lead. The
 root-branch clock gates stay.
 
+A gated branch is only 0.6 ns deep below its clock gate in the capture unit,
+and a macro hung on a node needs a buffer at the node and often one beside
+the macro, 0.2 to 0.45 ns together, so no node below the gates gave the
+capture macros more than 0.09 ns of lead (runs 18 and 19). The tree
+therefore takes a delay of three buffers (``sg13g2_buf_2``, ``sg13g2_buf_2``,
+``sg13g2_buf_4``) below every node where macros hang and above every
+register of ``clk``: between each clock gate and its tree, and above each
+highest subtree of the root branch that holds registers alone. The
+registers keep their balance and about 0.35 ns more insertion. A branch
+with macros gets a root buffer on its clock gate's output, above the delay,
+and its macros hang on that root or on a node below it, with buffers in
+front of the tap where the lead is too long (about 0.13 ns each), whichever
+comes nearest 0.5 ns at the slow corner. A register that clustering hung
+more than 150 um from its leaf driver moves to the nearest leaf of its
+branch with room, since the one such read register in run 19 had a slow
+clock edge there.
+
 Floorplan
 =========
 
