@@ -293,3 +293,15 @@ trials of the grade in scratch folders or on uncommitted settings.
      - 0
      - 1.475
      - ``r018_grade150_eco_and_signoff.rst``
+   * - 20
+     - 68b0523
+     - a three-buffer delay below the macros' nodes, macro roots, far
+       registers moved to near leaves, decap refill in the ECO; own checks
+       pass; partial sign-off run (no DRC, LVS or RTL checks)
+     - +0.074
+     - 0
+     - +0.064
+     - none
+     - not run
+     - 1.475
+     - ``r020_grade150_macro_lead.rst``
