@@ -338,5 +338,9 @@ target                        result
                               ``ENDPOINT_SLACK``, by unit and kind
 ``make macro-reads-150``      every macro's worst read (slow) and input hold (fast) on the
                               grade's sign-off run
-``make drc-extra-150``        the extra-rule DRC on the grade's GDS
+``make drc-extra-150``        the extra-rule DRC on the grade's GDS, in
+                              ``build/signoff/drc_extra_150``
+``make checklist-150``        the grade's tapeout checklist from its sign-off run, layout
+                              checks and extra-rule DRC (``doc-checklist-150`` copies it
+                              to ``doc/checklist_150.rst``)
 ============================  ===========================================================
