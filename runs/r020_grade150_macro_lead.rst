@@ -170,3 +170,24 @@ u_soft1    +0.735 ns           +1.111 ns           +0.158 ns          +0.159 ns
 
 Every read now keeps +0.62 ns or more, and every macro input +0.117 ns of
 hold at the fast corner.
+
+Extra DRC rules
+===============
+
+``make drc-extra-150`` on run 20's GDS (SHA-256 06e35ddbeb6f), which run 21
+rebuilt (below):
+
+- The first try, with the default ``DRC_EXTRA_THREADS=2``, was started beside
+  run 21 with the kernel's out-of-memory score of its processes set to the
+  highest, so that a shortage would end it and not the sign-off run. The
+  kernel ended its 13 GB KLayout process 50 minutes in, during release 1.0's
+  sign-off run.
+- The second try, ``make drc-extra-150 DRC_EXTRA_THREADS=8``, also beside
+  run 21: with 8 cores the sign-off command splits the extra rules into
+  several KLayout runs of 2 to 7 GB each. It ended::
+
+      PASS  drc          3 of 3 items passed, 4603 s
+      SIGNOFF PARTIAL atyrau_fdeq_150 (not signed off): 1 passed; not run: ...
+
+  863 rules, 0 violations; the 841 markers where a bond pad meets its pad cell,
+  inside black boxes, are not counted, as in release 1.0 and revision B.
