@@ -9,7 +9,7 @@ constrain_after_tree $::env(MODE) $::env(SDC)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
 # every net of a setup path within the fill margin, its launch and capture clock nets included
-set ends [sta::find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 \
+set ends [sta::find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count $fill_net_paths \
     -slack_max $fill_net_slack -sort_by_slack]
 set nets [dict create]
 foreach end $ends {

@@ -57,3 +57,10 @@ set eco_clock_slew 0.20
 set eco_clock_fanout 8
 set eco_setup_margin 0.30
 set eco_reach 20.0
+
+# metal fill
+# the fill keeps clear of the nets of the 16 worst setup paths to each endpoint within the fill margin:
+# the flow's nominal wires rank the paths to an endpoint otherwise than sign-off's maximum RC, and in
+# run 21 the fill cost 0.31 ns on the path to z_out[1] that sign-off timed worst (+0.305 ns) and the flow
+# placed behind five others (+0.596 ns), so that the fill did not keep clear of all its nets
+set fill_net_paths 16

@@ -203,6 +203,8 @@ set antenna_ratio_margin 30
 # the GDS keeps its metal fill further from the nets of every setup path within this slack of the
 # routed chip, because the fill is left out of the sign-off extraction and costs up to 0.2 ns
 set fill_net_slack 0.70
+# and of this many of the worst paths to each endpoint
+set fill_net_paths 1
 
 # global routing: capacity kept back by layer
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
