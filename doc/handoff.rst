@@ -254,34 +254,34 @@ rules of the main deck.
 150 MHz grade
 =============
 
-The 150 MHz grade is handed off from run 19 in a folder of its own (``make
+The 150 MHz grade is handed off from run 22 in a folder of its own (``make
 handoff-150``, ``build/flow/grade150/handoff``), with the views of release
-1.0. Its own checks ran on its netlist and layout (``make own-checks-150``),
-the memory test at 6.666 ns and expecting revision B's ID, and the idle power
-through revision B's testbench at 150 MHz.
+1.0. Its routed layout is that of runs 20 and 21, and run 22 changed its
+metal fill alone. Its own checks ran on its netlist and layout (``make
+own-checks-150``, runs 20 and 21 with the same figures), the memory test at
+6.666 ns and expecting revision B's ID, and the idle power through revision
+B's testbench at 150 MHz.
 
 =============================  ==================================================================
-report                         150 MHz grade (run 19)
+report                         150 MHz grade (runs 20 to 22)
 =============================  ==================================================================
 memory test                    11 of 11 macros pass, 2,827.4 cycles (18.85 us),
                                ``MBIST_STATUS`` 0x0002
 memory test, fault run         ``u_bank2`` alone fails, ``MBIST_FAIL`` 0x0010
-idle power (standard cells)    4.758 mW against 61.424 mW under load, 7.7 % (limit 15 %)
+idle power (standard cells)    4.876 mW against 61.597 mW under load, 7.9 % (limit 15 %)
 scan chains                    2,816, 2,815, 2,816, 2,815
 spare cells                    1,134 in 81 groups, none used
-decap                          fails: 2 runs of free sites (12 sites) hold no decap
-clock trees, slow corner       register skew 0.237 ns at most (limit 0.30 ns), insertion up to
-                               2.13 ns (limit 3.0 ns); macro leads 0.07 to 0.35 ns, 8 of 11
-                               below the window of 0.3 to 0.7 ns, so the check fails
-static IR drop, VDD and VSS    8.54 mV (0.71 %), 8.26 mV (0.69 %)
-power under the workload       69.43 mW
+decap                          145,278 decap cells, no free run of 4 sites without one
+clock trees, slow corner       register skew 0.225 ns in the worst branch and 0.293 ns over
+                               ``clk`` (limit 0.30 ns), insertion up to 2.46 ns (limit 3.0 ns);
+                               macro leads 0.48 to 0.64 ns (window 0.3 to 0.7 ns), 0.20 to
+                               0.28 ns at the fast corner (window 0.1 to 0.7 ns)
+static IR drop                 8.69 mV (0.72 %) on the worse rail
+power under the workload       69.58 mW
 =============================  ==================================================================
 
 The power figures are estimates at the typical corner. The three-pass bound
 of section Three passes (a factor of 1.5 on the analysed power) puts the
-grade's VDD drop at 1.07 % against the limit of 1.6 %. The view check passed
-on the grade's hand-off folder against run 19's sign-off report (``make
-check-views-150``), and with the metal fill in the timing setup is +0.057 ns
-at the slow corner and hold +0.006 ns at the fast corner (``make
-fill-timing`` with the grade's settings). The grade has no tapeout checklist
-yet, since the kit's extra DRC rules have not run on its GDS.
+grade's drop at 1.09 % against the limit of 1.6 %. With the metal fill in the
+timing setup is +0.052 ns at the slow corner and hold +0.062 ns at the fast
+corner (run 22, ``make fill-timing`` with the grade's settings).
