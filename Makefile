@@ -272,6 +272,22 @@ signoff:
 	$(MAKE) signoff-150
 	$(call step_time,end)
 
+# the release runs of release 1.0, revision B and the grade on the build that make signoff left, one after
+# another, each into a folder of its own; the first that does not end in SIGNOFF PASS stops the target (a
+# release run fails any open item, and the exit status alone would let an OPEN verdict through)
+.PHONY: signoff-release
+SIGNOFF_RELEASE_NAMES := $(TOP) $(TOP)_eco1 $(TOP)_150
+signoff-release:
+	mkdir -p build/signoff
+	for name in $(SIGNOFF_RELEASE_NAMES); do \
+		echo "step release-$$name starts at $$(date -u +%H:%M:%S)"; \
+		signoff run signoff/$$name.toml -j $(ROUTE_THREADS) --release --out build/signoff/release_$$name \
+			> build/signoff/release_$$name.log 2>&1; status=$$?; cat build/signoff/release_$$name.log; \
+		[ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' build/signoff/release_$$name.log || \
+			{ echo "signoff-release: $$name did not end in SIGNOFF PASS (exit $$status)"; exit 1; }; \
+	done
+	$(call step_time,end)
+
 # the flow part of CI, stage by stage in this order
 ci:
 	$(MAKE) synth

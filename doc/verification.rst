@@ -313,6 +313,10 @@ target                        result
                               each corner, SDC of each mode, the final netlist, the scan
                               chain order and ``SHA256SUMS``, and revision B's in
                               ``build/flow/mult2/eco1/handoff``
+``make signoff-release``      after ``make signoff``, the release run (``--release``) of
+                              release 1.0, revision B and the grade on the same build, in
+                              ``build/signoff/release_NAME``; it stops at the first run
+                              that does not end in SIGNOFF PASS
 ``make drc-extra``            the sign-off DRC alone with the kit's extra rules, in
                               ``build/signoff/drc_extra`` (over an hour)
 ``make checklist``            the tapeout checklist from the sign-off run, the
