@@ -262,10 +262,12 @@ chip; "open" means that the finding still needs work or a later stage.
        own skew, insertion and lead limits (grade specification, sections
        Macro reads and Clock tree limits).
      - the grade's macro-read budget; the placed slack of every macro read
-       (runs 13 and 14) and the signed-off slack (run 18, +0.42 ns or more);
-       the grade's clock check with its own limits, which fails the lead of
-       8 macros in run 19
-     - open
+       (runs 13 and 14) and the signed-off slack (run 20, +0.62 ns or more
+       at the slow corner, every macro input's hold +0.117 ns or more at the
+       fast corner); the grade's clock check with its own limits, which
+       failed the lead of 8 macros in run 19 and passes from run 20 on
+       (leads 0.48 to 0.64 ns slow, 0.20 to 0.28 ns fast)
+     - closed
    * - 26
      - 150 MHz grade: a placed-slack target of +0.2 ns is below the loss that
        release 1.0 measured between placement and sign-off with the fill

@@ -305,3 +305,27 @@ trials of the grade in scratch folders or on uncommitted settings.
      - not run
      - 1.475
      - ``r020_grade150_macro_lead.rst``
+   * - 21
+     - 68b0523
+     - one call of ``make signoff`` for all three designs on a fresh clone:
+       three SIGNOFF PASS; the grade's fill timing fails (setup -0.008 ns),
+       so the call ends with exit 2
+     - +0.074
+     - 0
+     - +0.064
+     - none
+     - 0
+     - 1.475
+     - ``r021_one_call_three_designs.rst``
+   * - 22
+     - c22babe
+     - the grade's fill kept clear of the 16 worst paths to each endpoint;
+       fill timing setup +0.052 ns, hold +0.062 ns; whole sign-off run of
+       the grade: SIGNOFF PASS
+     - +0.074
+     - 0
+     - +0.064
+     - none
+     - 0
+     - 1.475
+     - ``r021_one_call_three_designs.rst``
