@@ -12,9 +12,10 @@ every mode; hold at the fast corner). The commit of runs 4 and 5 is the one
 that holds their stage scripts; their RTL is run 3's.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
-revision, run 11, as the sign-off command's ``--record`` option writes them
-(``make signoff``). Runs 9, 10 and 11 wrote release 1.0's figures of run 8
-again, and run 11 revision B's figures of run 10.
+design, run 23, as the sign-off command's ``--record`` option writes them
+(``make signoff``). Runs 9, 10, 11, 21 and 23 wrote release 1.0's figures of
+run 8 again, runs 11, 21 and 23 revision B's figures of run 10, and run 23
+the grade's figures of run 21.
 Rows B1 and B2 are trials of revision B's ECO in scratch folders.
 
 Runs 12 and later build the 150 MHz grade at 6.666 ns (``GRADE=150``), and
@@ -329,3 +330,15 @@ trials of the grade in scratch folders or on uncommitted settings.
      - 0
      - 1.475
      - ``r021_one_call_three_designs.rst``
+   * - 23
+     - c22babe
+     - one call of ``make signoff`` for all three designs on a fresh clone
+       and a new machine: three SIGNOFF PASS, every own check, view check
+       and fill timing passes, exit 0
+     - +0.074
+     - 0
+     - +0.064
+     - none
+     - 0
+     - 1.475
+     - ``r023_one_call_release_1_2.rst``
