@@ -119,3 +119,21 @@ minutes (``klayout exited with -9``, 13.8 GB resident, out of memory at
 16:29 with the sign-off runs' 20 to 30 GB beside it), so the run ended
 ``ERROR drc`` and gave no verdict. The extra deck is one flat KLayout run on
 one core whatever the job count. It runs alone below.
+
+Release runs
+============
+
+``make signoff-release`` on run 23's build, one design at a time, with
+nothing else running, after pulling the checkout forward to commit 3843329
+(documents and the target itself; no input of the flow or of a check
+changed, and ``runs/signoff.csv`` was unchanged):
+
+=================  ============  =======  =================================================================
+design             start         minutes  verdict
+=================  ============  =======  =================================================================
+150 MHz grade      18:03         42       ``SIGNOFF PASS atyrau_fdeq_150: 30 passed; not applicable:
+                                          frozen, rebuilt, levels, faults``
+=================  ============  =======  =================================================================
+
+The record item passed 18 of 18: the grade's figures equal those in
+``runs/signoff.csv``.
