@@ -254,16 +254,16 @@ rules of the main deck.
 150 MHz grade
 =============
 
-The 150 MHz grade is handed off from run 22 in a folder of its own (``make
+The 150 MHz grade is handed off from run 23 in a folder of its own (``make
 handoff-150``, ``build/flow/grade150/handoff``), with the views of release
 1.0. Its routed layout is that of runs 20 and 21, and run 22 changed its
 metal fill alone. Its own checks ran on its netlist and layout (``make
-own-checks-150``, runs 20 and 21 with the same figures), the memory test at
+own-checks-150``, runs 20, 21 and 23 with the same figures), the memory test at
 6.666 ns and expecting revision B's ID, and the idle power through revision
 B's testbench at 150 MHz.
 
 =============================  ==================================================================
-report                         150 MHz grade (runs 20 to 22)
+report                         150 MHz grade (runs 20 to 23)
 =============================  ==================================================================
 memory test                    11 of 11 macros pass, 2,827.4 cycles (18.85 us),
                                ``MBIST_STATUS`` 0x0002
@@ -284,4 +284,8 @@ The power figures are estimates at the typical corner. The three-pass bound
 of section Three passes (a factor of 1.5 on the analysed power) puts the
 grade's drop at 1.09 % against the limit of 1.6 %. With the metal fill in the
 timing setup is +0.052 ns at the slow corner and hold +0.062 ns at the fast
-corner (run 22, ``make fill-timing`` with the grade's settings).
+corner (runs 22 and 23, ``make fill-timing`` with the grade's settings).
+The kit's extra DRC rules found no violation of their 863 rules on the
+grade's final GDS (run 23, ``make drc-extra-150``), and its tapeout
+checklist is ``doc/checklist_150.rst`` (``make doc-checklist-150``): 10
+items met.
