@@ -138,17 +138,18 @@ design             start         minutes  verdict
 The record item passed 18 of 18: the grade's figures equal those in
 ``runs/signoff.csv``.
 
-Extra-rule DRC alone
-====================
+Extra-rule DRC without a sign-off run beside it
+===============================================
 
-``make drc-extra-150 DRC_EXTRA_THREADS=8`` on run 23's build, alone, from
-18:45 to 20:08 (4,958 s), on the grade's final GDS b24f7d067fdd::
+``make drc-extra-150 DRC_EXTRA_THREADS=8`` on run 23's build, with no
+sign-off run beside it, from 18:45 to 20:08 (4,958 s), on the grade's final GDS b24f7d067fdd::
 
     PASS  drc          3 of 3 items passed, 4958 s
 
 The deck item ran 863 KLayout rules with density and found no violation; the
 841 markers inside black boxes, where a bond pad meets its pad cell, are not
-counted, as in runs 9, 11 and 20. Memory stayed under 30 GB. The grade's
-tapeout checklist was then generated from run 23 (``make doc-checklist-150
+counted, as in runs 9, 11 and 20. The machine had at most 29 GB in use,
+with the test command running beside the DRC for 22 minutes (14 passed, 0
+failed, on a fresh clone of commit cd25474). The grade's tapeout checklist was then generated from run 23 (``make doc-checklist-150
 CHECKLIST_RUN=23``): ``checklist: PASS, 10 met, 0 failed, 0 not run or not
 checked``.
