@@ -133,10 +133,13 @@ design             start         minutes  verdict
 =================  ============  =======  =================================================================
 150 MHz grade      18:03         42       ``SIGNOFF PASS atyrau_fdeq_150: 30 passed; not applicable:
                                           frozen, rebuilt, levels, faults``
+release 1.0        20:08         44       ``SIGNOFF PASS atyrau_fdeq: 30 passed; not applicable:
+                                          frozen, rebuilt, levels, faults``
 =================  ============  =======  =================================================================
 
-The record item passed 18 of 18: the grade's figures equal those in
-``runs/signoff.csv``.
+The record item passed 18 of 18 in each: the figures equal those in
+``runs/signoff.csv``. The extra-rule DRC (below) ran between the grade's
+release run and release 1.0's.
 
 Extra-rule DRC without a sign-off run beside it
 ===============================================
