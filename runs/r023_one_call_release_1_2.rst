@@ -135,6 +135,8 @@ design             start         minutes  verdict
                                           frozen, rebuilt, levels, faults``
 release 1.0        20:08         44       ``SIGNOFF PASS atyrau_fdeq: 30 passed; not applicable:
                                           frozen, rebuilt, levels, faults``
+revision B         20:53         42       ``SIGNOFF PASS atyrau_fdeq_eco1: 31 passed; not applicable:
+                                          rebuilt, levels, faults``
 =================  ============  =======  =================================================================
 
 The record item passed 18 of 18 in each: the figures equal those in
@@ -156,3 +158,10 @@ with the test command running beside the DRC for 22 minutes (14 passed, 0
 failed, on a fresh clone of commit cd25474). The grade's tapeout checklist was then generated from run 23 (``make doc-checklist-150
 CHECKLIST_RUN=23``): ``checklist: PASS, 10 met, 0 failed, 0 not run or not
 checked``.
+
+Release 1.2
+===========
+
+Release 1.2 is tag ``v1.2``: the 150 MHz grade signed off beside release 1.0
+and revision B, with run 23's one call and the three release runs above on
+its build, and the hand-off folders of all three.
