@@ -334,7 +334,8 @@ trials of the grade in scratch folders or on uncommitted settings.
      - c22babe
      - one call of ``make signoff`` for all three designs on a fresh clone
        and a new machine: three SIGNOFF PASS, every own check, view check
-       and fill timing passes, exit 0
+       and fill timing passes, exit 0; then the release runs of all three
+       (SIGNOFF PASS) and the grade's extra-rule DRC (0 violations)
      - +0.074
      - 0
      - +0.064
