@@ -8,7 +8,7 @@
 #                release 1.0 and for revision B (flow/eco.mk)
 #   make signoff the whole flow from a clean checkout to the hand-off, the own checks, the whole sign-off run,
 #                then the hand-off held against the run; release 1.0 first, then revision B, then the 150 MHz
-#                grade (flow/grade150.mk)
+#                grade (flow/grade150.mk), then the three-multiplier derivative (flow/mult3.mk)
 #
 # Each stage writes into build/flow/mult$(NUM_MULT) and is redone only when the content of one of its inputs changes.
 
@@ -56,17 +56,28 @@ SIGNOFF_EARLY := build/flow/signoff_early_grade150
 endif
 export GRADE
 
+# the three-multiplier derivative (DERIVATIVE=mult3) builds from its own file list, with release 1.0's mode
+# files, into a folder of its own, and its layout settings follow flow/mult3.tcl (flow/mult3.mk)
+DERIVATIVE ?=
+ifeq ($(DERIVATIVE),mult3)
+NUM_MULT := 3
+DESIGN_JSON := mult3/design.json
+BUILD := build/flow/$(TOP)_mult3
+SIGNOFF_EARLY := build/flow/signoff_early_$(TOP)_mult3
+endif
+export DERIVATIVE
+
 RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 PARAMETERS := NUM_MULT=$(NUM_MULT)
 CONSTRAINTS := $(wildcard $(SDC_DIR)/*.sdc) $(if $(GRADE),constraints/atyrau_fdeq.sdc)
-FLOW_COMMON := flow/settings.tcl flow/stamp.py $(if $(GRADE),flow/grade$(GRADE).tcl)
+FLOW_COMMON := flow/settings.tcl flow/stamp.py $(if $(GRADE),flow/grade$(GRADE).tcl) $(if $(DERIVATIVE),flow/$(DERIVATIVE).tcl)
 
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk))) $(sort $(wildcard checks/*.mk)) $(sort $(wildcard flow/*.mk))
 
 stamp = python3 flow/stamp.py $@ $(1) --value NUM_MULT=$(NUM_MULT) --value THREADS=$(THREADS)
 
-.PHONY: test all ci synth floorplan power place equiv check check-test check-flow-tests picture signoff-early counts clean FORCE
+.PHONY: test all ci synth floorplan power place equiv check check-test check-flow-tests picture picture-congestion signoff-early counts clean FORCE
 .PHONY: cts groute droute final gds picture-final doc-picture signoff
 all: place check picture
 
@@ -130,6 +141,12 @@ $(BUILD)/layout/placed.png: $(BUILD)/layout/placed.def flow/picture.tcl
 	DEF=$(BUILD)/layout/placed.def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/layout/picture.log 2>&1
 picture: $(BUILD)/layout/placed.png
 
+# the placed design's estimated routing congestion
+$(BUILD)/layout/placed_congestion.png: $(BUILD)/layout/placed.def flow/congestion_picture.tcl
+	DEF=$(BUILD)/layout/placed.def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/congestion_picture.tcl \
+		> $(BUILD)/layout/congestion_picture.log 2>&1 || (tail -n 20 $(BUILD)/layout/congestion_picture.log; false)
+picture-congestion: $(BUILD)/layout/placed_congestion.png
+
 # placed netlist against the RTL
 equiv: $(BUILD)/layout/placed.def
 	$(call equivalence,$(BUILD)/equiv,$(RTL_FILES),$(BUILD)/layout/placed.v,$(BUILD)/synth/stages,$(PARAMETERS))
@@ -140,6 +157,9 @@ SIGNOFF_EARLY_CONFIG := signoff/atyrau_fdeq.toml -D design=$(SIGNOFF_DESIGN)
 ifeq ($(GRADE),150)
 SIGNOFF_EARLY_CONFIG := signoff/atyrau_fdeq_150.toml
 endif
+ifeq ($(DERIVATIVE),mult3)
+SIGNOFF_EARLY_CONFIG := signoff/atyrau_fdeq_mult3.toml
+endif
 signoff-early: $(BUILD)/layout/placed.def
 	signoff run $(SIGNOFF_EARLY_CONFIG) -j $(THREADS) --early $(BUILD)/layout/placed.def \
 		--out $(SIGNOFF_EARLY) > $(SIGNOFF_EARLY).log 2>&1; status=$$?; \
@@ -149,7 +169,7 @@ signoff-early: $(BUILD)/layout/placed.def
 
 # from the clock tree to the GDS, each stage in a folder of its own and timed at both corners
 stage_stamp = python3 flow/stamp.py $@ $(1) --value NUM_MULT=$(NUM_MULT) --value ROUTE_THREADS=$(ROUTE_THREADS)
-TIMING_COMMON := flow/timing.tcl flow/checks.tcl flow/settings.tcl $(if $(GRADE),flow/grade$(GRADE).tcl)
+TIMING_COMMON := flow/timing.tcl flow/checks.tcl flow/settings.tcl $(if $(GRADE),flow/grade$(GRADE).tcl) $(if $(DERIVATIVE),flow/$(DERIVATIVE).tcl)
 # modes whose hold is repaired behind the functional repair, on the same tree
 TEST_MODES := scan_capture scan_shift
 
@@ -186,11 +206,24 @@ $(BUILD)/droute/droute.odb: $(BUILD)/droute.key
 droute: $(BUILD)/droute/droute.odb
 
 # fill cells and the hand-off database, DEF and netlist
-# the 150 MHz grade's final stage starts from its timing ECO (flow/grade150.mk)
+# the final stage of the 150 MHz grade and of the derivative starts from their timing ECO
 ROUTED_STAGE := droute
-ifeq ($(GRADE),150)
+ifneq ($(GRADE)$(DERIVATIVE),)
 ROUTED_STAGE := eco
 endif
+# timing ECO on the routed database, between detailed routing and the final stage, for the grade and the
+# derivative
+ifeq ($(ROUTED_STAGE),eco)
+$(BUILD)/eco.key: FORCE | $(BUILD)/droute/droute.odb
+	@$(call stage_stamp,$(BUILD)/droute.key flow/eco_timing.tcl $(TIMING_COMMON))
+$(BUILD)/eco/eco.odb: $(BUILD)/eco.key
+	$(call check_global_route,$(BUILD)/groute/groute.log)
+	rm -rf $(BUILD)/eco && mkdir -p $(BUILD)/eco
+	MODE=$(TIMING_MODE) SDC=$(SDC_DIR)/$(TIMING_MODE).sdc \
+		$(call layout_stage,flow/eco_timing.tcl,$(BUILD)/droute,$(BUILD)/eco,eco) || { rm -f $@; false; }
+	@cat $(BUILD)/eco/reports/eco.txt
+endif
+
 $(BUILD)/final.key: FORCE | $(BUILD)/$(ROUTED_STAGE)/$(ROUTED_STAGE).odb
 	@$(call stage_stamp,$(BUILD)/$(ROUTED_STAGE).key flow/final.tcl $(TIMING_COMMON))
 $(BUILD)/final/$(TOP).def: $(BUILD)/final.key
@@ -270,13 +303,14 @@ signoff:
 	$(MAKE) worst-paths
 	$(MAKE) signoff-eco1
 	$(MAKE) signoff-150
+	$(MAKE) signoff-mult3
 	$(call step_time,end)
 
-# the release runs of release 1.0, revision B and the grade on the build that make signoff left, one after
+# the release runs of release 1.0, revision B, the grade and the derivative on the build that make signoff left, one after
 # another, each into a folder of its own; the first that does not end in SIGNOFF PASS stops the target (a
 # release run fails any open item, and the exit status alone would let an OPEN verdict through)
 .PHONY: signoff-release
-SIGNOFF_RELEASE_NAMES := $(TOP) $(TOP)_eco1 $(TOP)_150
+SIGNOFF_RELEASE_NAMES := $(TOP) $(TOP)_eco1 $(TOP)_150 $(TOP)_mult3
 signoff-release:
 	mkdir -p build/signoff
 	for name in $(SIGNOFF_RELEASE_NAMES); do \

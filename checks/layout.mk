@@ -36,6 +36,9 @@ CLOCK_LEAD_slow_NS := 0.30 0.70
 CLOCK_LEAD_fast_NS := 0.10 0.70
 CLOCK_MACRO_COUNT := 11
 endif
+ifeq ($(DERIVATIVE),mult3)
+LAYOUT_CHECKS := build/checks/layout_mult3
+endif
 CLOCK_LEAD_OPTIONS := $(if $(CLOCK_MACRO_COUNT),$(foreach corner,$(CLOCK_CORNERS),--lead $(corner) $(CLOCK_LEAD_$(corner)_NS)) --macro-count $(CLOCK_MACRO_COUNT))
 
 # the hand-off views' parasitics, CORNER standing for the corner's name; without them the routed wires are extracted

@@ -50,7 +50,7 @@ GRADE_DRC_EXTRA_DIR := build/signoff/drc_extra_150
 .PHONY: handoff-150 own-checks-150 signoff-150 drc-extra-150 check-views-150
 handoff-150:
 	$(MAKE) --no-print-directory $(GRADE_BUILD)/handoff/SHA256SUMS GRADE=150
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(DERIVATIVE),)
 handoff: handoff-150
 endif
 
@@ -104,16 +104,8 @@ doc-picture-150:
 	$(MAKE) --no-print-directory $(GRADE_BUILD)/final/routed.png GRADE=150
 	convert $(GRADE_BUILD)/final/routed.png -resize 900x900 -colors 128 doc/pictures/grade150_routed.png
 
-# timing ECO on the routed database, between detailed routing and the final stage
+# timing ECO on the routed database, between detailed routing and the final stage (the Makefile)
 .PHONY: eco-150
-$(GRADE_BUILD)/eco.key: FORCE | $(GRADE_BUILD)/droute/droute.odb
-	@$(call stage_stamp,$(GRADE_BUILD)/droute.key flow/eco_timing.tcl $(TIMING_COMMON))
-$(GRADE_BUILD)/eco/eco.odb: $(GRADE_BUILD)/eco.key
-	$(call check_global_route,$(GRADE_BUILD)/groute/groute.log)
-	rm -rf $(GRADE_BUILD)/eco && mkdir -p $(GRADE_BUILD)/eco
-	MODE=$(TIMING_MODE) SDC=$(SDC_DIR)/$(TIMING_MODE).sdc \
-		$(call layout_stage,flow/eco_timing.tcl,$(GRADE_BUILD)/droute,$(GRADE_BUILD)/eco,eco) || { rm -f $@; false; }
-	@cat $(GRADE_BUILD)/eco/reports/eco.txt
 eco-150:
 	$(MAKE) --no-print-directory $(GRADE_BUILD)/eco/eco.odb GRADE=150
 

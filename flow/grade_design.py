@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Write a speed grade's design.json: revision B's file list and bench, with the grade's own version of each
-module that it changes in place of the released one, and the grade's core clock period."""
+"""Write a speed grade's or a derivative's design.json: revision B's file list and bench, with the sources moved
+to the derivative's patched copies where it has them, its own version of each module that it changes in place
+of the released one, its core clock period and its number of passes."""
 import argparse
 import json
 import pathlib
@@ -10,9 +11,14 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--base', type=pathlib.Path, required=True, help="revision B's design.json")
-    parser.add_argument('--modules', type=pathlib.Path, required=True, help="folder of the grade's modules")
+    parser.add_argument('--modules', type=pathlib.Path, help="folder of the grade's or derivative's own modules")
+    parser.add_argument('--move-sources', metavar='FROM=TO',
+                        help="take every source and bench file under folder FROM from folder TO instead")
     parser.add_argument('--clock', default='clk')
-    parser.add_argument('--period', type=float, required=True)
+    parser.add_argument('--period', type=float, help='core clock period, if it differs from the base')
+    parser.add_argument('--passes', type=int, help='the number of passes of every bench run')
+    parser.add_argument('--add-run', action='append', default=[], metavar='PLUSARGS',
+                        help='a bench run of its own, after the others')
     parser.add_argument('--sdc', nargs='+', required=True, help="the grade's constraints of its main mode")
     parser.add_argument('--add-plusarg', action='append', default=[], metavar='TEST=PLUSARG',
                         help='append a plusarg to the run of a test')
@@ -21,7 +27,26 @@ def main():
     args = parser.parse_args()
 
     design = json.loads(args.base.read_text())
-    own = {path.name: path for path in sorted(args.modules.glob('*.sv'))}
+    if args.move_sources:
+        source, _, target = args.move_sources.partition('=')
+        source, target = source.rstrip('/') + '/', target.rstrip('/') + '/'
+        moved = 0
+
+        def move(name):
+            nonlocal moved
+            if name.startswith(source):
+                moved += 1
+                return target + name[len(source):]
+            if name.rstrip('/') + '/' == source:
+                moved += 1
+                return target.rstrip('/')
+            return name
+        design['files'] = [move(name) for name in design['files']]
+        design['bench']['files'] = [move(name) for name in design['bench']['files']]
+        design['bench']['inc'] = [move(name) for name in design['bench']['inc']]
+        if not moved:
+            raise SystemExit('--move-sources %s: no file of %s lies under %s' % (args.move_sources, args.base, source))
+    own = {path.name: path for path in sorted(args.modules.glob('*.sv'))} if args.modules else {}
     names = [pathlib.Path(name).name for name in design['files']]
     unknown = sorted(set(own) - set(names))
     if unknown:
@@ -32,12 +57,24 @@ def main():
     clocks = [clock for clock in design['clocks'] if clock['port'] == args.clock]
     if len(clocks) != 1 or design['clocks'][0] is not clocks[0]:
         raise SystemExit('%s: %s is not the first and only clock of its name' % (args.base, args.clock))
-    clocks[0]['period_ns'] = args.period
-    clocks[0]['target_ns'] = args.period
+    if args.period is not None:
+        clocks[0]['period_ns'] = args.period
+        clocks[0]['target_ns'] = args.period
 
     design['flow']['sdc'] = args.sdc
 
     runs = design['bench']['plusargs']
+    if args.passes is not None:
+        for index, run in enumerate(runs):
+            words = run.split()
+            counts = [word for word in words if word.startswith('+passes=')]
+            if len(counts) != 1:
+                raise SystemExit('--passes: run "%s" of %s has no single +passes' % (run, args.base))
+            runs[index] = ' '.join('+passes=%d' % args.passes if word.startswith('+passes=') else word for word in words)
+    for run in args.add_run:
+        if not run.startswith('+test=') or run in runs:
+            raise SystemExit('--add-run %s: not a run of a test of its own' % run)
+        runs.append(run)
     for addition in args.add_plusarg:
         test, _, plusarg = addition.partition('=')
         matches = [index for index, run in enumerate(runs) if '+test=%s' % test in run.split()]

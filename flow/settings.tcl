@@ -217,7 +217,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # detailed routing stops after this many seconds, or once the stop file exists
 set route_time_limit 5400
 
-# a speed grade's own settings, over the ones above
+# a speed grade's or a derivative's own settings, over the ones above
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
     source [file join [file dirname [info script]] grade$::env(GRADE).tcl]
+}
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""} {
+    source [file join [file dirname [info script]] $::env(DERIVATIVE).tcl]
 }
