@@ -166,6 +166,7 @@ set macro_hold_margin 0.10
 # test modes: more hold in hand, since the later stages repair the functional mode alone; the pad
 # reset's removal into the flops that it reaches directly is mended with delay cells
 set test_hold_margin 0.15
+set removal_margin $test_hold_margin
 set removal_delay_cell sg13g2_dlygate4sd3_1
 set removal_rounds 8
 set reset_pins {RESET_B}

@@ -21,7 +21,7 @@ write_slacks $report $timing_corners
 set added {}
 for {set round 0} {$round < $removal_rounds} {incr round} {
     set loads {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $test_hold_margin] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $removal_margin] {
         set pin [get_property $path endpoint]
         if {[get_property $pin lib_pin_name] ni $reset_pins} continue
         dict lappend loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
