@@ -52,6 +52,9 @@ class Case:
     resets: list = field(default_factory=list)
     seed: int = 1
     symbol_ns: float = None
+    passes: tuple = (3, 2)
+    # each reset must land on a block that is accepted and waits for its F0
+    reset_on_accepted: bool = False
 
     @property
     def symbol_mhz(self):
@@ -131,18 +134,27 @@ def build_stream(case):
                        list(case.resets))
 
 
-def fate_signature(stream, passes, resets, symbol_mhz):
+def awaiting_first_transform(timing, reset):
+    # blocks accepted before the reset arrives whose F0 starts after it
+    arrival = timing.timing.arrival(reset.start)
+    return tuple(state.block.number for state in timing.states if state.fate == 'ok' and
+                 0 <= state.accepted < arrival and state.started.get('F0', arrival + 1) > arrival)
+
+
+def fate_signature(stream, passes, resets, symbol_mhz, on_accepted=False):
     trial = chip.Stream(stream.valid, stream.sync, stream.i, stream.q, stream.z2, stream.z1, resets)
     timing = schedule.simulate(trial, passes, symbol_mhz)
     fates = timing.fates()
     blocks = chip.apply_fates(chip.frame(trial), fates)
     signature = [(tuple(block.symbols), block.zero_history, block.fate, block.restart) for block in blocks]
+    if on_accepted:
+        signature.append(tuple(awaiting_first_transform(timing, reset) for reset in resets))
     return signature, fates, timing
 
 
-def reset_windows(stream, passes, symbol_mhz):
+def reset_windows(stream, passes, symbol_mhz, on_accepted=False):
     # cycles over which each reset may start, and end, without changing the outcome
-    signature, fates, timing = fate_signature(stream, passes, stream.resets, symbol_mhz)
+    signature, fates, timing = fate_signature(stream, passes, stream.resets, symbol_mhz, on_accepted)
     windows = []
     for index, reset in enumerate(stream.resets):
         end = reset.start + reset.length
@@ -155,7 +167,7 @@ def reset_windows(stream, passes, symbol_mhz):
                 stop = end if first else end + sign * trial
                 moved = list(stream.resets)
                 moved[index] = chip.Reset(reset.kind, start, stop - start)
-                if stop - start < 1 or fate_signature(stream, passes, moved, symbol_mhz)[0] != signature:
+                if stop - start < 1 or fate_signature(stream, passes, moved, symbol_mhz, on_accepted)[0] != signature:
                     break
                 reach = trial
             bounds.append(reach if reach == WINDOW_LIMIT else reach - WINDOW_STEP)
@@ -173,13 +185,17 @@ def stimulus_lines(stream):
     return lines
 
 
-def control_lines(case, windows):
+def control_lines(case, windows, waiting):
     rate = '10.762 MHz' if case.symbol_ns is None else 'a period of %.1f ns' % case.symbol_ns
+    values = 'both NUM_MULT values' if len(case.passes) == 2 else 'NUM_MULT %d' % case.passes[0]
     lines = [HEADER,
              '// reg ADDRESS VALUE (hex), written before the first symbol and again after a chip reset',
              '// reset KIND START LENGTH START_MIN START_MAX END_MIN END_MAX (sym_clk cycles, decimal)',
              '// the reset is held from START for LENGTH cycles; any start and end within the limits',
-             '// give the same output for both NUM_MULT values, with sym_clk at %s and clk at 133.3 MHz' % rate]
+             '// give the same output for %s, with sym_clk at %s and clk at 133.3 MHz' % (values, rate)]
+    for reset, blocks in zip(case.resets, waiting):
+        lines.append('// and the %s reset lands while block %s, accepted, waits for its F0'
+                     % (reset.kind, ' and '.join(str(number) for number in blocks)))
     if case.symbol_ns is not None:
         lines += ['// symbol_ns PERIOD: sym_clk period of the case (ns)', 'symbol_ns %.1f' % case.symbol_ns]
     for name, address, attribute in REGISTER_ADDRESS:
@@ -201,7 +217,7 @@ def ber_text(stream, results, passes):
 
 
 def expected_lines(case, stream, passes):
-    fates, timing, windows = reset_windows(stream, passes, case.symbol_mhz)
+    fates, timing, windows = reset_windows(stream, passes, case.symbol_mhz, case.reset_on_accepted)
     blocks, results = chip.run(stream, case.registers, passes, fates)
     out = [result for result in results if result.block.fate == 'ok']
     lines = [HEADER, '// NUM_MULT %d: per block its burst length, then its LLR pairs {L(Z2), L(Z1)} (hex);' % passes,
@@ -219,7 +235,21 @@ def expected_lines(case, stream, passes):
                   max(latency) if latency else 0, ber_text(stream, out, passes)))
     if case.symbol_ns is not None:
         summary += ', sym_clk %.1f ns' % case.symbol_ns
-    return lines + [summary], summary, windows
+    waiting = []
+    if case.reset_on_accepted:
+        cycles = timing.timing.cycles_per_symbol
+        for reset in case.resets:
+            blocks = awaiting_first_transform(timing, reset)
+            if not blocks:
+                raise SystemExit('%s: %s reset at %d lands on no accepted block waiting for its F0'
+                                 % (case.name, reset.kind, reset.start))
+            for number in blocks:
+                state = timing.states[number]
+                summary += (', %s reset on accepted block %d awaiting F0 (accepted in sym_clk cycle %d, '
+                            'reset at %d, F0 at %d)' % (reset.kind, number, int(state.accepted / cycles),
+                                                        reset.start, int(state.started['F0'] / cycles)))
+            waiting.append(blocks)
+    return lines + [summary], summary, windows, waiting
 
 
 def cases():
@@ -256,6 +286,10 @@ def cases():
         Case('short_tail', [Segment('run', 3 * block + 64), Segment('gap', 400), Segment('run', block + 8),
                             Segment('gap', TRAILING)],
              multipath, TUNED_REGISTERS, seed=20),
+        Case('capture_accepted', [Segment('run', 2 * block + 64), Segment('gap', 400), Segment('run', 2 * block + 100),
+                                  Segment('gap', 100), Segment('run', 2 * block + 64), Segment('gap', TRAILING)],
+             multipath, TUNED_REGISTERS, [chip.Reset('capture', 5 * block + 165, 40)], seed=21, symbol_ns=72.0,
+             passes=(3,), reset_on_accepted=True),
     ]
 
 
@@ -275,14 +309,19 @@ def main():
         stream = build_stream(case)
         write(args.out / ('%s.stim.hex' % case.name), stimulus_lines(stream))
         limits = []
-        for passes in (3, 2):
-            lines, summary, windows = expected_lines(case, stream, passes)
+        waiting = []
+        for passes in case.passes:
+            lines, summary, windows, blocks = expected_lines(case, stream, passes)
             write(args.out / ('%s.p%d.llr' % (case.name, passes)), lines)
             limits.append(windows)
+            waiting.append(blocks)
             summaries.append(summary[3:])
             print(summary[3:])
-        joint = [(max(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), min(a[3], b[3])) for a, b in zip(*limits)]
-        write(args.out / ('%s.ctrl' % case.name), control_lines(case, joint))
+        if any(blocks != waiting[0] for blocks in waiting):
+            raise SystemExit('%s: the resets land on other blocks for other NUM_MULT values' % case.name)
+        joint = [(max(bound[0] for bound in bounds), min(bound[1] for bound in bounds),
+                  max(bound[2] for bound in bounds), min(bound[3] for bound in bounds)) for bounds in zip(*limits)]
+        write(args.out / ('%s.ctrl' % case.name), control_lines(case, joint, waiting[0]))
     if not args.only:
         write(args.out / 'summary.txt', summaries)
 
