@@ -17,8 +17,8 @@ def main():
     parser.add_argument('--clock', default='clk')
     parser.add_argument('--period', type=float, help='core clock period, if it differs from the base')
     parser.add_argument('--passes', type=int, help='the number of passes of every bench run')
-    parser.add_argument('--add-run', action='append', default=[], metavar='PLUSARGS',
-                        help='a bench run of its own, after the others')
+    parser.add_argument('--join-test', action='append', default=[], metavar='TEST=ADDED',
+                        help='run test ADDED in the same run as TEST, after it')
     parser.add_argument('--sdc', nargs='+', required=True, help="the grade's constraints of its main mode")
     parser.add_argument('--add-plusarg', action='append', default=[], metavar='TEST=PLUSARG',
                         help='append a plusarg to the run of a test')
@@ -71,10 +71,12 @@ def main():
             if len(counts) != 1:
                 raise SystemExit('--passes: run "%s" of %s has no single +passes' % (run, args.base))
             runs[index] = ' '.join('+passes=%d' % args.passes if word.startswith('+passes=') else word for word in words)
-    for run in args.add_run:
-        if not run.startswith('+test=') or run in runs:
-            raise SystemExit('--add-run %s: not a run of a test of its own' % run)
-        runs.append(run)
+    for joined in args.join_test:
+        test, _, added = joined.partition('=')
+        matches = [index for index, run in enumerate(runs) if '+test=%s' % test in run.split()]
+        if len(matches) != 1 or not added or any(added in run for run in runs):
+            raise SystemExit('--join-test %s: %d runs of test %s, or %s is run already' % (joined, len(matches), test, added))
+        runs[matches[0]] = runs[matches[0]].replace('+test=%s' % test, '+test=%s,%s' % (test, added))
     for addition in args.add_plusarg:
         test, _, plusarg = addition.partition('=')
         matches = [index for index, run in enumerate(runs) if '+test=%s' % test in run.split()]

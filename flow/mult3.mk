@@ -49,9 +49,10 @@ $(BUILD)/synth.key: | sources-mult3
 endif
 
 # mult3/design.json, generated from revision B's: the patched copies, every bench run at three passes and the
-# added case whose capture soft reset lands on an accepted block (the overrun run keeps revision B's 55 ns)
+# added case whose capture soft reset lands on an accepted block, in the run of the other capture reset, since
+# the bench takes twelve runs at most (the overrun run keeps revision B's 55 ns)
 MULT3_DESIGN_OPTIONS := --base eco/design.json --move-sources $(REVISION_B_SRC)=$(MULT3_SRC) --passes 3 \
-	--sdc constraints/func.sdc --add-run '+test=reset_capture_accepted +passes=3'
+	--sdc constraints/func.sdc --join-test reset_capture=reset_capture_accepted
 mult3-design:
 	python3 flow/grade_design.py $(MULT3_DESIGN_OPTIONS) -o mult3/design.json
 mult3-design-check:

@@ -86,7 +86,7 @@
   "plusargs": [
    "+test=workload +passes=3",
    "+test=reset_chip +passes=3",
-   "+test=reset_capture +passes=3",
+   "+test=reset_capture,reset_capture_accepted +passes=3",
    "+test=reset_datapath +passes=3",
    "+test=reset_spi +passes=3",
    "+test=overrun +passes=3",
@@ -95,8 +95,7 @@
    "+test=mbist +passes=3",
    "+test=reset_mbist +passes=3",
    "+test=phase +passes=3",
-   "+test=irq_low_regs,irq_low_sources,irq_low_reset_chip,irq_low_reset_soft +passes=3",
-   "+test=reset_capture_accepted +passes=3"
+   "+test=irq_low_regs,irq_low_sources,irq_low_reset_chip,irq_low_reset_soft +passes=3"
   ]
  },
  "spec": "doc/specification.rst",
