@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# every test of the project in turn; one line per step, then "N passed, N failed"
+# every test of the project, in lanes side by side; a line per step as it ends, then a summary and "N passed, N failed"
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -9,23 +9,20 @@ rm -rf "$logs"
 mkdir -p "$logs"
 export PYTHONDONTWRITEBYTECODE=1
 
-passed=0
-failed=0
-failed_steps=()
-
+# a step's verdict goes to a file of its own, so that steps can run side by side
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s)" > "$logs/$name.result"
   else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-    tail -n 15 "$logs/$name.log" | sed 's/^/      /'
+    {
+      echo "FAIL  $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+      tail -n 15 "$logs/$name.log" | sed 's/^/      /'
+    } > "$logs/$name.result"
   fi
+  head -n 1 "$logs/$name.result"
 }
 
 # the generated cases must be what their generator writes today
@@ -49,20 +46,65 @@ signoff_150_bench() {
     signoff run signoff/atyrau_fdeq_150.toml --only lock,design,bench -j 8 --out build/signoff_150_bench
 }
 
-step model bash -c 'cd model && python3 -m unittest discover -s tests'
-step cases cases_current
-step unit_fft bash tests/unit/fft/run.sh "$root/$logs/unit_fft"
-step unit_fft_150 bash tests/unit/fft/run.sh --grade 150 "$root/$logs/unit_fft_150"
-step unit_bin python3 tests/unit/bin/run.py --out "$root/$logs/unit_bin"
-step unit_siso bash tests/unit/siso/run.sh "$root/$logs/unit_siso"
-step unit_seqcap bash tests/unit/seqcap/run.sh "$root/$logs/unit_seqcap"
-step unit_infra env WORK="$root/$logs/unit_infra" bash tests/unit/infra/run.sh
-step signoff_function signoff_function
-step signoff_eco1_bench signoff_eco1_bench
-step flow make ci
-step signoff_150_bench signoff_150_bench
-step flow_150 make ci GRADE=150
+# the three-multiplier derivative's design file as its generator writes it, and its bench with three passes
+signoff_mult3_bench() {
+  make mult3-design-check && make sources-mult3 && \
+    signoff run signoff/atyrau_fdeq_mult3.toml --only lock,design,bench -j 6 --out build/signoff_mult3_bench
+}
+
+# the patched sources that several lanes read are made once, before the lanes start
+steps=(sources)
+step sources make sources-eco1 sources-mult3
+
+# three lanes side by side: the layout flows of four threads each, and the benches and unit tests
+lane_flows() {
+  step flow make ci
+  step flow_150 make ci GRADE=150
+}
+lane_derivative() {
+  step flow_mult3 make ci DERIVATIVE=mult3
+  step signoff_function signoff_function
+}
+lane_benches() {
+  step model bash -c 'cd model && python3 -m unittest discover -s tests'
+  step cases cases_current
+  step unit_fft bash tests/unit/fft/run.sh "$root/$logs/unit_fft"
+  step unit_fft_150 bash tests/unit/fft/run.sh --grade 150 "$root/$logs/unit_fft_150"
+  step unit_bin python3 tests/unit/bin/run.py --out "$root/$logs/unit_bin"
+  step unit_siso bash tests/unit/siso/run.sh "$root/$logs/unit_siso"
+  step unit_seqcap bash tests/unit/seqcap/run.sh "$root/$logs/unit_seqcap"
+  step unit_infra env WORK="$root/$logs/unit_infra" bash tests/unit/infra/run.sh
+  step signoff_eco1_bench signoff_eco1_bench
+  step signoff_150_bench signoff_150_bench
+  step signoff_mult3_bench signoff_mult3_bench
+}
+steps+=(flow flow_150 flow_mult3 signoff_function model cases unit_fft unit_fft_150 unit_bin unit_siso unit_seqcap unit_infra
+        signoff_eco1_bench signoff_150_bench signoff_mult3_bench report_tests)
+
+lane_flows &
+lane_derivative &
+lane_benches &
+wait
+
+# the report tests read release 1.0's synthesis, so they come once its flow has ended
 step report_tests make checklist-test worst-paths-test fill-timing-test size-table-test eco-gds-test check-seal-ring-test endpoint-count-test
+
+# every step must have left a verdict; one without is a failure
+passed=0
+failed=0
+echo "summary:"
+for name in "${steps[@]}"; do
+  if [ ! -f "$logs/$name.result" ]; then
+    echo "FAIL  $name (no verdict)"
+    failed=$((failed + 1))
+  elif head -n 1 "$logs/$name.result" | grep -q '^PASS'; then
+    head -n 1 "$logs/$name.result"
+    passed=$((passed + 1))
+  else
+    cat "$logs/$name.result"
+    failed=$((failed + 1))
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
