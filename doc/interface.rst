@@ -176,8 +176,9 @@ ignores writes, and a write to a read-only register is ignored.
 =======  =================  ======  ==========  ==========================================================
 addr     name               access  reset       content
 =======  =================  ======  ==========  ==========================================================
-0x00     ``ID``             R       0xFDE0      chip identifier, 0xFDE0 in revision A and 0xFDE1 in
-                                    0xFDE1      revision B
+0x00     ``ID``             R       0xFDE0      chip identifier, 0xFDE0 in revision A, 0xFDE1 in revision
+                                    0xFDE1      B and the 150 MHz grade, 0xFDE2 in the three-multiplier
+                                    0xFDE2      derivative
 0x01     ``CTRL``           RW      0x0000      [0] ``CAP_RST`` capture soft reset, [1] ``DP_RST``
                                                 datapath soft reset; each holds its path in reset while 1.
                                                 [2] ``IRQ_LOW`` (revision B) inverts ``irq``. In revision A

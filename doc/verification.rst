@@ -282,8 +282,14 @@ the fill timing, the size table, the ECO's mask table, the seal-ring check
 and the endpoint table. For the 150 MHz grade it also runs the engine's unit
 bench on the grade's modules, the check that ``grade150/design.json`` is
 what its generator writes, the grade's bench at 6.666 ns and its flow
-through placement with equivalence and the early sign-off run. It ends with a line
-``N passed, N failed``.
+through placement with equivalence and the early sign-off run. For the
+three-multiplier derivative it runs the check that ``mult3/design.json`` is
+what its generator writes, the derivative's bench with three passes (the
+overrun run at 55 ns and the run ``reset_capture_accepted`` among them) and
+its flow through placement with equivalence and the early sign-off run. The
+steps run in three lanes side by side, the layout flows at four threads
+each, and the report tests last. It ends with a line ``N passed, N
+failed``.
 
 ``make signoff`` builds everything from a clean checkout to the GDS and the
 hand-off folder, runs the own checks and then the whole sign-off run, which
@@ -314,7 +320,8 @@ target                        result
                               chain order and ``SHA256SUMS``, and revision B's in
                               ``build/flow/mult2/eco1/handoff``
 ``make signoff-release``      after ``make signoff``, the release run (``--release``) of
-                              release 1.0, revision B and the grade on the same build, in
+                              release 1.0, revision B, the grade and the derivative on the
+                              same build, in
                               ``build/signoff/release_NAME``; it stops at the first run
                               that does not end in SIGNOFF PASS
 ``make drc-extra``            the sign-off DRC alone with the kit's extra rules, in
@@ -347,4 +354,12 @@ target                        result
 ``make checklist-150``        the grade's tapeout checklist from its sign-off run, layout
                               checks and extra-rule DRC (``doc-checklist-150`` copies it
                               to ``doc/checklist_150.rst``)
+``make T DERIVATIVE=mult3``   a flow or check target T on the three-multiplier derivative,
+                              in ``build/flow/atyrau_fdeq_mult3``, with its settings
+``make signoff-mult3``        the derivative's part of ``make signoff``, as the grade's
+``make picture-congestion``   the placed design's estimated congestion as a picture
+``make drc-extra-mult3``      the extra-rule DRC on the derivative's GDS, in
+                              ``build/signoff/drc_extra_mult3``
+``make checklist-mult3``      the derivative's tapeout checklist (``doc-checklist-mult3``
+                              copies it to ``doc/checklist_mult3.rst``)
 ============================  ===========================================================

@@ -23,6 +23,11 @@ their slack is against that period. Their cell area is taken from the start
 of placement's utilization over the core, less the macros. Rows T1 to T4 are
 trials of the grade in scratch folders or on uncommitted settings.
 
+Runs 24 and later build the three-multiplier derivative at 7.5 ns
+(``DERIVATIVE=mult3``). Their WNS and hold come from the sign-off command's
+slack check on the routed layout, or from the whole sign-off run where the
+row is one.
+
 .. list-table::
    :header-rows: 1
 
@@ -343,3 +348,28 @@ trials of the grade in scratch folders or on uncommitted settings.
      - 0
      - 1.475
      - ``r023_one_call_release_1_2.rst``
+   * - 24
+     - 94e1e3a
+     - the derivative on release 1.0's settings: no endpoint placed below
+       +0.3 ns (+0.461 ns worst); to the GDS; capacitance (3 pins) and
+       scan-mode removal (-0.056 ns) fail, and the fill costs 0.32 ns
+       (setup -0.047 ns with it)
+     - +0.102
+     - 0
+     - -0.056
+     - none
+     - 0
+     - 1.443
+     - ``r024_mult3_first_layout.rst``
+   * - 25
+     - c662b91
+     - the derivative's own settings: slack and electrical checks pass,
+       setup +0.230 ns and hold +0.102 ns with the fill; every own check
+       passes
+     - +0.311
+     - 0
+     - +0.102
+     - none
+     - 0
+     - 1.443
+     - ``r025_mult3_settings.rst``

@@ -1,0 +1,170 @@
+============================
+Three-multiplier derivative
+============================
+
+``atyrau_fdeq_mult3`` is the chip with the planned transform engine: three
+complex multipliers (``NUM_MULT`` = 3) and three passes a block, at 133 MHz.
+It has revision B's function and register map with an identifier of its
+own, and release 1.0's pads, package, outline, macros, modes and clocks. It
+is a layout and mask set of its own beside revisions A and B and the 150 MHz
+grade, which stay as released. With three passes the model's workload case
+ends at a bit error rate of 0.0022 after pass 3, against 0.0037 after pass 2
+(specification, section Decoding results). Everything that this document
+does not name is as in the specification.
+
+Sources and build
+=================
+
+The released RTL and testbench are not edited. ``make sources-mult3`` copies
+revision B's patched sources and applies ``mult3/rtl.patch``, which sets the
+default of ``NUM_MULT`` to 3 and the chip identifier to 0xFDE2, and
+``mult3/tb.patch``, which makes the testbench expect that identifier and
+adds one run (section Testbench). ``mult3/design.json`` names these copies
+and gives every bench run ``+passes=3``. ``flow/grade_design.py`` writes it
+(``make mult3-design``). The per-bin unit, the SISO decoder and the
+transform engine are release 1.0's RTL, which has carried both multiplier
+counts since the RTL freeze.
+
+The derivative is built by the same make targets as release 1.0 with
+``DERIVATIVE=mult3``, into ``build/flow/atyrau_fdeq_mult3``, with release
+1.0's constraints. Its layout settings in ``flow/mult3.tcl`` are read over
+release 1.0's, and its final stage starts from a timing ECO on the routed
+database, as the grade's does. The sign-off configuration is
+``signoff/atyrau_fdeq_mult3.toml``, and ``make signoff-mult3`` runs the
+derivative's part of ``make signoff``.
+
+============================  ======  ========  ======  ======================
+design                        ``ID``  ``clk``   passes  sign-off name
+============================  ======  ========  ======  ======================
+release 1.0 (revision A)      0xFDE0  7.5 ns    2       ``atyrau_fdeq``
+revision B                    0xFDE1  7.5 ns    2       ``atyrau_fdeq_eco1``
+150 MHz grade                 0xFDE1  6.666 ns  2       ``atyrau_fdeq_150``
+three-multiplier derivative   0xFDE2  7.5 ns    3       ``atyrau_fdeq_mult3``
+============================  ======  ========  ======  ======================
+
+The planned size is 90,000 cells, the first synthesis with three
+multipliers (90,059 instances, run 1). The derivative's sources synthesize
+flat to 89,597 cells.
+
+Placed endpoint count
+=====================
+
+Release 1.0 lost 0.25 to 0.27 ns from placement to sign-off with the metal
+fill (run 8: +0.377 ns placed, +0.132 ns signed off, +0.104 ns with the
+fill), so the derivative's placed target is +0.3 ns at the slow corner. Its
+sources placed with release 1.0's constraints and layout settings (run 24)
+left no endpoint below it:
+
+================  ==========  ==========  ========  =======  ===  =========
+unit              macro read  multiplier  crossbar  control  all  worst, ns
+================  ==========  ==========  ========  =======  ===  =========
+all               0           0           0         0        0    +0.461
+================  ==========  ==========  ========  =======  ===  =========
+
+The worst placed path is a read of ``u_core.u_bin.u_spec1`` at +0.461 ns,
+against +0.377 ns in release 1.0. The engine's worst paths start at
+``step_inverse``, which fans out to the three lanes. The placed picture and
+the estimated congestion (``make picture-congestion``) show the engine's
+logic between its four banks as in release 1.0, with the multiplier lanes
+as the densest patches and no hot spot in the channels beside the banks.
+The global route ended with 75 overflowing tracks on 61 gcell edges and no
+edge short of tracks, against 123 on 116 in release 1.0. No RTL change is
+needed, so the grade's engine modules are not taken, and the band heights
+stay release 1.0's.
+
+Cells and utilization
+=====================
+
+The table compares the synthesis that keeps the units apart (``make
+size-units DERIVATIVE=mult3``, ``doc/size_units_mult3.rst``) with release
+1.0's (``doc/size_units.rst``):
+
+============================  ===========  ==========  ========  ============
+unit                          release 1.0  derivative  change    area change
+============================  ===========  ==========  ========  ============
+transform engine              21,118       23,051      +1,933    +17,091 um2
+per-bin unit                  35,070       35,103      +33       +758 um2
+SISO decoder                  24,089       24,035      -54       -183 um2
+other units                   7,706        7,711       +5        +403 um2
+flat synthesis                87,247       89,597      +2,350    +21,566 um2
+============================  ===========  ==========  ========  ============
+
+Only the engine grows, by the third twiddle lane and its multiplier. The
+other units differ by a few tens of cells, among them revision B's
+``IRQ_LOW`` in the SPI register file. The start of placement is at 51.9 %,
+against 51.4 % in release 1.0, within the floorplan check's 52 % and one
+point, and the check passes on the derivative's placement (203 items).
+
+Schedule
+========
+
+The cycle model gives these figures for 24 contiguous blocks at the nominal
+symbol rate (``python3 model/run_model.py schedule``), with the ranges and
+occupancies taken as in the specification's section "Cycle budget":
+
+=====================================  ======================
+figure                                 three passes
+=====================================  ======================
+latency, cycles                        12,178 to 12,273
+worst latency with the capture, ns     92,233 (limit 107,000)
+acceptance to drop deadline, least     3,964 cycles
+F0 end to window overwrite, least      5,784 cycles
+engine busy a block, cycles            3,451 to 3,672
+engine occupancy                       76.8 %
+per-bin unit occupancy                 33.5 %
+SISO occupancy                         50.7 %
+formatter occupancy                    64.7 %
+first drop, 24 blocks                  12.13 MHz (x 1.13)
+first drop, 120 blocks                 11.67 MHz (x 1.08)
+=====================================  ======================
+
+The bench's ``block_cycles`` must stay within 4,745, the figure that the
+requirements give for three passes.
+
+Testbench
+=========
+
+The derivative runs revision B's testbench with ``+passes=3`` on every run,
+against the three-pass expected outputs of every case
+(``tests/cases/*.p3.llr``). The overrun run keeps revision B's symbol period
+of 55 ns. At the grade's 48.88 ns and 7.5 ns, block 2's drop deadline (cycle
+10,010) would come before block 0's last inverse transform ends (about
+10,162), so block 2 would be dropped before any burst and the run would
+fail. At 55 ns block 0's last transform ends near cycle 10,560, before block
+2's deadline at 11,264.
+
+With three passes the case ``rate`` no longer puts its capture soft reset on
+an accepted block that waits for its first transform. The reset lands
+before block 3 is accepted, and block 3 is discarded (case summary: 5
+bursts, 1 discarded). The derivative's bench therefore adds the run
+``reset_capture_accepted`` with a three-pass case of the case generator,
+``capture_accepted``, whose capture reset comes after block 3 is accepted.
+
+Layout
+======
+
+Outline, pad ring, pad slots, macro rows and band heights are release
+1.0's. Run 24's sign-off checks of timing and electrical limits found three
+faults in release 1.0's settings, and the metal fill cost one path 0.32 ns.
+``flow/mult3.tcl`` changes these settings:
+
+==============================  ===========  ==========  =================================================
+setting                         release 1.0  derivative  reason (run 24)
+==============================  ===========  ==========  =================================================
+capacitance in hand at the      10 %         20 %        three ``sg13g2_buf_1`` drivers of the capture
+repairs ahead of routing                                 macros' write data read 306 to 316 fF against
+                                                         300 fF in the sign-off extraction
+removal margin of the delay     0.15 ns      0.30 ns     removal at the fast corner was -0.056 ns from
+cells before the reset pins,                             ``rst_n`` into ``u_core.u_regs`` in the scan
+scan modes                                               modes, where the tree had left +0.150 ns
+ECO setup margin                (no ECO)     0.40 ns     sign-off timed the ``z_out`` paths 0.20 ns below
+                                                         the ECO's nominal wires
+setup paths to each endpoint    1            16          the flow ranked another path first into
+kept clear of the fill                                   ``unbiased_im``; sign-off's worst took 60 fF of
+                                                         fill on a 305 fF net and lost 0.32 ns
+==============================  ===========  ==========  =================================================
+
+The delay cells before the reset pins sit on nets whose functional
+recovery checks keep more than a nanosecond of slack. No timing exception
+is added: the derivative's constraints, exceptions and their reasons are
+release 1.0's.
