@@ -293,3 +293,60 @@ chip; "open" means that the finding still needs work or a later stage.
      - the floorplan check on the grade's placement (52.6 % at the start in
        runs 17 and 19); the grade's size table by unit
      - closed
+   * - 28
+     - Three-multiplier derivative: an overrun run at the grade's symbol
+       period of 48.88 ns and 7.5 ns drops block 2 before any burst, since
+       its drop deadline (cycle 10,010) comes before block 0's last inverse
+       transform ends (about 10,162), and the run then fails.
+     - serious
+     - The derivative's overrun run keeps revision B's 55 ns, at which block
+       0's last transform ends near cycle 10,560, before block 2's deadline
+       at 11,264.
+     - the derivative's bench run ``overrun`` at 55 ns, in its sign-off run
+       (run 26: 6 blocks read out, 1 dropped) and in the test command
+     - closed
+   * - 29
+     - Three-multiplier derivative: with three passes the case ``rate`` no
+       longer puts a capture soft reset on an accepted block waiting for its
+       first transform. The reset lands before block 3 is accepted, which is
+       discarded (5 bursts, 1 discarded), and no other case covers that
+       reset.
+     - moderate
+     - The derivative's bench patch adds the run ``reset_capture_accepted``
+       with a three-pass case of the case generator, ``capture_accepted``,
+       whose capture reset comes after block 3 is accepted.
+     - that run in the derivative's bench (run 26), and its case summary
+       line: capture reset on accepted block 3 awaiting F0, accepted in
+       symbol cycle 2,064, reset at 2,085, F0 at 2,105
+     - closed
+   * - 30
+     - Three-multiplier derivative: the memory-test check of the final
+       netlist carries its own expected identifier, revision B's 0xFDE1, and
+       fails on 0xFDE2. The grade's engine modules at three lanes would put
+       the start of placement near 52.6 to 52.9 % against the floorplan
+       check's 53 %.
+     - moderate
+     - The identifier change names both the bench and the memory-test check
+       (``MBIST_CHIP_ID=FDE2``). The grade's engine modules were not needed:
+       the derivative's first placement left no endpoint below +0.3 ns
+       (run 24).
+     - the derivative's memory-test check on its final netlist (runs 25 and
+       26, 11 of 11 macros); the floorplan check on its placement (51.9 %
+       at the start)
+     - closed
+   * - 31
+     - The cycle model times the SISO step about 106 cycles shorter than the
+       RTL (796 against 902 cycles for block 0's first S step, at two and at
+       three passes). With three passes the model's schedule runs ahead of
+       the RTL while blocks queue, so a reset window that the case generator
+       derives there can miss its scenario in the RTL: a first version of
+       ``capture_accepted`` had the RTL accept block 3 at symbol cycle 1,735
+       against the model's 1,693, and the reset discarded it.
+     - moderate
+     - ``capture_accepted`` starts its middle stream after 400 idle symbols,
+       where model and RTL agree again, and its reset lands about 20 cycles
+       clear of both. The model is not corrected, so its drop rates and
+       latencies in the cycle budget are optimistic by the difference.
+     - the derivative's bench run ``reset_capture_accepted``; the bench's
+       ``block_cycles`` and latency, which are measured on the RTL
+     - open

@@ -174,13 +174,37 @@ three passes, all of the power times 1.5 (bound)       94.7 mW     12.5 mV, 1.04
 three passes, 1.25 times the load window times 1.5     141.6 mW    18.7 mV, 1.56 %     17.4 mV, 1.45 %     2 %
 =====================================================  ==========  ==================  ==================  ======
 
-Every row but the first is an estimate, scaled from run 9's drop. The datapath
-row assumes that the worst point stays where it is. At the workload's own
-power the bound leaves the three-pass drop at 1.04 % on VDD against 1.6 %, a
-margin of 1.5 times. With the load window's power and the factor of 1.25
-stacked on the bound, VDD reaches 1.56 % against 2 %. The three-pass build
-itself is neither laid out nor analysed, so its grid and cell placement may
-differ.
+These rows were estimates, scaled from run 9's drop before any three-pass
+build was laid out. The datapath row assumed that the worst point stays where
+it is. At the workload's own power the bound put the three-pass drop at
+1.04 % on VDD against 1.6 %.
+
+The three-multiplier derivative (derivative specification) is the first
+build that runs the sustained three-pass workload, and its sign-off run
+(run 26) gives the first analysed figure against the limit as the
+requirements state it. The power check found 77.89 mW for the bench's
+workload run at three passes (``test=workload,passes=3``, 380.1 us,
+``func`` mode, typical corner), 4.01 mW of it in the pads, and the static
+drop check on that power read:
+
+======  ==========  ===============  ===========================================  ==========
+rail    worst drop  share of 1.2 V   worst point                                  limit
+======  ==========  ===============  ===========================================  ==========
+VDD     9.28 mV     0.77 %           ``_138343_`` at (1,419.25, 1,402.04)          1.6 %
+VSS     9.08 mV     0.76 %           ``_093514_`` at (1,562.96, 1,383.81)          1.6 %
+======  ==========  ===============  ===========================================  ==========
+
+That is 0.97 % on VDD at 1.25 times the workload's power, against 2 %. The
+analysed drop lies 0.27 points below the bound's 1.04 % and 0.23 points
+below the datapath estimate's 1.00 %, because the three-pass workload drew
+1.16 times release 1.0's power (77.9 against 67.3 mW), not 1.44 to 1.5
+times. A block arrives at the same rate, the engine's clock branch runs only
+6 % more cycles, and the clock power grew from 13.6 to 14.5 mW, so a large
+part of the power does not scale with the passes. The worst points are logic
+cells near the die's centre, where run 9's were clock buffers further east.
+These figures rest on the typical corner and a simulation without cell
+delays, so they are estimates too, and the derivative's grid and pads are
+release 1.0's.
 
 Revision B
 ==========
@@ -289,3 +313,41 @@ The kit's extra DRC rules found no violation of their 863 rules on the
 grade's final GDS (run 23, ``make drc-extra-150``), and its tapeout
 checklist is ``doc/checklist_150.rst`` (``make doc-checklist-150``): 10
 items met.
+
+Three-multiplier derivative
+===========================
+
+The three-multiplier derivative is handed off from run 26 in a folder of its
+own (``make handoff-mult3``, ``build/flow/atyrau_fdeq_mult3/handoff``), with
+the views of release 1.0. Its routed layout and GDS are run 25's, which a
+fresh clone rebuilt to the same final DEF and GDS (SHA-256 931bebf2b57a and
+21a9e804a024). Its own checks ran on its netlist and layout in runs 25 and 26
+(``make own-checks-mult3``), the memory test expecting ``ID`` 0xFDE2, and the
+idle power through the derivative's testbench at three passes.
+
+=============================  ==================================================================
+report                         three-multiplier derivative (runs 25 and 26)
+=============================  ==================================================================
+memory test                    11 of 11 macros pass, 2,827.7 cycles (21.21 us),
+                               ``MBIST_STATUS`` 0x0002
+memory test, fault run         ``u_bank2`` alone fails, ``MBIST_FAIL`` 0x0010
+idle power (standard cells)    4.354 mW against 70.558 mW under the three-pass load, 6.2 %
+                               (limit 15 %)
+scan chains                    2,811, 2,811, 2,810, 2,811
+spare cells                    1,134 in 81 groups, none used
+decap                          146,082 decap cells, no free run of 4 sites without one
+clock trees, slow corner       ``clk`` insertion 2.450 to 2.813 ns, 0.363 ns over the domain
+                               (limit 0.70 ns), 0.355 ns in the worst branch
+static IR drop                 9.28 mV (0.77 %) on VDD, 9.08 mV (0.76 %) on VSS, at the
+                               three-pass workload's power (section Three passes)
+power under the workload       77.89 mW at three passes
+=============================  ==================================================================
+
+The power figures are estimates at the typical corner. With the metal fill
+in the timing setup is +0.230 ns at the slow corner and hold +0.107 ns at
+the fast corner (run 26, ``make fill-timing`` with the derivative's
+settings). The kit's extra DRC rules found no violation of their 863 rules
+on the derivative's final GDS (run 25, ``make drc-extra-mult3``), and its
+tapeout checklist (``make doc-checklist-mult3``, run 26) has 10 items met:
+
+.. include:: checklist_mult3.rst

@@ -94,7 +94,9 @@ and pad supplies. A board brings the chip up as follows:
    edge. The symbol domain leaves reset two or three ``sym_clk`` rising edges
    after the release.
 4. The host may start an SPI frame at any time after the release. Reading
-   ``ID`` (0x00) returns 0xFDE0 on revision A and 0xFDE1 on revision B. Any register that should not keep its reset
+   ``ID`` (0x00) returns 0xFDE0 on revision A, 0xFDE1 on revision B and
+   the 150 MHz grade, and 0xFDE2 on the three-multiplier derivative. Any
+   register that should not keep its reset
    value, such as ``NOISE_VAR`` or ``LLR_SCALE``, is written before
    ``sym_valid`` first rises.
 
@@ -166,6 +168,24 @@ budgets are unchanged. In the cycle model a block's latency from its last
 symbol to its last LLR falls from at most 95,263 ns to at most 88,757 ns
 (grade specification, section Schedule). The memory test takes the same 2,823
 core cycles, 18.8 us at 6.666 ns.
+
+Three-multiplier derivative
+---------------------------
+
+The three-multiplier derivative (``atyrau_fdeq_mult3``, derivative
+specification) has revision B's pins, pads, package, clocks, timing budgets
+and register map, and reads 0xFDE2 from ``ID``, so one host program can tell
+it from revisions A and B and from the grade. A board takes it in place of
+revision B with no change. It makes three passes a block, so its LLRs are
+those of pass 3. In the cycle model a block's worst latency from its last
+symbol to its last LLR falls from 95,263 ns to 92,233 ns, the bench measures
+94,057 ns at the pins, and blocks are first dropped at 1.13 times the
+nominal symbol rate over 24 blocks, against 1.36 times with two passes. The
+model times the SISO step shorter than the RTL, so its figures are
+optimistic (design review, row 31). The sign-off run puts the power under
+the three-pass workload at 77.9 mW, against 67.3 mW for release 1.0 at two
+passes (typical corner, an estimate). The memory test takes 2,828 core
+cycles, 21.2 us.
 
 Clocks
 ======

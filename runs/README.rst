@@ -12,7 +12,8 @@ every mode; hold at the fast corner). The commit of runs 4 and 5 is the one
 that holds their stage scripts; their RTL is run 3's.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
-design, run 23, as the sign-off command's ``--record`` option writes them
+design, run 23 for release 1.0, revision B and the grade and run 26 for the
+derivative, as the sign-off command's ``--record`` option writes them
 (``make signoff``). Runs 9, 10, 11, 21 and 23 wrote release 1.0's figures of
 run 8 again, runs 11, 21 and 23 revision B's figures of run 10, and run 23
 the grade's figures of run 21.
@@ -373,3 +374,16 @@ row is one.
      - 0
      - 1.443
      - ``r025_mult3_settings.rst``
+   * - 26
+     - 7a46e97
+     - ``make signoff-mult3`` on run 25's build: SIGNOFF PASS
+       atyrau_fdeq_mult3, every own check, view check and fill timing
+       passes, exit 0; extra-rule DRC on run 25's GDS (0 violations);
+       release run
+     - +0.311
+     - 0
+     - +0.102
+     - none
+     - 0
+     - 1.443
+     - ``r026_mult3_signoff.rst``
