@@ -136,9 +136,16 @@ fail. At 55 ns block 0's last transform ends near cycle 10,560, before block
 With three passes the case ``rate`` no longer puts its capture soft reset on
 an accepted block that waits for its first transform. The reset lands
 before block 3 is accepted, and block 3 is discarded (case summary: 5
-bursts, 1 discarded). The derivative's bench therefore adds the run
+bursts, 1 discarded). The derivative's bench therefore adds the test
 ``reset_capture_accepted`` with a three-pass case of the case generator,
-``capture_accepted``, whose capture reset comes after block 3 is accepted.
+``capture_accepted``, whose capture reset comes after block 3 is accepted
+and before its first transform (case summary: accepted in symbol cycle
+2,064, reset at 2,085, F0 at 2,105). The bench takes twelve runs at most, so
+the test runs in the same run as ``reset_capture``. The case starts its
+middle stream after 400 idle symbols, because the cycle model times the SISO
+step shorter than the RTL and runs ahead of it while blocks queue (design
+review, row 31). In run 26 the bench measured ``block_cycles`` at 3,503
+(limit 4,745) and a latency of 94,057 ns at the pins (limit 107,000 ns).
 
 Layout
 ======
@@ -168,3 +175,14 @@ The delay cells before the reset pins sit on nets whose functional
 recovery checks keep more than a nanosecond of slack. No timing exception
 is added: the derivative's constraints, exceptions and their reasons are
 release 1.0's.
+
+Power
+=====
+
+The derivative is the first build that runs the sustained three-pass
+workload, for which the requirements set the IR-drop limit. Its sign-off
+run (run 26) found 77.89 mW under that workload and a static drop of 0.77 %
+on VDD and 0.76 % on VSS against 1.6 %, below the hand-off reports' bound
+of 1.04 % (section Three passes), so the grid and pads stay release 1.0's.
+The idle power is 4.35 mW, 6.2 % of the power under load. All of these rest
+on the typical corner and are estimates.
