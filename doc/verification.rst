@@ -182,6 +182,15 @@ for each why it cannot show and what was tried. The reasons are arguments
 backed by those runs, not sign-off proofs. Mutant 97 has a bench run of its
 own (``reset_mbist``), which passes with the mutant in.
 
+In the three-multiplier derivative's sign-off run (run 26) the same six
+survive, and a seventh, mutant 92 (``bin_unit.sv`` line 139, ``starting``
+inverted as the condition that loads ``u_core.u_bin.first``). With it the
+check catches 26 of 30 and 17 of 20, one more proved equivalent. The same
+draw catches mutant 92 in release 1.0, revision B and the grade, in their
+run ``reset_datapath`` at two passes. The derivative's bench patch holds only
+its identifier and its added case, so its bench has no test for it, and it
+stays open.
+
 The numbers are those of the sign-off command's draw. The probes and the
 hand-made copies of each mutant ran in scratch copies of the RTL, which the
 project does not keep. Every run was made from zeros and from all ones, the
