@@ -187,9 +187,28 @@ survive, and a seventh, mutant 92 (``bin_unit.sv`` line 139, ``starting``
 inverted as the condition that loads ``u_core.u_bin.first``). With it the
 check catches 26 of 30 and 17 of 20, one more proved equivalent. The same
 draw catches mutant 92 in release 1.0, revision B and the grade, in their
-run ``reset_datapath`` at two passes. The derivative's bench patch holds only
-its identifier and its added case, so its bench has no test for it, and it
-stays open.
+run ``reset_datapath`` at two passes. It is not equivalent. The mutant lets
+``first`` fall to ``x_first`` during the ``u_chan`` initialization after a
+reset, so that sweep makes an LMS update from whatever bin the pair
+registers hold, ``power_mean`` ends away from the square of ``CHAN_INIT``
+(7,944 against 8,192 in one trace) and the next block's first weight scale
+moves by 0.1 to 0.6 %. In the derivative's bench the pair registers hold
+equal points when the resets land, or the case after the reset decodes
+without error at pass 1, so no LLR changes. A scratch test, which lands a
+datapath soft reset 96 us into the workload stream and plays the workload
+case again, passed on the clean RTL and failed on the mutant (up to 65
+LLRs of a burst differ) in both simulators. Over landings from 40 to 130 us
+the clean RTL passed at all 91 and the mutant failed at 34. The
+derivative's bench patch holds only its identifier and its added case, and
+the released bench is locked, so the test is not in the bench, and the
+mutant stays open.
+
+Two weaknesses of the bench came up in the same probes. Started from all X
+in the project's simulator, the clean bench fails, because ``spi_miso``
+reads X during the reset. Started from random register states
+(``+verilator+rand+reset+2``), the clean RTL failed its first SPI read for
+two of five seeds, which was not looked into. The sign-off runs start from
+zeros and all ones, where neither shows.
 
 The numbers are those of the sign-off command's draw. The probes and the
 hand-made copies of each mutant ran in scratch copies of the RTL, which the

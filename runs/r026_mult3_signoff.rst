@@ -55,8 +55,11 @@ Seven mutants survive, the six of release 1.0 and mutant 92
 (``bin_unit.sv`` line 139, ``starting`` inverted as the condition of the
 branch that loads ``u_core.u_bin.first``). The same draw catches mutant 92
 in release 1.0, revision B and the grade, in their run ``reset_datapath`` at
-two passes. The derivative's bench patch holds only the identifier and the
-added case, so no test was added for it. It stays open in the README.
+two passes. A scratch test with a datapath soft reset 96 us into the
+workload stream catches it at three passes, so it is not equivalent, but the
+derivative's bench patch holds only the identifier and the added case, so
+the test is not in the bench. It stays open in the README (verification and
+own checks, section Surviving mutants).
 
 After the run
 =============
