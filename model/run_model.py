@@ -71,6 +71,11 @@ def command_schedule(args):
     return 0
 
 
+def command_streams(args):
+    print(schedule.stream_report(tuple(args.passes), args.count, schedule.GRADES[args.grade]))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description='reference model of atyrau-fdeq')
     commands = parser.add_subparsers(dest='command', required=True)
@@ -89,6 +94,11 @@ def main():
                         help='speed grade: 1.0 is the release at 7.5 ns, 150 the 6.666 ns core with four more '
                              'per-bin stages')
     timing.set_defaults(handler=command_schedule)
+    streams = commands.add_parser('streams', help='latency of short streams of whole blocks, a few symbols apart')
+    streams.add_argument('--passes', type=int, nargs='+', choices=(2, 3), default=[3, 2])
+    streams.add_argument('--count', type=int, default=10)
+    streams.add_argument('--grade', choices=sorted(schedule.GRADES), default='1.0')
+    streams.set_defaults(handler=command_streams)
     args = parser.parse_args()
     return args.handler(args)
 

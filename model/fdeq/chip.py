@@ -11,6 +11,12 @@ TAIL = 64
 RESTARTS = ('datapath', 'chip', 'mbist')
 
 
+def follow_gap(passes):
+    # idle symbols below which the first block of a stream follows the last block of the stream before it
+    # in the u_chan order (three passes only); 0 for none
+    return 128 if passes == 3 else 0
+
+
 @dataclass
 class Registers:
     chan_init: int = 0x2000
@@ -72,6 +78,12 @@ class Block:
     sync_len: int
     restart: str = ''
     fate: str = 'ok'
+    # follows the block before it in the u_chan order: X1 reads u_chan before that block's last sweep
+    follows: bool = None
+
+    def __post_init__(self):
+        if self.follows is None:
+            self.follows = not self.zero_history
 
     @property
     def first(self):
@@ -161,10 +173,11 @@ def sync_run(flags):
     return start, length
 
 
-def frame(stream):
+def frame(stream, passes=None):
     blocks = []
     restart = ''
-    for run in find_runs(stream):
+    runs = find_runs(stream)
+    for run in runs:
         if run.restart in RESTARTS or not restart:
             restart = run.restart
         count = len(run.symbols) // BLOCK
@@ -183,7 +196,27 @@ def frame(stream):
             blocks.append(Block(len(blocks), run.number, symbols, future, past, index == 0, ready,
                                 start, length, restart, fate))
             restart = ''
+    if passes is not None:
+        mark_follows(stream, runs, blocks, follow_gap(passes))
     return blocks
+
+
+def mark_follows(stream, runs, blocks, gap):
+    # the first block of a stream follows the last complete block of the stream before it when that stream
+    # ended with sym_valid falling, fewer than gap idle symbols and no reset lie between them
+    if gap <= 0:
+        return
+    for earlier, later in zip(blocks, blocks[1:]):
+        if later.run != earlier.run + 1 or later.symbols[0] != runs[later.run].symbols[0]:
+            continue
+        before = runs[earlier.run]
+        if before.end_cause != 'end' or runs[later.run].restart:
+            continue
+        first = int(later.symbols[0])
+        if any(reset.start < first and reset.start + reset.length > before.end for reset in stream.resets):
+            continue
+        if first - before.end < gap:
+            later.follows = True
 
 
 def apply_fates(blocks, fates):
@@ -191,8 +224,10 @@ def apply_fates(blocks, fates):
         if block.number in fates:
             block.fate = fates[block.number]
     for earlier, later in zip(blocks, blocks[1:]):
-        if earlier.fate in ('dropped', 'discarded') and later.run == earlier.run:
-            later.zero_history = True
+        if earlier.fate in ('dropped', 'discarded'):
+            later.follows = False
+            if later.run == earlier.run:
+                later.zero_history = True
     return blocks
 
 
@@ -243,7 +278,7 @@ class Datapath:
 
         # pass 1
         points = arith.forward_transform(*arith.input_points(*self.window(stream, block)))
-        if block.zero_history or self.snapshot is None:
+        if not block.follows or self.snapshot is None:
             chan = (self.chan_re, self.chan_im)
         else:
             chan = self.snapshot
@@ -276,7 +311,7 @@ class Datapath:
 
 def run(stream, registers=None, passes=3, fates=None):
     registers = registers or Registers()
-    blocks = apply_fates(frame(stream), fates or {})
+    blocks = apply_fates(frame(stream, passes), fates or {})
     datapath = Datapath(registers, passes)
     results = []
     for block in blocks:

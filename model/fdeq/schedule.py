@@ -28,6 +28,8 @@ SISO_OVERHEAD = 3
 FORMAT_SYMBOL = 8
 FORMAT_LATENCY = 4
 HANDOFF = 1
+# core cycles that the last block of a stream waits for a close start (three passes)
+FOLLOW_WAIT = 1664
 SWEEP_SLOT = 4
 FORMAT_READ = 8
 
@@ -125,7 +127,7 @@ class BlockSchedule:
         self.stream = stream
         self.passes = passes
         self.timing = timing or Timing()
-        self.blocks = chip.apply_fates(chip.frame(stream), fates or {})
+        self.blocks = chip.apply_fates(chip.frame(stream, passes), fates or {})
         self.runs = chip.find_runs(stream)
         self.names = step_names(passes)
         self.states = [BlockState(block, self.names, fate=block.fate) for block in self.blocks]
@@ -145,14 +147,20 @@ class BlockSchedule:
         self.now = 0
 
     def ring_positions(self):
-        # ring position of every symbol; a stream starts on a multiple of 128
+        # ring position of every symbol; a stream starts on a multiple of 128, and a stream end gives back
+        # the positions of the block that it cuts short, all but the first 64 where they follow a complete
+        # block (the drops that would also give them back are left out)
         self.position = {}
         position = 0
         for run in self.runs:
             position = -(-position // RING_ALIGN) * RING_ALIGN
+            start = position
             for symbol in run.symbols:
                 self.position[int(symbol)] = position
                 position += 1
+            if run.end_cause == 'end':
+                complete, cut = divmod(len(run.symbols), chip.BLOCK)
+                position = start + complete * chip.BLOCK + (min(cut, chip.FUTURE) if complete else 0)
         ordered = sorted((self.timing.arrival(symbol), position) for symbol, position in self.position.items())
         self.position_cycles = np.array([cycle for cycle, _ in ordered], dtype=np.int64)
         self.position_values = np.array([position for _, position in ordered], dtype=np.int64)
@@ -187,19 +195,25 @@ class BlockSchedule:
         index = self.states.index(state)
         if index + 1 < len(self.states):
             later = self.states[index + 1]
-            if later.block.run == state.block.run:
+            if later.block.run == state.block.run or later.block.follows:
                 return later
         return None
 
     def contiguous(self, state):
-        return not state.block.zero_history
+        return state.block.follows
 
     def follower_settled(self, state, now):
-        # X_P(k) may run once X1(k+1) has ended or k+1 will not come
+        # X_P(k) may run once X1(k+1) has ended or k+1 will not come; with three passes the last block of a
+        # stream waits for a close start, up to FOLLOW_WAIT cycles
         later = self.follower(state)
         if later is None:
             run = self.runs[state.block.run]
-            return self.timing.arrival(run.end) <= now
+            news = self.timing.arrival(run.end)
+            if chip.follow_gap(self.passes) and run.end_cause == 'end':
+                news += FOLLOW_WAIT
+                if run.number + 1 < len(self.runs):
+                    news = min(news, self.timing.arrival(int(self.runs[run.number + 1].symbols[0])))
+            return news <= now
         if later.fate == 'discarded':
             return self.timing.arrival(self.runs[later.block.run].end) <= now
         if later.fate in ('dropped', 'lost'):
@@ -224,6 +238,10 @@ class BlockSchedule:
                 wait = 'X%d' % (self.passes - 1) if self.contiguous(state) else 'X%d' % self.passes
                 if not previous.done(wait, now):
                     return False
+        if step[0] == 'X' and step != 'X1' and state.block.follows and previous is not None:
+            # a later sweep of a following block comes after the last sweep of the block before it
+            if not previous.done('X%d' % self.passes, now):
+                return False
         if step == 'X%d' % self.passes and not self.follower_settled(state, now):
             return False
         if step == 'I%d' % self.passes:
@@ -275,6 +293,7 @@ class BlockSchedule:
         later = self.follower(state)
         if later is not None:
             later.block.zero_history = True
+            later.block.follows = False
 
     def apply_reset(self, reset, now):
         for state in self.states:
@@ -400,6 +419,16 @@ def continuous_stream(blocks, gap_before=4):
     return chip.Stream(valid, zero.astype(bool), zero, zero)
 
 
+def repeated_streams(length, gap, count, trailing=8):
+    # count streams of length symbols, each followed by gap idle symbols
+    valid = np.zeros(4 + count * (length + gap) + trailing, dtype=bool)
+    for index in range(count):
+        first = 4 + index * (length + gap)
+        valid[first:first + length] = True
+    zero = np.zeros(len(valid), dtype=np.int64)
+    return chip.Stream(valid, zero.astype(bool), zero, zero)
+
+
 def simulate(stream, passes, symbol_mhz=SYMBOL_MHZ, fates=None, grade=RELEASE):
     return BlockSchedule(stream, passes, Timing(symbol_mhz, grade), fates).run()
 
@@ -473,6 +502,30 @@ def report(passes_list=(3, 2), blocks=24, sustained=120, grade=RELEASE):
                                                                     below[1], below[2]))
         lines.append('')
     return '\n'.join(lines)
+
+
+STREAM_SHAPES = ((1, 1), (1, 2), (1, 3), (2, 1), (3, 2), (1, 64), (1, 127), (2, 127), (3, 127), (1, 128),
+                 (2, 128), (1, 400))
+
+
+def stream_report(passes_list=(3, 2), count=10, grade=RELEASE):
+    # short streams of whole blocks at the nominal rate: worst latency and the least margin to the deadline
+    margin_ns = 2 * 1000.0 / SYMBOL_MHZ
+    rows = []
+    for blocks, gap in STREAM_SHAPES:
+        row = ['%d x %d blocks' % (count, blocks), gap]
+        for passes in passes_list:
+            schedule = simulate(repeated_streams(blocks * chip.BLOCK, gap, count), passes, grade=grade)
+            done = [state for state in schedule.states if state.fate == 'ok' and 'OUT' in state.ended]
+            worst = max(schedule.latency(state) for state in done)
+            late = max(state.accepted - schedule.timing.arrival(state.block.ready) for state in done)
+            row += ['%.0f' % (worst * grade.core_ns + margin_ns), late, len(schedule.fates())]
+        rows.append(row)
+    header = ['streams', 'idle symbols']
+    for passes in passes_list:
+        header += ['latency ns, %d passes' % passes, 'acceptance wait', 'drops']
+    lines = ['%s, %d streams of whole blocks at %.3f MHz' % (grade.name, count, SYMBOL_MHZ), '']
+    return '\n'.join(lines + rst_table(header, rows))
 
 
 def rst_table(header, rows):

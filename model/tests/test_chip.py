@@ -145,7 +145,26 @@ class ChannelOrder(unittest.TestCase):
         self.assertTrue(np.array_equal(calls[2][0], calls[0][0]))
 
     def test_gap_waits_for_last_sweep(self):
-        calls = self.sweeps(coded_stream([384 + 64, 70, 384 + 64, 4], scale=40), 3)
+        # 128 idle symbols and more: X1 of the next stream's first block reads after the last sweep
+        for gap in (128, 200):
+            calls = self.sweeps(coded_stream([384 + 64, gap, 384 + 64, 4], scale=40), 3)
+            self.assertTrue(np.array_equal(calls[3][0], calls[2][1]))
+        # with two passes after any gap
+        calls = self.sweeps(coded_stream([384 + 64, 1, 384 + 64, 4], scale=40), 2)
+        self.assertTrue(np.array_equal(calls[2][0], calls[1][1]))
+
+    def test_short_gap_follows(self):
+        # three passes, fewer than 128 idle symbols: X1 of the next stream's first block reads between the
+        # last two sweeps of the block before it, as in one stream
+        for gap in (1, 3, 127):
+            calls = self.sweeps(coded_stream([384 + 64, gap, 384 + 64, 4], scale=40), 3)
+            x2_k, x3_k, x1_next, x2_next = calls[1], calls[2], calls[3], calls[4]
+            self.assertTrue(np.array_equal(x1_next[0], x2_k[1]), gap)
+            self.assertFalse(np.array_equal(x1_next[0], x3_k[1]), gap)
+            self.assertTrue(np.array_equal(x2_next[0], x3_k[1]), gap)
+
+    def test_short_gap_after_drop_does_not_follow(self):
+        calls = self.sweeps(coded_stream([2 * 384, 2, 384 + 64, 4], scale=40), 3, fates={1: 'dropped'})
         self.assertTrue(np.array_equal(calls[3][0], calls[2][1]))
 
     def test_restart_writes_chan_init(self):

@@ -133,3 +133,52 @@ class Grades(unittest.TestCase):
 
 if __name__ == '__main__':
     unittest.main()
+
+
+class ShortStreams(unittest.TestCase):
+    def worst(self, stream, passes):
+        run = schedule.simulate(stream, passes)
+        done = [state for state in run.states if state.fate == 'ok' and 'OUT' in state.ended]
+        return run, max(run.latency(state) for state in done)
+
+    def test_one_block_streams_keep_up(self):
+        # ten one-block streams one idle symbol apart, each block within the limit and none dropped
+        for passes in (3, 2):
+            run, worst = self.worst(schedule.repeated_streams(chip.BLOCK, 1, 10), passes)
+            self.assertEqual(run.fates(), {})
+            self.assertLess(worst, LATENCY_LIMIT)
+
+    def test_three_passes_queue_without_close_starts(self):
+        # with every block after a gap waiting for the last sweep before it, the sweeps queue
+        original = chip.follow_gap
+        chip.follow_gap = lambda passes: 0
+        try:
+            run, worst = self.worst(schedule.repeated_streams(chip.BLOCK, 1, 10), 3)
+        finally:
+            chip.follow_gap = original
+        self.assertTrue(run.fates() or worst > LATENCY_LIMIT)
+
+    def test_close_start_follows(self):
+        run = schedule.simulate(schedule.repeated_streams(chip.BLOCK, 127, 3), 3)
+        for earlier, later in zip(run.states, run.states[1:]):
+            self.assertTrue(later.block.follows)
+            self.assertGreaterEqual(later.started['X1'], earlier.ended['X2'])
+            self.assertGreaterEqual(earlier.started['X3'], later.ended['X1'])
+            self.assertGreaterEqual(later.started['X2'], earlier.ended['X3'])
+        run = schedule.simulate(schedule.repeated_streams(chip.BLOCK, 128, 3), 3)
+        for earlier, later in zip(run.states, run.states[1:]):
+            self.assertFalse(later.block.follows)
+            self.assertGreaterEqual(later.started['X1'], earlier.ended['X3'])
+
+    def test_cut_blocks_give_positions_back(self):
+        # two streams of 390 symbols, then twelve one-symbol streams: the one-symbol streams reuse one
+        # position past the second block's window, and no stream start moves into that window
+        lengths = [chip.BLOCK + 6, 1, chip.BLOCK + 6, 1] + [1, 1] * 11 + [1, 8]
+        run = schedule.BlockSchedule(gapped_stream(lengths), 2)
+        second = run.states[1].block
+        first_position = run.position[second.first]
+        singles = sorted(set(run.position[symbol] for symbol in range(len(run.stream))
+                             if symbol in run.position and symbol > second.last + 6))
+        self.assertEqual(len(singles), 1)
+        self.assertGreaterEqual((singles[0] - first_position) % schedule.RING, 448)
+        self.assertLess((singles[0] - first_position) % schedule.RING, schedule.OVERWRITE_DISTANCE)

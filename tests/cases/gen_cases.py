@@ -145,8 +145,9 @@ def fate_signature(stream, passes, resets, symbol_mhz, on_accepted=False):
     trial = chip.Stream(stream.valid, stream.sync, stream.i, stream.q, stream.z2, stream.z1, resets)
     timing = schedule.simulate(trial, passes, symbol_mhz)
     fates = timing.fates()
-    blocks = chip.apply_fates(chip.frame(trial), fates)
-    signature = [(tuple(block.symbols), block.zero_history, block.fate, block.restart) for block in blocks]
+    blocks = chip.apply_fates(chip.frame(trial, passes), fates)
+    signature = [(tuple(block.symbols), block.zero_history, block.follows, block.fate, block.restart)
+                 for block in blocks]
     if on_accepted:
         signature.append(tuple(awaiting_first_transform(timing, reset) for reset in resets))
     return signature, fates, timing
@@ -216,6 +217,12 @@ def ber_text(stream, results, passes):
     return ', '.join(parts)
 
 
+def last_lines(out, passes):
+    lines = [HEADER, '// NUM_MULT %d: per block of the .p%d.llr file, the stimulus line of its last symbol (hex)'
+             % (passes, passes)]
+    return lines + ['%05x' % result.block.last for result in out]
+
+
 def expected_lines(case, stream, passes):
     fates, timing, windows = reset_windows(stream, passes, case.symbol_mhz, case.reset_on_accepted)
     blocks, results = chip.run(stream, case.registers, passes, fates)
@@ -249,7 +256,7 @@ def expected_lines(case, stream, passes):
                             'reset at %d, F0 at %d)' % (reset.kind, number, int(state.accepted / cycles),
                                                         reset.start, int(state.started['F0'] / cycles)))
             waiting.append(blocks)
-    return lines + [summary], summary, windows, waiting
+    return lines + [summary], summary, windows, waiting, last_lines(out, passes)
 
 
 def cases():
@@ -258,6 +265,11 @@ def cases():
     mild = Channel(((0, 0.95 + 0.05j), (5, 0.1 - 0.05j)), noise=12.0)
     runs = lambda *lengths: [Segment('run', length) for length in lengths]
     block = chip.BLOCK
+
+    def streams(length, gap, count):
+        return [segment for _ in range(count) for segment in (Segment('run', length), Segment('gap', gap))]
+
+    single_symbols = streams(1, 1, 12)
     return [
         Case('workload', [Segment('run', 7 * block + 64, sync_offset=300), Segment('gap', TRAILING)],
              multipath, TUNED_REGISTERS, seed=11),
@@ -290,6 +302,18 @@ def cases():
                                   Segment('gap', 100), Segment('run', 2 * block + 64), Segment('gap', TRAILING)],
              multipath, TUNED_REGISTERS, [chip.Reset('capture', 5 * block + 165, 40)], seed=21, symbol_ns=72.0,
              passes=(3,), reset_on_accepted=True),
+        Case('overwrite', [Segment('run', block + 6), Segment('gap', 1), Segment('run', block + 6), Segment('gap', 1)]
+             + single_symbols + [Segment('gap', TRAILING)], mild, TUNED_REGISTERS, seed=22),
+        Case('overwrite_long', [Segment('run', block + 5), Segment('gap', 3), Segment('run', block + 34),
+                                Segment('gap', 1)] + single_symbols + [Segment('gap', TRAILING)],
+             mild, TUNED_REGISTERS, seed=23, passes=(3,)),
+        Case('short_streams', streams(block, 1, 10) + [Segment('gap', TRAILING)], multipath, TUNED_REGISTERS, seed=24),
+        Case('short_gaps', streams(block, 2, 5) + streams(block, 3, 5) + [Segment('gap', TRAILING)],
+             multipath, TUNED_REGISTERS, seed=25),
+        Case('multi_block', streams(2 * block, 1, 4) + streams(3 * block, 2, 3) + [Segment('gap', TRAILING)],
+             multipath, TUNED_REGISTERS, seed=26),
+        Case('follow_edge', streams(2 * block, 127, 4) + streams(block, 127, 3) + streams(block, 128, 3)
+             + [Segment('gap', TRAILING)], multipath, TUNED_REGISTERS, seed=27, passes=(3,)),
     ]
 
 
@@ -311,8 +335,9 @@ def main():
         limits = []
         waiting = []
         for passes in case.passes:
-            lines, summary, windows, blocks = expected_lines(case, stream, passes)
+            lines, summary, windows, blocks, last = expected_lines(case, stream, passes)
             write(args.out / ('%s.p%d.llr' % (case.name, passes)), lines)
+            write(args.out / ('%s.p%d.last' % (case.name, passes)), last)
             limits.append(windows)
             waiting.append(blocks)
             summaries.append(summary[3:])
