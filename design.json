@@ -74,24 +74,24 @@
  "bench": {
   "top": "atyrau_fdeq_tb",
   "files": [
-   "tb/atyrau_fdeq_tb.sv"
+   "build/flow/bench/src/tb/atyrau_fdeq_tb.sv"
   ],
   "inc": [
-   "tb"
+   "build/flow/bench/src/tb"
   ],
   "data": [
    "tests/cases"
   ],
   "seconds": 30,
   "plusargs": [
-   "+test=workload +passes=2",
+   "+test=workload,short_streams,short_gaps,multi_block +passes=2",
    "+test=reset_chip +passes=2",
    "+test=reset_capture +passes=2",
    "+test=reset_datapath +passes=2",
    "+test=reset_spi +passes=2",
    "+test=overrun +passes=2",
-   "+test=gap +passes=2",
-   "+test=sync +passes=2",
+   "+test=gap,sync +passes=2",
+   "+test=overwrite +passes=2",
    "+test=regs +passes=2",
    "+test=mbist +passes=2",
    "+test=reset_mbist +passes=2",

@@ -84,13 +84,13 @@
   ],
   "seconds": 30,
   "plusargs": [
-   "+test=workload +passes=2",
+   "+test=workload,short_streams,short_gaps,multi_block +passes=2",
    "+test=reset_chip +passes=2",
    "+test=reset_capture +passes=2",
    "+test=reset_datapath +passes=2",
    "+test=reset_spi +passes=2",
    "+test=overrun +passes=2",
-   "+test=gap,sync +passes=2",
+   "+test=gap,sync,overwrite +passes=2",
    "+test=regs +passes=2",
    "+test=mbist +passes=2",
    "+test=reset_mbist +passes=2",

@@ -18,70 +18,25 @@
    localparam logic [15:0] STATUS_STREAM = 16'h0001;
    localparam logic [15:0] STATUS_ENGINE = 16'h0002;
    localparam logic [15:0] STATUS_SLOT_A = 16'h0004;
-@@ -179,8 +181,11 @@
+@@ -192,6 +194,7 @@
    `include "atyrau_fdeq_tb_cases.svh"
    `include "atyrau_fdeq_tb_pins.svh"
    `include "atyrau_fdeq_tb_runs.svh"
 +  `include "atyrau_fdeq_tb_irq.svh"
  
    initial begin
-+    string tests[$];
-+    int first;
-     if (!$value$plusargs("test=%s", test_name)) begin
-       test_name = "workload";
-     end
-@@ -188,21 +193,36 @@
-       passes = 2;
-     end
-     $display("run %s, core clock %0.3f ns", test_name, clk_period);
--    case (test_name)
--      "workload": run_workload();
--      "reset_chip": run_reset_chip();
--      "reset_capture": run_reset_capture();
--      "reset_datapath": run_reset_datapath();
--      "reset_spi": run_reset_spi();
--      "overrun": run_overrun();
--      "gap": run_gap();
--      "sync": run_sync();
--      "regs": run_regs();
--      "mbist": run_mbist();
--      "reset_mbist": run_reset_mbist();
--      "phase": run_phase();
--      default: fail($sformatf("unknown test %s", test_name));
--    endcase
-+
-+    // a list of tests separated by commas runs them in turn
-+    first = 0;
-+    for (int index = 0; index <= test_name.len(); index++) begin
-+      if (index == test_name.len() || test_name.getc(index) == ",") begin
-+        tests.push_back(test_name.substr(first, index - 1));
-+        first = index + 1;
-+      end
-+    end
-+    foreach (tests[index]) begin
-+      case (tests[index])
-+        "workload": run_workload();
-+        "reset_chip": run_reset_chip();
-+        "reset_capture": run_reset_capture();
-+        "reset_datapath": run_reset_datapath();
-+        "reset_spi": run_reset_spi();
-+        "overrun": run_overrun();
-+        "gap": run_gap();
-+        "sync": run_sync();
-+        "regs": run_regs();
-+        "mbist": run_mbist();
-+        "reset_mbist": run_reset_mbist();
-+        "phase": run_phase();
+     string tests[$];
+@@ -230,6 +233,10 @@
+         "short_streams": run_case("short_streams");
+         "short_gaps": run_case("short_gaps");
+         "multi_block": run_case("multi_block");
 +        "irq_low_regs": run_irq_low_regs();
 +        "irq_low_sources": run_irq_low_sources();
 +        "irq_low_reset_chip": run_irq_low_reset_chip();
 +        "irq_low_reset_soft": run_irq_low_reset_soft();
-+        default: fail($sformatf("unknown test %s", tests[index]));
-+      endcase
-+    end
-     finish_run();
-   end
- 
+         default: fail($sformatf("unknown test %s", tests[index]));
+       endcase
+     end
 --- a/atyrau_fdeq_tb_irq.svh
 +++ b/atyrau_fdeq_tb_irq.svh
 @@ -0,0 +1,339 @@
@@ -444,7 +399,7 @@
      end
    endtask
  
-@@ -395,7 +395,7 @@
+@@ -434,7 +434,7 @@
  
      // held in reset
      expect_quiet(2000.0, "datapath held in reset");
@@ -453,7 +408,7 @@
      reg_expect(REG_STATUS, 16'h0000, STATUS_ENGINE | STATUS_SLOT_A | STATUS_SLOT_B, "datapath held in reset");
      expect_quiet(2000.0, "datapath held in reset");
  
-@@ -405,7 +405,7 @@
+@@ -444,7 +444,7 @@
      write_case_registers();
      reg_write(REG_CTRL, 16'h0000);
      play_case("datapath_reset");
@@ -462,7 +417,7 @@
      check_counters(1'b0, "reset_datapath");
    endtask
  
-@@ -662,7 +662,7 @@
+@@ -701,7 +701,7 @@
          reg_write(writable[register], patterns[index] ^ {9'h000, writable[register]});
        end
        foreach (writable[register]) begin

@@ -1,6 +1,6 @@
 # revision B, a metal-only ECO of release 1.0: CTRL[2] IRQ_LOW and ID 0xFDE1
 #
-#   make sources-eco1        copies of rtl/ and tb/ with eco/rtl.patch and eco/tb.patch applied
+#   make sources-eco1        a copy of rtl/ with eco/rtl.patch and of the common bench with eco/tb.patch
 #   make synth-eco1          the patched RTL synthesized with release 1.0's settings, for the equivalence check
 #   make final-eco1 | gds-eco1 | views-eco1 | handoff-eco1     the ECO on the release database, to its hand-off
 #   make eco-gds-test        the mask table against its bad inputs
@@ -17,6 +17,8 @@ ECO_HANDOFF := $(ECO)/handoff
 ECO_SIGNOFF := build/signoff/$(TOP)_eco1
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/src/rtl/%,$(RTL_FILES))
 ECO_TB_PATCH := eco/tb.patch
+# the patched sources in the release build folder, which the grade and the derivative start from
+REVISION_B_SRC := build/flow/mult2/eco1/src
 
 .PHONY: sources-eco1 synth-eco1 final-eco1 gds-eco1 views-eco1 handoff-eco1 own-checks-eco1 check-views-eco1
 .PHONY: fill-timing-eco1 signoff-eco1 eco-gds-test checklist-eco1 doc-checklist-eco1 drc-extra-eco1
@@ -27,7 +29,7 @@ eco-gds-test:
 # patched sources
 
 # $(1) the folder, $(2) its patch. Hunks must apply without fuzz, so that a patch made against other
-# sources is refused rather than placed nearby. Without eco/tb.patch the bench is copied as it is.
+# sources is refused rather than placed nearby.
 define patched_copy
 	rm -rf $(ECO)/src/$(1) $(ECO)/src/$(1).partial && mkdir -p $(ECO)/src
 	cp -r $(1) $(ECO)/src/$(1).partial
@@ -48,9 +50,9 @@ $(ECO)/src/rtl.log: $(ECO)/rtl.key
 	$(call patched_copy,rtl,eco/rtl.patch)
 
 $(ECO)/tb.key: FORCE
-	@$(call stamp,$(wildcard tb/*) $(wildcard $(ECO_TB_PATCH)))
-$(ECO)/src/tb.log: $(ECO)/tb.key
-	$(call patched_copy,tb,$(ECO_TB_PATCH))
+	@$(call stamp,$(wildcard tb/*) bench/tb.patch $(ECO_TB_PATCH))
+$(ECO)/src/tb.log: $(ECO)/tb.key | sources-bench
+	$(call derivative_copy,$(BENCH_SRC)/tb,$(ECO)/src/tb,$(ECO_TB_PATCH))
 
 sources-eco1: $(ECO)/src/rtl.log $(ECO)/src/tb.log
 

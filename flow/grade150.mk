@@ -1,7 +1,8 @@
 # the 150 MHz grade, atyrau_fdeq_150: make TARGET GRADE=150 runs a stage of the Makefile on the grade's file
 # list, mode files and layout settings, in build/flow/grade150
 #
-#   make grade-design                  grade150/design.json from revision B's and the grade's own modules
+#   make grade-sources                 a copy of revision B's patched sources with grade150/rtl.patch
+#   make grade-design                  grade150/design.json from revision B's, that copy and the grade's own modules
 #   make endpoint-count [GRADE=150]    setup endpoints of the placed design below ENDPOINT_SLACK, by unit and kind
 #   make endpoint-count-test           the endpoint table against made-up lists
 #   make signoff-150 | handoff-150 | own-checks-150 | check-NAME-150 | check-views-150 | drc-extra-150
@@ -21,17 +22,25 @@ endpoint-count: $(BUILD)/layout/placed.def
 		> $(BUILD)/count/table_$(ENDPOINT_SLACK).txt
 	@cat $(BUILD)/count/table_$(ENDPOINT_SLACK).txt
 
-# the grade's file list names revision B's patched sources, which the release build folder holds
+# the grade's file list names its copy of revision B's patched sources, with the capture mend of
+# grade150/rtl.patch, and revision B's bench
 ifeq ($(GRADE),150)
 $(BUILD)/synth.key: | grade-sources
 endif
+GRADE_SRC := build/flow/grade150/src
+
+$(GRADE_SRC)/rtl.key: FORCE
+	@$(call stamp,$(wildcard rtl/*.sv) eco/rtl.patch grade150/rtl.patch)
+$(GRADE_SRC)/rtl.log: $(GRADE_SRC)/rtl.key | revision-b-sources
+	$(call derivative_copy,$(REVISION_B_SRC)/rtl,$(GRADE_SRC)/rtl,grade150/rtl.patch)
+
 .PHONY: grade-sources grade-design grade-design-check
 grade-sources:
-	$(MAKE) --no-print-directory sources-eco1 GRADE=
+	$(MAKE) --no-print-directory sources-eco1 $(GRADE_SRC)/rtl.log GRADE= DERIVATIVE=
 
 # grade150/design.json, generated from revision B's and the modules in rtl/grade150. The overrun run raises the
 # symbol rate past what the core sustains, so its symbol period scales with the core's: 55 ns x 6.666 / 7.5
-GRADE_DESIGN_OPTIONS := --base eco/design.json --modules rtl/grade150 --period 6.666 --sdc constraints/grade150/func.sdc --add-plusarg overrun=+overrun_ns=48.88
+GRADE_DESIGN_OPTIONS := --base eco/design.json --move-sources $(REVISION_B_SRC)/rtl=$(GRADE_SRC)/rtl --modules rtl/grade150 --period 6.666 --sdc constraints/grade150/func.sdc --add-plusarg overrun=+overrun_ns=48.88
 grade-design:
 	python3 flow/grade_design.py $(GRADE_DESIGN_OPTIONS) -o grade150/design.json
 grade-design-check:

@@ -12,8 +12,6 @@
 MULT3_BUILD := build/flow/$(TOP)_mult3
 MULT3_SRC := $(MULT3_BUILD)/src
 MULT3_SIGNOFF := build/signoff/$(TOP)_mult3
-# revision B's patched sources, which the release build folder holds
-REVISION_B_SRC := build/flow/mult2/eco1/src
 
 .PHONY: sources-mult3 revision-b-sources mult3-design mult3-design-check
 revision-b-sources:
@@ -37,7 +35,7 @@ $(MULT3_SRC)/rtl.log: $(MULT3_SRC)/rtl.key | revision-b-sources
 	$(call derivative_copy,$(REVISION_B_SRC)/rtl,$(MULT3_SRC)/rtl,mult3/rtl.patch)
 
 $(MULT3_SRC)/tb.key: FORCE
-	@$(call stamp,$(wildcard tb/*) eco/tb.patch mult3/tb.patch)
+	@$(call stamp,$(wildcard tb/*) bench/tb.patch eco/tb.patch mult3/tb.patch)
 $(MULT3_SRC)/tb.log: $(MULT3_SRC)/tb.key | revision-b-sources
 	$(call derivative_copy,$(REVISION_B_SRC)/tb,$(MULT3_SRC)/tb,mult3/tb.patch)
 
@@ -49,10 +47,13 @@ $(BUILD)/synth.key: | sources-mult3
 endif
 
 # mult3/design.json, generated from revision B's: the patched copies, every bench run at three passes and the
-# added case whose capture soft reset lands on an accepted block, in the run of the other capture reset, since
-# the bench takes twelve runs at most (the overrun run keeps revision B's 55 ns)
+# three added cases in runs of revision B (the capture soft reset that lands on an accepted block beside the
+# other capture reset, the three-pass window overwrite beside the two-pass one, and the streams on both sides
+# of the close start beside the other short streams), since the bench takes twelve runs at most (the overrun
+# run keeps revision B's 55 ns)
 MULT3_DESIGN_OPTIONS := --base eco/design.json --move-sources $(REVISION_B_SRC)=$(MULT3_SRC) --passes 3 \
-	--sdc constraints/func.sdc --join-test reset_capture=reset_capture_accepted
+	--sdc constraints/func.sdc --join-test reset_capture=reset_capture_accepted --join-test gap,sync,overwrite=overwrite_long \
+	--join-test workload,short_streams,short_gaps,multi_block=follow_edge
 mult3-design:
 	python3 flow/grade_design.py $(MULT3_DESIGN_OPTIONS) -o mult3/design.json
 mult3-design-check:

@@ -1,52 +1,52 @@
 {
  "top": "atyrau_fdeq",
  "files": [
-  "build/flow/mult2/eco1/src/rtl/atyrau_fdeq.sv",
-  "build/flow/mult2/eco1/src/rtl/bin_cmult.sv",
-  "build/flow/mult2/eco1/src/rtl/bin_pipeline.sv",
-  "build/flow/mult2/eco1/src/rtl/bin_recip_rom.sv",
-  "build/flow/mult2/eco1/src/rtl/bin_unit.sv",
-  "build/flow/mult2/eco1/src/rtl/cap_ddr_input.sv",
-  "build/flow/mult2/eco1/src/rtl/cap_fifo.sv",
-  "build/flow/mult2/eco1/src/rtl/cap_framing.sv",
-  "build/flow/mult2/eco1/src/rtl/cap_ring_writer.sv",
-  "build/flow/mult2/eco1/src/rtl/clk_div8.sv",
-  "build/flow/mult2/eco1/src/rtl/clk_gate.sv",
-  "build/flow/mult2/eco1/src/rtl/clk_mux.sv",
-  "build/flow/mult2/eco1/src/rtl/fdeq_core.sv",
-  "build/flow/mult2/eco1/src/rtl/fft_addr_gen.sv",
+  "build/flow/grade150/src/rtl/atyrau_fdeq.sv",
+  "build/flow/grade150/src/rtl/bin_cmult.sv",
+  "build/flow/grade150/src/rtl/bin_pipeline.sv",
+  "build/flow/grade150/src/rtl/bin_recip_rom.sv",
+  "build/flow/grade150/src/rtl/bin_unit.sv",
+  "build/flow/grade150/src/rtl/cap_ddr_input.sv",
+  "build/flow/grade150/src/rtl/cap_fifo.sv",
+  "build/flow/grade150/src/rtl/cap_framing.sv",
+  "build/flow/grade150/src/rtl/cap_ring_writer.sv",
+  "build/flow/grade150/src/rtl/clk_div8.sv",
+  "build/flow/grade150/src/rtl/clk_gate.sv",
+  "build/flow/grade150/src/rtl/clk_mux.sv",
+  "build/flow/grade150/src/rtl/fdeq_core.sv",
+  "build/flow/grade150/src/rtl/fft_addr_gen.sv",
   "rtl/grade150/fft_butterfly.sv",
   "rtl/grade150/fft_complex_mult.sv",
   "rtl/grade150/fft_engine.sv",
-  "build/flow/mult2/eco1/src/rtl/fft_soft_port.sv",
-  "build/flow/mult2/eco1/src/rtl/fft_tail_store.sv",
+  "build/flow/grade150/src/rtl/fft_soft_port.sv",
+  "build/flow/grade150/src/rtl/fft_tail_store.sv",
   "rtl/grade150/fft_twiddle_mult.sv",
-  "build/flow/mult2/eco1/src/rtl/fft_twiddle_rom.sv",
-  "build/flow/mult2/eco1/src/rtl/llr_formatter.sv",
-  "build/flow/mult2/eco1/src/rtl/mbist.sv",
-  "build/flow/mult2/eco1/src/rtl/mbist_collar.sv",
-  "build/flow/mult2/eco1/src/rtl/pass_sequencer.sv",
-  "build/flow/mult2/eco1/src/rtl/reset_control.sv",
-  "build/flow/mult2/eco1/src/rtl/rst_mux.sv",
-  "build/flow/mult2/eco1/src/rtl/rst_sync.sv",
-  "build/flow/mult2/eco1/src/rtl/siso_acs.sv",
-  "build/flow/mult2/eco1/src/rtl/siso_alpha_store.sv",
-  "build/flow/mult2/eco1/src/rtl/siso_costs.sv",
-  "build/flow/mult2/eco1/src/rtl/siso_decoder.sv",
-  "build/flow/mult2/eco1/src/rtl/siso_llr.sv",
-  "build/flow/mult2/eco1/src/rtl/siso_mapper.sv",
-  "build/flow/mult2/eco1/src/rtl/siso_soft_arbiter.sv",
-  "build/flow/mult2/eco1/src/rtl/siso_span.sv",
-  "build/flow/mult2/eco1/src/rtl/siso_tanh_rom.sv",
-  "build/flow/mult2/eco1/src/rtl/siso_write_fifo.sv",
-  "build/flow/mult2/eco1/src/rtl/siso_z_store.sv",
-  "build/flow/mult2/eco1/src/rtl/spi_regs.sv",
-  "build/flow/mult2/eco1/src/rtl/spi_slave.sv",
-  "build/flow/mult2/eco1/src/rtl/sram_1p256x32.sv",
-  "build/flow/mult2/eco1/src/rtl/sram_1p256x64.sv",
-  "build/flow/mult2/eco1/src/rtl/sram_2p256x32.sv",
-  "build/flow/mult2/eco1/src/rtl/sym_capture.sv",
-  "build/flow/mult2/eco1/src/rtl/sync_2ff.sv"
+  "build/flow/grade150/src/rtl/fft_twiddle_rom.sv",
+  "build/flow/grade150/src/rtl/llr_formatter.sv",
+  "build/flow/grade150/src/rtl/mbist.sv",
+  "build/flow/grade150/src/rtl/mbist_collar.sv",
+  "build/flow/grade150/src/rtl/pass_sequencer.sv",
+  "build/flow/grade150/src/rtl/reset_control.sv",
+  "build/flow/grade150/src/rtl/rst_mux.sv",
+  "build/flow/grade150/src/rtl/rst_sync.sv",
+  "build/flow/grade150/src/rtl/siso_acs.sv",
+  "build/flow/grade150/src/rtl/siso_alpha_store.sv",
+  "build/flow/grade150/src/rtl/siso_costs.sv",
+  "build/flow/grade150/src/rtl/siso_decoder.sv",
+  "build/flow/grade150/src/rtl/siso_llr.sv",
+  "build/flow/grade150/src/rtl/siso_mapper.sv",
+  "build/flow/grade150/src/rtl/siso_soft_arbiter.sv",
+  "build/flow/grade150/src/rtl/siso_span.sv",
+  "build/flow/grade150/src/rtl/siso_tanh_rom.sv",
+  "build/flow/grade150/src/rtl/siso_write_fifo.sv",
+  "build/flow/grade150/src/rtl/siso_z_store.sv",
+  "build/flow/grade150/src/rtl/spi_regs.sv",
+  "build/flow/grade150/src/rtl/spi_slave.sv",
+  "build/flow/grade150/src/rtl/sram_1p256x32.sv",
+  "build/flow/grade150/src/rtl/sram_1p256x64.sv",
+  "build/flow/grade150/src/rtl/sram_2p256x32.sv",
+  "build/flow/grade150/src/rtl/sym_capture.sv",
+  "build/flow/grade150/src/rtl/sync_2ff.sv"
  ],
  "inc": [],
  "clocks": [
@@ -84,13 +84,13 @@
   ],
   "seconds": 30,
   "plusargs": [
-   "+test=workload +passes=2",
+   "+test=workload,short_streams,short_gaps,multi_block +passes=2",
    "+test=reset_chip +passes=2",
    "+test=reset_capture +passes=2",
    "+test=reset_datapath +passes=2",
    "+test=reset_spi +passes=2",
    "+test=overrun +passes=2 +overrun_ns=48.88",
-   "+test=gap,sync +passes=2",
+   "+test=gap,sync,overwrite +passes=2",
    "+test=regs +passes=2",
    "+test=mbist +passes=2",
    "+test=reset_mbist +passes=2",

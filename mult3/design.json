@@ -84,13 +84,13 @@
   ],
   "seconds": 30,
   "plusargs": [
-   "+test=workload +passes=3",
+   "+test=workload,short_streams,short_gaps,multi_block,follow_edge +passes=3",
    "+test=reset_chip +passes=3",
    "+test=reset_capture,reset_capture_accepted +passes=3",
    "+test=reset_datapath +passes=3",
    "+test=reset_spi +passes=3",
    "+test=overrun +passes=3",
-   "+test=gap,sync +passes=3",
+   "+test=gap,sync,overwrite,overwrite_long +passes=3",
    "+test=regs +passes=3",
    "+test=mbist +passes=3",
    "+test=reset_mbist +passes=3",

@@ -101,6 +101,11 @@ name = ["u_pad_e05/pad", "u_pad_e06/pad", "u_pad_e07/pad", "u_pad_e08/pad", "u_p
         "u_pad_n11/pad", "u_pad_n13/pad", "u_pad_s12/pad", "u_pad_s13/pad", "u_pad_s15/pad", "u_pad_s16/pad"]
 reason = "the output pads' capacitance limit lies below the 10 pF board load of the interface specification, while their timing tables reach it"
 
+# the workload run goes on to the short-stream cases for their latency; the power window ends with the workload
+
+[power]
+to_ns = "workload_end_ns"
+
 # scan
 
 [decks]

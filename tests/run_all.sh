@@ -42,7 +42,7 @@ signoff_eco1_bench() {
 
 # the 150 MHz grade's design file as its generator writes it, and revision B's bench on the grade's sources
 signoff_150_bench() {
-  make grade-design-check && make sources-eco1 && \
+  make grade-design-check && make grade-sources && \
     signoff run signoff/atyrau_fdeq_150.toml --only lock,design,bench -j 8 --out build/signoff_150_bench
 }
 
@@ -54,7 +54,7 @@ signoff_mult3_bench() {
 
 # the patched sources that several lanes read are made once, before the lanes start
 steps=(sources)
-step sources make sources-eco1 sources-mult3
+step sources make sources-bench sources-eco1 grade-sources sources-mult3
 
 # three lanes side by side: the layout flows of four threads each, and the benches and unit tests
 lane_flows() {
