@@ -350,3 +350,49 @@ chip; "open" means that the finding still needs work or a later stage.
      - the derivative's bench run ``reset_capture_accepted``; the bench's
        ``block_cycles`` and latency, which are measured on the RTL
      - open
+   * - 32
+     - Short streams after a block overwrote its window before F0 read it.
+       A stream start moved the writer to the next multiple of 128, so one
+       symbol streams one idle symbol apart moved it 128 positions in two
+       symbol periods, and after two streams of 390 symbols twelve such
+       streams wrote over block 1's symbols 0, 1, 128, 129, 256 and 257.
+       Nothing kept the writer off the window of an accepted block.
+     - serious
+     - A stream end gives back the positions of the block that it cuts
+       short, so the writer moves on by one position a symbol and one
+       rounding to 128 for each complete block (specification, section
+       Capture, drops and discards). The grade's and the derivative's
+       patched sources carry the change. Release 1.0's and revision B's
+       masks do not.
+     - bench tests ``overwrite`` (all designs) and ``overwrite_long``
+       (derivative) bit for bit against the model, with the RTL's
+       assertion ``window_kept``: pass on the grade and the derivative,
+       fail on release 1.0 and revision B (run 27)
+     - open
+   * - 33
+     - Three passes: one-block streams a few idle symbols apart queued,
+       since each block after a gap waited for the last sweep of the block
+       before it, and its steps from X1 to X3 take longer than a block
+       period. Ten such streams one symbol apart reached 156 us and lost a
+       block.
+     - serious
+     - With three passes the first block of a stream that starts fewer
+       than 128 idle symbols after the one before follows the stream's last
+       block as in one stream, and the last sweep of that block waits up to
+       1,664 cycles for such a start (specification, section Holds).
+     - the derivative's bench cases ``short_streams``, ``short_gaps``,
+       ``multi_block`` and ``follow_edge`` with the latency of every block
+       against 107,000 ns (run 27: worst 103,721 ns); the model's tests of
+       the holds and of the queue without the rule
+     - closed
+   * - 34
+     - The bench checked the latency in its workload run alone, on one
+       contiguous stream, so the latency goal said nothing of short streams
+       with gaps.
+     - moderate
+     - Every case at 10.762 MHz checks the latency of every block from its
+       last symbol's line, and each run prints its worst block as
+       ``llr_latency_ns``; the workload's run also plays the short-stream
+       cases.
+     - the bench of every design (run 27)
+     - closed

@@ -13,9 +13,12 @@ Sources and build
 =================
 
 The released RTL and testbench are not edited. The grade's own version of
-each module that it changes stands in ``rtl/grade150/`` under the same
-module name, and ``grade150/design.json`` names revision B's patched sources
-with those files in their place. ``flow/grade_design.py`` writes it (``make
+each engine module that it changes stands in ``rtl/grade150/`` under the
+same module name. ``make grade-sources`` copies revision B's patched sources
+and applies ``grade150/rtl.patch``, which gives back the ring positions of a
+block that a stream end cuts short (specification, section Capture, drops
+and discards). ``grade150/design.json`` names that copy with the engine
+modules in their place, and revision B's testbench. ``flow/grade_design.py`` writes it (``make
 grade-design``). The grade is built by the same make targets as release 1.0
 with ``GRADE=150``, into ``build/flow/grade150``. Its mode files in
 ``constraints/grade150/`` set the core period and read the shared

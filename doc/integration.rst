@@ -184,7 +184,7 @@ nominal symbol rate over 24 blocks, against 1.36 times with two passes. The
 model times the SISO step shorter than the RTL, so its figures are
 optimistic (design review, row 31). The sign-off run puts the power under
 the three-pass workload at 77.9 mW, against 67.3 mW for release 1.0 at two
-passes (typical corner, an estimate). The memory test takes 2,828 core
+passes (typical corner, an estimate). The memory test takes 2,823 core
 cycles, 21.2 us.
 
 Clocks

@@ -90,8 +90,10 @@ starts. ``sym_clk`` must keep running for two cycles after a stream ends, so
 that its end reaches the core.
 
 A block's LLRs leave within 107,000 ns of its last symbol as long as the
-symbol rate stays at 10.762 MHz. At a higher rate blocks are dropped whole and
-counted.
+symbol rate stays at 10.762 MHz. This latency runs from the ``sym_clk`` rising
+edge that launches the last symbol's I to the ``llr_clk`` rising edge on which
+the M/H decoder samples the last LLR. At a higher rate blocks are dropped whole
+and counted.
 
 LLR output
 ==========
@@ -185,11 +187,15 @@ addr     name               access  reset       content
                                                 bit 2 reads 0 and ignores writes.
 0x02     ``STATUS``         R                   [0] stream active, [1] engine busy, [2] slot A in use,
                                                 [3] slot B in use, [4] MBIST busy, [5] ``u_chan``
-                                                initialization busy
+                                                initialization busy. Bit 0 is 1 while a stream is being
+                                                captured, and 0 during a chip reset and a capture soft
+                                                reset, whatever ``sym_valid`` does.
 0x03     ``MBIST_CTRL``     RW      0x0000      [0] ``START``, write 1 to start, reads 0;
                                                 [7:4] ``INV_MACRO``; [8] ``INV_EN`` inverts the expected
                                                 data of macro ``INV_MACRO``. A run takes ``INV_MACRO``
-                                                and ``INV_EN`` as they are at its ``START``.
+                                                and ``INV_EN`` as they are at its ``START``. The values
+                                                11 to 15 of ``INV_MACRO`` invert no macro, and the run
+                                                passes.
 0x04     ``MBIST_STATUS``   R       0x0000      [0] busy, [1] done, set at the end of a run and cleared at
                                                 the next ``START``, [2] fail, the OR of the bits of
                                                 ``MBIST_FAIL``
@@ -206,12 +212,16 @@ addr     name               access  reset       content
                                                 [3] FIFO overflow
 0x0C     ``BLOCK_CNT_LO``   R, W    0x0000      blocks whose read-out has ended, bits [15:0]
 0x0D     ``BLOCK_CNT_HI``   R       0x0000      bits [31:16], as captured by the last read of 0x0C
-0x0E     ``DROP_CNT``       R, W    0x0000      blocks dropped, 16 bits
-0x0F     ``BUSY_CNT_LO``    R, W    0x0000      core cycles with an engine step running, bits [15:0]
+0x0E     ``DROP_CNT``       R, W    0x0000      blocks dropped, 16 bits, cleared by a write (any data)
+0x0F     ``BUSY_CNT_LO``    R, W    0x0000      core cycles with an engine step running, bits [15:0].
+                                                A step counts from its ``start`` pulse through its
+                                                ``done`` pulse, one cycle more than its length in the
+                                                specification (section Step lengths).
 0x10     ``BUSY_CNT_HI``    R       0x0000      bits [31:16], as captured by the last read of 0x0F
 =======  =================  ======  ==========  ==========================================================
 
-The counters wrap. The length of an MBIST run is given in the specification
+Bits that a register's row does not name read as zero and ignore writes. The
+counters wrap. The length of an MBIST run is given in the specification
 (section MBIST).
 
 Interrupt
@@ -258,8 +268,8 @@ a counter counts while it is read              a read of a ``_LO`` address captu
 a ``_HI`` address is read without a read of    it returns the upper half captured by the last read of the
 its ``_LO`` address                            ``_LO`` address (zero after a chip reset), and a clear through
                                                the ``_LO`` address does not change it
-a counter counts while it is cleared           a write to its ``_LO`` address (any data) clears it; the clear
-                                               wins over a count in the same cycle
+a counter counts while it is cleared           a write (any data) to its ``_LO`` address, or to ``DROP_CNT``,
+                                               clears it; the clear wins over a count in the same cycle
 ``BLOCK_CNT`` when a block has no data         the block runs every step, its read-out ends without a burst,
 symbols                                        and it counts in ``BLOCK_CNT`` and sets the block-done bit
 a register is written while a step uses it     each step copies ``CHAN_INIT``, ``NOISE_VAR``, ``LMS_STEP`` and
@@ -274,7 +284,8 @@ a register is written while a step uses it     each step copies ``CHAN_INIT``, `
                                                reset alone. The datapath leaves reset once the run has ended
                                                and ``DP_RST`` is clear, and ``u_chan`` is initialized then.
 a datapath soft reset during a burst           ``llr_valid`` falls at the next ``llr_clk`` cycle and the block
-                                               is lost; ``llr_clk`` runs on
+                                               is lost; ``llr_clk`` runs on. A read-out cut by a datapath
+                                               soft reset or an MBIST run does not count in ``BLOCK_CNT``.
 a capture soft reset during a block            the block under capture and a ready block are discarded; blocks
                                                in slots run to the end; the next block has zero history
 a write to ``CTRL`` sets a soft reset while a  the read is served, because the SPI logic and the register file

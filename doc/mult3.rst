@@ -16,10 +16,14 @@ Sources and build
 =================
 
 The released RTL and testbench are not edited. ``make sources-mult3`` copies
-revision B's patched sources and applies ``mult3/rtl.patch``, which sets the
-default of ``NUM_MULT`` to 3 and the chip identifier to 0xFDE2, and
-``mult3/tb.patch``, which makes the testbench expect that identifier and
-adds one run (section Testbench). ``mult3/design.json`` names these copies
+revision B's patched sources and applies ``mult3/rtl.patch``, and copies
+revision B's testbench and applies ``mult3/tb.patch``. The RTL patch sets
+the default of ``NUM_MULT`` to 3 and the chip identifier to 0xFDE2, gives
+back the ring positions of a block that a stream end cuts short, as the
+150 MHz grade does, and lets the first block of a close stream follow the
+block before it in the ``u_chan`` order (specification, sections Capture,
+drops and discards, and Holds). The bench patch expects the identifier and
+adds three tests (section Testbench). ``mult3/design.json`` names these copies
 and gives every bench run ``+passes=3``. ``flow/grade_design.py`` writes it
 (``make mult3-design``). The per-bin unit, the SISO decoder and the
 transform engine are release 1.0's RTL, which has carried both multiplier
@@ -121,12 +125,29 @@ first drop, 120 blocks                 11.67 MHz (x 1.08)
 The bench's ``block_cycles`` must stay within 4,745, the figure that the
 requirements give for three passes.
 
+The steps from X1 to X3 of one block take about 5,600 cycles, more than the
+block period of 4,758. A stream that starts fewer than 128 idle symbols after
+the one before therefore lets its first block follow the last block of that
+stream, as in one stream, and the last sweep of a stream's last block waits
+up to 1,664 cycles for such a start (specification, section Holds). The
+worst latency is then that of streams 127 idle symbols apart, 102,238 ns in
+the cycle model and 103,721 ns at the pins in the bench's ``follow_edge``
+case (run 27). Streams 128 idle symbols or more apart take the two-pass
+rule, which the chain keeps up with from about 100 idle symbols in the
+cycle model.
+
 Testbench
 =========
 
 The derivative runs revision B's testbench with ``+passes=3`` on every run,
 against the three-pass expected outputs of every case
-(``tests/cases/*.p3.llr``). The overrun run keeps revision B's symbol period
+(``tests/cases/*.p3.llr``). The bench patch adds three tests on three-pass
+cases of the case generator: ``reset_capture_accepted`` (below),
+``overwrite_long``, the short streams after which the window of an accepted
+block was overwritten before its F0 at three passes, in the run of the
+two-pass ``overwrite``, and ``follow_edge``, streams 127 and 128 idle
+symbols apart, in the run that plays the workload and the other short
+streams. The overrun run keeps revision B's symbol period
 of 55 ns. At the grade's 48.88 ns and 7.5 ns, block 2's drop deadline (cycle
 10,010) would come before block 0's last inverse transform ends (about
 10,162), so block 2 would be dropped before any burst and the run would

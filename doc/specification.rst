@@ -194,7 +194,7 @@ three cycles of four.
 step                                   cycles (3 mult.)   cycles (2 mult.)
 =====================================  =================  =================
 F0                                     547                799
-soft FFT (F2, F3)                      546                799
+soft FFT (F2, F3)                      546                798
 IFFT (I steps)                         547                799
 engine step with an X sweep running    717                1,051
 X sweep                                539                539
@@ -207,6 +207,10 @@ The X sweep's length holds when its first bank cycle is granted in the cycle
 after ``x_start``, and grows by one cycle for every cycle that the grant comes
 later. A read-out takes one ``llr_clk`` period for every data symbol, plus the
 prefetch and the wait for the ``llr_clk`` phase.
+
+``BUSY_CNT`` also counts the cycle of each engine step's ``done`` pulse, so a
+lone block with no cycle refused counts 3,199 cycles with two multipliers and
+3,286 with three.
 
 Holds
 -----
@@ -223,18 +227,33 @@ soft-symbol tail       The last soft-symbol transform of block k (F3, or F2 with
                        them. F2 of block k+1 waits until that transform has ended, unless
                        block k+1 has zero history. No step waits on a later block for the
                        tail.
-channel ``u_chan``     Block k+1 follows block k without a gap when it has no zero history.
-                       Then X1(k+1) waits for the second-last sweep of k (X2, or X1 with
-                       two passes), and the last sweep of k waits for X1(k+1) or for the
-                       news that block k+1 will not come (the stream ended, it was dropped,
-                       or a capture reset discarded it). After a gap X1(k+1) waits for the
-                       last sweep of block k.
+channel ``u_chan``     Block k+1 follows block k when it has no zero history. With three
+                       passes it also follows when it is the first block of a stream that
+                       starts fewer than 128 idle symbols after the end of the stream whose
+                       last complete block is k. Then X1(k+1) waits for the second-last
+                       sweep of k (X2, or X1 with two passes), X2(k+1) waits for the last
+                       sweep of k, and the last sweep of k waits for X1(k+1) or for the news
+                       that block k+1 will not come (it was dropped, a capture reset or the
+                       end of its stream discarded it, or no stream started close enough).
+                       Otherwise X1(k+1) waits for the last sweep of block k.
 last-pass z            I3(k) (the last I step) waits until the read-out of the block that
                        used the same slot before, k-2, has ended.
 channel after restart  After a chip reset, a datapath soft reset and an MBIST run the
                        sequencer writes ``CHAN_INIT`` into every word of ``u_chan`` before
                        any X sweep.
 =====================  =====================================================================
+
+With three passes the steps from X1 to X3 of one block take about 5,600
+cycles, more than a block period of 4,758, so one-block streams a few symbols
+apart would queue if each block waited for the last sweep of the block before
+it. The symbol capture therefore marks a stream start that comes fewer than
+128 idle symbols after the end of the stream before it, and after a stream
+end the last sweep of the stream's last block waits up to 1,664 core cycles
+(134 symbol periods) for such a start. The order of the sweeps follows the
+stream alone, since a start after fewer than 128 idle symbols arrives well
+within that wait while ``sym_clk`` runs through the gap at 10.762 MHz. With
+two passes the chain fits in a block period, and a block after a gap always
+waits for the last sweep of the block before it.
 
 Slots
 -----
@@ -266,12 +285,19 @@ engine stops issuing while the queue has no room.
 Capture, drops and discards
 ---------------------------
 
-The ring write position is the stream's symbol count modulo 1,024. At the
-start of a stream it moves forward to the next multiple of 128, so every block
-starts at a multiple of 128. The ring write position carries on across
-streams and resets. A block is complete after its 384th symbol, and ready for
-acceptance once 64 more symbols have been written or the stream has ended. At
-most one ready block waits.
+The ring write position moves forward by one for every symbol, modulo 1,024,
+and carries on across streams and resets. At the start of a stream it moves
+forward to the next multiple of 128, so every block starts at a multiple of
+128. A stream end gives back the positions of the block that it cuts short:
+the position returns to that block's first position, or to 64 past it when
+the block's first symbols are the following symbols of a complete block
+before it. Short streams that hold no complete block therefore reuse the same
+positions, and the writer moves past a block by its 384 symbols, up to 64
+following symbols and one rounding to 128. A block is complete after its
+384th symbol, and ready for acceptance once 64 more symbols have been written
+or the stream has ended. At most one ready block waits. When the end of a
+stream makes a block ready while another still waits, the waiting block is
+dropped and counted then.
 
 A block that is ready but not accepted is dropped whole, counted in
 ``DROP_CNT`` and flagged in ``IRQ_STATUS``, when the writer reaches 768 ring
@@ -290,13 +316,27 @@ The ring size and the drop deadline follow from the window. A window spans
 and its first sample is overwritten when the writer reaches 960 positions past
 the block's first symbol (1,024 less 64). Between the block becoming ready
 (448 positions) and the drop deadline (768) lie 320 positions, 3,965 core
-cycles, for a slot to free. Between the deadline and the overwrite lie 192
-positions, 2,379 core cycles, for F0 to read the window. F0 reads the whole
-window in its first stage, as 128 requests of two words. A block accepted
-just before its deadline waits at most one engine step (717 cycles, or 1,051
-with two multipliers) before F0 starts, and the first stage then ends within
-171 cycles (256 with two multipliers) even with a sweep running, so more than
-1,000 of the 2,379 cycles remain.
+cycles, for a slot to free. F0 reads the whole window in its first stage, as
+128 requests of two words. It starts within one engine step of the
+acceptance (717 cycles, or 1,051 with two multipliers, with a sweep running),
+and the first stage then ends within 171 cycles (256 with two multipliers).
+At 10.762 MHz every block is accepted as it becomes ready (section Cycle
+budget). The writer is then at most 448 positions past the block's first
+symbol, and needs at least 385 symbols, 4,770 cycles, to reach the window's
+first sample, so F0 reads the window with more than 3,400 cycles to spare.
+
+A block that waits until just before its drop deadline has 192 positions
+left. In a stream of whole blocks these are 192 symbols, 2,379 cycles at
+10.762 MHz. A stream that ends one symbol after a complete block is rounded
+up by 127 positions at the next start, and then leaves as few as 65 symbols.
+Blocks wait that long only when the symbol rate is above the rate the core
+sustains.
+
+Release 1.0 and revision B, as laid out, do not give positions back at a
+stream end. A run of short streams there moves the writer by up to 128
+positions in two symbol periods, and can reach the window of an accepted
+block before F0 has read it. The 150 MHz grade and the three-multiplier
+derivative give the positions back.
 
 The capture FIFO is sized from the same ring-read burst. Should the ring
 writer be held off for a whole first stage of F0 (171 cycles, 1.28 us), 14
@@ -320,8 +360,8 @@ With three multipliers a block takes six engine steps, 3,280 cycles when
 alone. Each of its three X sweeps takes one engine cycle in four for 539
 cycles, about 135 cycles a sweep, so the engine budget is about 3,685 cycles
 a block, 77.5 % of the block period. With two multipliers a block takes four
-engine steps of 799 cycles, 3,196 cycles, and two sweeps add about 270, so the
-budget is about 3,466 cycles, 72.8 %. Cycles refused by the ring writer and
+engine steps, 3,195 cycles, and two sweeps add about 270, so the budget is
+about 3,465 cycles, 72.8 %. Cycles refused by the ring writer and
 the formatter add a few cycles to each step. The testbench figure
 ``block_cycles``, the engine's busy cycles a block over the sustained
 workload, read through ``BUSY_CNT`` and ``BLOCK_CNT``, must be at most 4,745.
@@ -334,6 +374,18 @@ data symbols this chain takes 5,550 + 547 + 539 + 539 + 547 + 800 + 3,072 =
 11,594 cycles with three multipliers, and 5,550 + 799 + 539 + 539 + 799 +
 800 + 3,072 = 12,098 cycles with two, before the read-out's prefetch and the
 waits for the other slot's steps.
+
+Streams of whole blocks a few symbols apart take the same chain. The first
+block of the next stream is ready at the end of its stream, or 448 symbols
+after its first symbol, so the last block of a stream waits g + 1 symbol
+periods longer for g idle symbols between the streams. With two passes a
+block after a gap instead waits for the last sweep of the block before it,
+and that block's steps from X1 to the last sweep, about 3,500 cycles, fit in
+a block period. With three passes they take about 5,600 cycles, so only a
+stream that starts 128 idle symbols or more after the one before waits for
+the last sweep, and a closer stream's first block follows as in one stream
+(section Holds). The worst case is then a stream of two or more blocks that
+starts 127 idle symbols after the one before.
 
 The cycle model of the reference model (``model/fdeq/schedule.py``) applies
 the rules of this section cycle by cycle to a stream of contiguous blocks
@@ -368,6 +420,37 @@ four while a sweep runs and one cycle in eight on the slot whose ``u_soft``
 the formatter reads. With two multipliers, the chip's build, the worst
 latency of 95,263 ns lies 11.7 us inside the limit of 107,000 ns. The
 testbench measures 95,718 ns at the pins in its workload run.
+
+For streams of whole blocks a few symbols apart, ``python3 model/run_model.py
+streams`` gives the model's worst latency over ten streams of each shape at
+10.762 MHz, with the figure in ns as above. No block is dropped and every
+block is accepted in the cycle in which it becomes ready. The model times
+the SISO step about 106 cycles shorter than the RTL (design review, row 31),
+so its latencies are estimates that lie 1 to 2 us below the testbench's.
+
+==================  ============  ===================  ===================
+streams             idle symbols  NUM_MULT 3, ns       NUM_MULT 2, ns
+==================  ============  ===================  ===================
+one block           1 to 3        86,353 to 86,458     79,033 to 79,101
+two blocks          1             97,288               88,378
+three blocks        2             92,271               94,326
+one block           64            91,738               67,746
+one block           127           96,246               67,746
+two blocks          127           102,216              88,318
+three blocks        127           102,238              94,326
+one block           128           86,616               67,746
+two blocks          128           87,936               88,318
+one block           400           78,396               67,753
+==================  ============  ===================  ===================
+
+The testbench checks every block of every case at 10.762 MHz against the
+limit, the short streams included (cases ``short_streams``, ``short_gaps``,
+``multi_block``, and ``follow_edge`` for three passes with streams 127 and
+128 idle symbols apart). Its figure ``llr_latency_ns`` is the worst block of
+the run, and the run named after the workload also plays the short-stream
+cases. In run 27 the worst blocks came to 95,718 ns in release 1.0 and
+revision B (workload), 89,711 ns in the 150 MHz grade (``sync_mid``) and
+103,721 ns in the three-multiplier derivative (``follow_edge``).
 
 Size and the number of multipliers
 ----------------------------------
@@ -487,7 +570,8 @@ X1 takes these bins as ``Y``, stores them in ``u_spec`` and uses ``S = 0`` and
     GX = sat(rnd(G * K, 10), 16)                      complex
     Z  = sat(S + rnd(GX * E, 13), 16)
 
-``LMS_STEP``, ``NOISE_VAR`` and ``V`` are unsigned. The two results
+``LMS_STEP``, ``NOISE_VAR`` and ``V`` are unsigned, and so is ``LLR_SCALE`` of
+the SISO decoder. The two results
 ``Z_sum`` and ``Z_diff`` of a pair go back to the same
 points as ``q0 = sat(Z_sum + Z_diff, 16)`` and ``q1 = sat(Z_sum - Z_diff, 16)``.
 
