@@ -9,9 +9,13 @@ set cap_margin 20
 
 # test modes
 # the functional repairs after the tree speed up the pad reset's net, which the scan modes' bypass takes
-# straight to the flops: in run 24 removal at the fast corner was -0.056 ns into u_core.u_regs after the
-# tree had left +0.150 ns, so the delay cells before the reset pins are placed against twice the margin
-set removal_margin 0.30
+# straight to the flops: removal at the fast corner was -0.056 ns into u_core.u_regs in run 24, where the
+# tree had left +0.150 ns, and -0.048 ns into u_core.u_bin in run 28, where it had left +0.30 ns, so the
+# delay cells before the reset pins are placed against 0.50 ns
+set removal_margin 0.50
+# the scan inputs' hold into their chain heads lost 0.2 to 0.25 ns from the tree to sign-off in run 28
+# (scan_in[2] at -0.108 ns, fast corner), so they take delay cells against the same margin
+set port_hold_starts {scan_in*}
 
 # timing ECO on the routed database, as the 150 MHz grade's: flops further than the clock reach (um) from
 # their leaf driver whose clock slew at the slow corner is over the limit (ns) get a copy of that driver

@@ -170,6 +170,8 @@ set removal_margin $test_hold_margin
 set removal_delay_cell sg13g2_dlygate4sd3_1
 set removal_rounds 8
 set reset_pins {RESET_B}
+# input ports whose hold paths get the same delay cells before their endpoints, none by default
+set port_hold_starts {}
 
 # capacitance kept in hand by the repairs ahead of routing, for the extracted wires
 set cap_margin 10

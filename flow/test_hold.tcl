@@ -18,12 +18,20 @@ write_slacks $report $timing_corners
 # removal at the pad reset first, on the branches into the flops that it reaches ahead of their
 # clock: delay cells in series before the failing reset pins, eight at most a cell, a round at a time.
 # Left to hold repair, the delay lands on the reset's trunk, where the functional repairs size it down.
+# The hold paths from the ports of port_hold_starts take the same cells against the same margin.
+proc from_hold_port {path} {
+    set start [get_full_name [get_property $path startpoint]]
+    foreach pattern $::port_hold_starts {
+        if {[string match $pattern $start]} { return 1 }
+    }
+    return 0
+}
 set added {}
 for {set round 0} {$round < $removal_rounds} {incr round} {
     set loads {}
     foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $removal_margin] {
         set pin [get_property $path endpoint]
-        if {[get_property $pin lib_pin_name] ni $reset_pins} continue
+        if {[get_property $pin lib_pin_name] ni $reset_pins && !([llength $port_hold_starts] && [from_hold_port $path])} continue
         dict lappend loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
     }
     puts "removal round $round: [llength [concat {*}[dict values $loads]]] reset pins on [dict size $loads] nets"
