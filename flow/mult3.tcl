@@ -16,6 +16,7 @@ set removal_margin 0.50
 # the scan inputs' hold into their chain heads lost 0.2 to 0.25 ns from the tree to sign-off in run 28
 # (scan_in[2] at -0.108 ns, fast corner), so they take delay cells against the same margin
 set port_hold_starts {scan_in*}
+set port_hold_margin 0.50
 
 # timing ECO on the routed database, as the 150 MHz grade's: flops further than the clock reach (um) from
 # their leaf driver whose clock slew at the slow corner is over the limit (ns) get a copy of that driver

@@ -170,8 +170,10 @@ set removal_margin $test_hold_margin
 set removal_delay_cell sg13g2_dlygate4sd3_1
 set removal_rounds 8
 set reset_pins {RESET_B}
-# input ports whose hold paths get the same delay cells before their endpoints, none by default
+# input ports whose hold paths get the same delay cells before their endpoints against a margin of their
+# own, none by default
 set port_hold_starts {}
+set port_hold_margin $removal_margin
 
 # capacitance kept in hand by the repairs ahead of routing, for the extracted wires
 set cap_margin 10

@@ -18,7 +18,7 @@ write_slacks $report $timing_corners
 # removal at the pad reset first, on the branches into the flops that it reaches ahead of their
 # clock: delay cells in series before the failing reset pins, eight at most a cell, a round at a time.
 # Left to hold repair, the delay lands on the reset's trunk, where the functional repairs size it down.
-# The hold paths from the ports of port_hold_starts take the same cells against the same margin.
+# The hold paths from the ports of port_hold_starts take the same cells against port_hold_margin.
 proc from_hold_port {path} {
     set start [get_full_name [get_property $path startpoint]]
     foreach pattern $::port_hold_starts {
@@ -26,12 +26,20 @@ proc from_hold_port {path} {
     }
     return 0
 }
+set search_margin $removal_margin
+if {[llength $port_hold_starts]} { set search_margin [expr {max($removal_margin, $port_hold_margin)}] }
 set added {}
 for {set round 0} {$round < $removal_rounds} {incr round} {
     set loads {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $removal_margin] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $search_margin] {
         set pin [get_property $path endpoint]
-        if {[get_property $pin lib_pin_name] ni $reset_pins && !([llength $port_hold_starts] && [from_hold_port $path])} continue
+        if {[get_property $pin lib_pin_name] in $reset_pins} {
+            if {[get_property $path slack] > $removal_margin} continue
+        } elseif {[llength $port_hold_starts] && [from_hold_port $path]} {
+            if {[get_property $path slack] > $port_hold_margin} continue
+        } else {
+            continue
+        }
         dict lappend loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
     }
     puts "removal round $round: [llength [concat {*}[dict values $loads]]] reset pins on [dict size $loads] nets"
