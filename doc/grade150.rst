@@ -264,12 +264,14 @@ The latency in cycles grows, since the symbols arrive at the same rate and
 a block waits more cycles for the next one, but it shrinks in time. The
 worst with two multipliers is 88,757 ns, 18.2 us inside the limit. The
 testbench measures ``block_cycles`` at 3,315 (limit 5,338) and a latency of
-89,691 ns at the pins in its workload run at 6.666 ns.
+89,691 ns at the pins in its workload run at 6.666 ns, and 89,711 ns in its
+worst block over every case (``sync_mid``, run 27).
 
 Testbench
 =========
 
-The grade runs revision B's testbench unchanged, with ``+period_ns=6.666``.
+The grade runs revision B's testbench unchanged, with ``+period_ns=6.666``,
+the short-stream cases and ``overwrite`` among its tests.
 The overrun run raises the symbol rate past what the core sustains, and a
 core 12.5 % faster keeps up with release 1.0's 55 ns symbol period over that
 run's blocks, so the grade's design file gives it ``+overrun_ns=48.88``, the

@@ -48,7 +48,7 @@ three-multiplier derivative   0xFDE2  7.5 ns    3       ``atyrau_fdeq_mult3``
 
 The planned size is 90,000 cells, the first synthesis with three
 multipliers (90,059 instances, run 1). The derivative's sources synthesize
-flat to 89,597 cells.
+flat to 89,735 cells.
 
 Placed endpoint count
 =====================
@@ -86,16 +86,18 @@ size-units DERIVATIVE=mult3``, ``doc/size_units_mult3.rst``) with release
 ============================  ===========  ==========  ========  ============
 unit                          release 1.0  derivative  change    area change
 ============================  ===========  ==========  ========  ============
-transform engine              21,118       23,051      +1,933    +17,091 um2
-per-bin unit                  35,070       35,103      +33       +758 um2
-SISO decoder                  24,089       24,035      -54       -183 um2
-other units                   7,706        7,711       +5        +403 um2
-flat synthesis                87,247       89,597      +2,350    +21,566 um2
+transform engine              21,118       23,041      +1,923    +16,900 um2
+per-bin unit                  35,070       35,256      +186      +2,091 um2
+SISO decoder                  24,089       23,945      -144      -17 um2
+other units                   7,706        7,922       +216      +2,816 um2
+flat synthesis                87,247       89,735      +2,488    +23,914 um2
 ============================  ===========  ==========  ========  ============
 
-Only the engine grows, by the third twiddle lane and its multiplier. The
-other units differ by a few tens of cells, among them revision B's
-``IRQ_LOW`` in the SPI register file. The start of placement is at 51.9 %,
+The engine grows by the third twiddle lane and its multiplier. The other
+units differ by up to a few hundred cells: the symbol capture by the close
+start and the positions given back, the SPI register file by revision B's
+``IRQ_LOW``, and the rest by the spread of synthesis from one run to the
+next. The start of placement is at 51.9 %,
 against 51.4 % in release 1.0, within the floorplan check's 52 % and one
 point, and the check passes on the derivative's placement (203 items).
 

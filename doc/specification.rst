@@ -332,6 +332,38 @@ up by 127 positions at the next start, and then leaves as few as 65 symbols.
 Blocks wait that long only when the symbol rate is above the rate the core
 sustains.
 
+The highest symbol rate follows from the same margin. A block accepted just
+before its deadline in a stream of whole blocks has 192 symbol periods for
+its F0 to start, within one engine step, and to read the window in its
+first stage, during which the writer also refuses F0 one cycle for every
+two symbols. While these 192 periods cover that time, every block is
+decoded from its own window or dropped whole and counted. The assertion
+``window_kept`` holds each window until the whole F0 has ended, so it needs
+the whole F0 in place of the first stage. The I and Q inputs keep T/2 - 18
+ns of setup and 2 ns of hold at a symbol period T, and the capture flops
+need 4.5 ns of it at the slow corner.
+
+==================================  =========  ==============  ===============  ===========
+design                              ``clk``    own window      ``window_kept``  overrun run
+==================================  =========  ==============  ===============  ===========
+release 1.0, revision B             7.5 ns     51.9 ns         82.7 ns          55 ns
+150 MHz grade                       6.666 ns   46.1 ns         73.5 ns          48.88 ns
+three-multiplier derivative         7.5 ns     45 ns (inputs)  56.5 ns          55 ns
+==================================  =========  ==============  ===============  ===========
+
+The periods are the shortest that meet each condition, from the step table
+(1,051 + 256 cycles with two multipliers, 717 + 171 with three, and 1,051
+or 717 for the whole F0). The derivative's own window would allow 35.5 ns,
+below what its inputs take. At the shortest period of each design the I and
+Q inputs keep 7.9 ns (release 1.0 and revision B), 5.0 ns (grade) and 4.5
+ns (derivative) of setup. Below the rate the core sustains every block is
+accepted as it becomes ready and ``window_kept`` holds at any of these
+rates. Above it a block can wait until its deadline, and the overrun runs
+lie between the two bounds, so there ``window_kept`` can fire on a block
+that is accepted at its deadline while the data it reads are still right.
+In streams that are not whole blocks, the rounding after a short tail
+leaves as few as 65 symbols after the deadline.
+
 Release 1.0 and revision B, as laid out, do not give positions back at a
 stream end. A run of short streams there moves the writer by up to 128
 positions in two symbol periods, and can reach the window of an accepted

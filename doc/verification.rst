@@ -171,6 +171,42 @@ of word 90 reads as 1 on port A, to ``u_bank2`` alone. It passes only when
 check against damaged results, a broken netlist, a crash and a time-out.
 Each run simulates about 37 us of chip time.
 
+Testbench layers
+================
+
+The released testbench in ``tb/`` is not edited. ``bench/tb.patch`` makes
+the bench of every design from it (``make sources-bench``), and revision B's
+and the derivative's bench patches apply on top. The layer adds lists of
+tests in one run, the short-stream tests and the latency check of every
+case:
+
+===================  ==========================================================
+test                 case
+===================  ==========================================================
+``overwrite``        two streams of 390 symbols one idle symbol apart, then
+                     twelve one-symbol streams one idle symbol apart
+``short_streams``    ten one-block streams one idle symbol apart
+``short_gaps``       one-block streams two and three idle symbols apart
+``multi_block``      two-block streams one idle symbol apart and three-block
+                     streams two apart
+``overwrite_long``   the derivative's overwrite: 389 symbols, three idle, 418
+                     symbols, then the twelve one-symbol streams
+``follow_edge``      the derivative's streams 127 and 128 idle symbols apart
+===================  ==========================================================
+
+Every case at 10.762 MHz checks each block's latency against 107,000 ns,
+from the ``sym_clk`` edge that launches its last symbol (the case's
+``.last`` file gives that stimulus line) to the ``llr_clk`` edge that takes
+its last LLR. Each run prints its worst block as ``llr_latency_ns``, and the
+run named after the workload plays the short-stream cases after the
+workload, so ``bench_llr_latency_ns`` is the worst of those. The sign-off
+power window ends with the workload (``FIGURE workload_end_ns``).
+Release 1.0 and revision B fail ``overwrite``, since their masks keep the
+capture that design review row 32 describes. Their sign-off therefore
+carries pending rows for that run in the bench and the netlist
+simulations, and for coverage and mutants, which need every run to pass
+(section Sign-off run of the README).
+
 Surviving mutants
 =================
 
@@ -386,6 +422,10 @@ target                        result
                               in ``build/flow/atyrau_fdeq_mult3``, with its settings
 ``make signoff-mult3``        the derivative's part of ``make signoff``, as the grade's
 ``make picture-congestion``   the placed design's estimated congestion as a picture
+``make sources-bench``        the common testbench, ``tb/`` with ``bench/tb.patch``, in
+                              ``build/flow/bench/src/tb``
+``make grade-sources``        revision B's patched sources and the grade's copy of them
+                              with ``grade150/rtl.patch``
 ``make drc-extra-mult3``      the extra-rule DRC on the derivative's GDS, in
                               ``build/signoff/drc_extra_mult3``
 ``make checklist-mult3``      the derivative's tapeout checklist (``doc-checklist-mult3``

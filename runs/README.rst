@@ -24,10 +24,12 @@ their slack is against that period. Their cell area is taken from the start
 of placement's utilization over the core, less the macros. Rows T1 to T4 are
 trials of the grade in scratch folders or on uncommitted settings.
 
-Runs 24 and later build the three-multiplier derivative at 7.5 ns
-(``DERIVATIVE=mult3``). Their WNS and hold come from the sign-off command's
-slack check on the routed layout, or from the whole sign-off run where the
-row is one.
+Runs 24 to 26 and 28 build the three-multiplier derivative at 7.5 ns
+(``DERIVATIVE=mult3``), and run 29 the grade again at 6.666 ns. Their WNS
+and hold come from the sign-off command's slack check on the routed layout,
+or from the whole sign-off run where the row is one. Run 27 is a bench run
+of every design, and run 30 the function checks of release 1.0 and revision
+B on their released layouts.
 
 .. list-table::
    :header-rows: 1
