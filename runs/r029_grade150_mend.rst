@@ -54,3 +54,11 @@ The latest registers are the read registers of ``u_core.u_bin.u_spec1`` on
 with a clock slew of 0.084 ns, so the ECO's copy of a leaf driver does not
 apply to them. The earliest are on the pad's own branch (2.654 ns). In run
 23 the same skew was 0.293 ns.
+
+A trial of the timing ECO that gave clock leaves more than 0.28 ns late a
+larger buffer counted the clock gates' latches among the registers, so it
+measured every leaf against their early clock pins and upsized 1,528
+leaves. It was dropped, and the grade was built again from the tree with
+commit 1defdba's settings. The one late leaf, ``clkbuf_leaf_354__000667_``,
+had no room for ``sg13g2_buf_8`` within the ECO's reach of 20 um in that
+trial either. The clock skew of the grade stays open.

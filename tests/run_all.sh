@@ -30,9 +30,16 @@ cases_current() {
   mkdir -p "$logs/cases" && python3 tests/cases/gen_cases.py --out "$logs/cases" && diff -r -x gen_cases.py tests/cases "$logs/cases"
 }
 
-# sign-off's function checks: a verdict of FAIL or ERROR exits non-zero
+# sign-off's function checks on the three-multiplier derivative, whose design file must be what its generator
+# writes, with three passes; a verdict of FAIL or ERROR exits non-zero
 signoff_function() {
-  signoff run signoff/atyrau_fdeq.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function
+  make mult3-design-check && make sources-mult3 && \
+    signoff run signoff/atyrau_fdeq_mult3.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function
+}
+
+# release 1.0's bench: every run but the pending overwrite must pass
+signoff_release_bench() {
+  make sources-bench && signoff run signoff/atyrau_fdeq.toml --only lock,design,bench -j 6 --out build/signoff_release_bench
 }
 
 # revision B's patched sources and its bench on them
@@ -44,12 +51,6 @@ signoff_eco1_bench() {
 signoff_150_bench() {
   make grade-design-check && make grade-sources && \
     signoff run signoff/atyrau_fdeq_150.toml --only lock,design,bench -j 8 --out build/signoff_150_bench
-}
-
-# the three-multiplier derivative's design file as its generator writes it, and its bench with three passes
-signoff_mult3_bench() {
-  make mult3-design-check && make sources-mult3 && \
-    signoff run signoff/atyrau_fdeq_mult3.toml --only lock,design,bench -j 6 --out build/signoff_mult3_bench
 }
 
 # the patched sources that several lanes read are made once, before the lanes start
@@ -76,10 +77,10 @@ lane_benches() {
   step unit_infra env WORK="$root/$logs/unit_infra" bash tests/unit/infra/run.sh
   step signoff_eco1_bench signoff_eco1_bench
   step signoff_150_bench signoff_150_bench
-  step signoff_mult3_bench signoff_mult3_bench
+  step signoff_release_bench signoff_release_bench
 }
 steps+=(flow flow_150 flow_mult3 signoff_function model cases unit_fft unit_fft_150 unit_bin unit_siso unit_seqcap unit_infra
-        signoff_eco1_bench signoff_150_bench signoff_mult3_bench report_tests)
+        signoff_eco1_bench signoff_150_bench signoff_release_bench report_tests)
 
 lane_flows &
 lane_derivative &
