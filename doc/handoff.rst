@@ -179,29 +179,28 @@ build was laid out. The datapath row assumed that the worst point stays where
 it is. At the workload's own power the bound put the three-pass drop at
 1.04 % on VDD against 1.6 %.
 
-The three-multiplier derivative (derivative specification) is the first
-build that runs the sustained three-pass workload, and its sign-off run
-(run 26) gives the first analysed figure against the limit as the
-requirements state it. The power check found 77.89 mW for the bench's
-workload run at three passes (``test=workload,passes=3``, 380.1 us,
-``func`` mode, typical corner), 4.01 mW of it in the pads, and the static
-drop check on that power read:
+The three-multiplier derivative (derivative specification) is the build
+that runs the sustained three-pass workload, and its sign-off run (run 28)
+gives the analysed figure against the limit as the requirements state it.
+The power check found 76.97 mW over the workload of the bench's run at three
+passes (the first 380.1 us of the run, ``func`` mode, typical corner), 4.01
+mW of it in the pads, and the static drop check on that power read:
 
 ======  ==========  ===============  ===========================================  ==========
 rail    worst drop  share of 1.2 V   worst point                                  limit
 ======  ==========  ===============  ===========================================  ==========
-VDD     9.28 mV     0.77 %           ``_138343_`` at (1,419.25, 1,402.04)          1.6 %
-VSS     9.08 mV     0.76 %           ``_093514_`` at (1,562.96, 1,383.81)          1.6 %
+VDD     9.21 mV     0.77 %           ``_130639_`` at (1,563.95, 1,259.07)          1.6 %
+VSS     8.92 mV     0.74 %           ``clkbuf_2_1_0__000663_`` at (1,562.16,       1.6 %
+                                     1,255.35)
 ======  ==========  ===============  ===========================================  ==========
 
-That is 0.97 % on VDD at 1.25 times the workload's power, against 2 %. The
+That is 0.96 % on VDD at 1.25 times the workload's power, against 2 %. The
 analysed drop lies 0.27 points below the bound's 1.04 % and 0.23 points
 below the datapath estimate's 1.00 %, because the three-pass workload drew
-1.16 times release 1.0's power (77.9 against 67.3 mW), not 1.44 to 1.5
-times. A block arrives at the same rate, the engine's clock branch runs only
-6 % more cycles, and the clock power grew from 13.6 to 14.5 mW, so a large
-part of the power does not scale with the passes. The worst points are logic
-cells near the die's centre, where run 9's were clock buffers further east.
+1.14 times release 1.0's power (77.0 against 67.3 mW), not 1.44 to 1.5
+times. A block arrives at the same rate and the engine's clock branch runs
+only 6 % more cycles, so a large part of the power does not scale with the
+passes. The worst points lie east of the die's centre.
 These figures rest on the typical corner and a simulation without cell
 delays, so they are estimates too, and the derivative's grid and pads are
 release 1.0's.
@@ -317,37 +316,38 @@ items met.
 Three-multiplier derivative
 ===========================
 
-The three-multiplier derivative is handed off from run 26 in a folder of its
+The three-multiplier derivative is handed off from run 28 in a folder of its
 own (``make handoff-mult3``, ``build/flow/atyrau_fdeq_mult3/handoff``), with
-the views of release 1.0. Its routed layout and GDS are run 25's, which a
-fresh clone rebuilt to the same final DEF and GDS (SHA-256 931bebf2b57a and
-21a9e804a024). Its own checks ran on its netlist and layout in runs 25 and 26
-(``make own-checks-mult3``), the memory test expecting ``ID`` 0xFDE2, and the
-idle power through the derivative's testbench at three passes.
+the views of release 1.0. Its routed layout carries the capture mend and
+the close start of three passes, with final DEF and GDS SHA-256
+9d1cc46da520 and cff3c2037b2c. Its own checks ran on its netlist and layout
+in run 28 (``make own-checks-mult3``), the memory test expecting ``ID``
+0xFDE2, and the idle power through the derivative's testbench at three
+passes.
 
 =============================  ==================================================================
-report                         three-multiplier derivative (runs 25 and 26)
+report                         three-multiplier derivative (run 28)
 =============================  ==================================================================
 memory test                    11 of 11 macros pass, 2,827.7 cycles (21.21 us),
                                ``MBIST_STATUS`` 0x0002
 memory test, fault run         ``u_bank2`` alone fails, ``MBIST_FAIL`` 0x0010
-idle power (standard cells)    4.354 mW against 70.558 mW under the three-pass load, 6.2 %
+idle power (standard cells)    4.278 mW against 69.236 mW under the three-pass load, 6.2 %
                                (limit 15 %)
-scan chains                    2,811, 2,811, 2,810, 2,811
+scan chains                    2,817, 2,817, 2,817, 2,817
 spare cells                    1,134 in 81 groups, none used
-decap                          146,082 decap cells, no free run of 4 sites without one
-clock trees, slow corner       ``clk`` insertion 2.450 to 2.813 ns, 0.363 ns over the domain
-                               (limit 0.70 ns), 0.355 ns in the worst branch
-static IR drop                 9.28 mV (0.77 %) on VDD, 9.08 mV (0.76 %) on VSS, at the
+decap                          147,230 decap cells, no free run of 4 sites without one
+clock trees, slow corner       ``clk`` insertion 2.296 to 2.636 ns, 0.340 ns over the domain
+                               (limit 0.70 ns), 0.296 ns in the worst branch
+static IR drop                 9.21 mV (0.77 %) on VDD, 8.92 mV (0.74 %) on VSS, at the
                                three-pass workload's power (section Three passes)
-power under the workload       77.89 mW at three passes
+power under the workload       76.97 mW at three passes
 =============================  ==================================================================
 
 The power figures are estimates at the typical corner. With the metal fill
-in the timing setup is +0.230 ns at the slow corner and hold +0.107 ns at
-the fast corner (run 26, ``make fill-timing`` with the derivative's
-settings). The kit's extra DRC rules found no violation of their 863 rules
-on the derivative's final GDS (run 25, ``make drc-extra-mult3``), and its
-tapeout checklist (``make doc-checklist-mult3``, run 26) has 10 items met:
+in the timing setup is +0.192 ns at the slow corner and hold +0.092 ns at
+the fast corner (run 28, ``make fill-timing`` with the derivative's
+settings). The kit's extra DRC rules have not run on this GDS. Its tapeout
+checklist (``make doc-checklist-mult3``, run 28) has 9 items met and the
+extra rules not yet run:
 
 .. include:: checklist_mult3.rst

@@ -167,26 +167,33 @@ and before its first transform (case summary: accepted in symbol cycle
 the test runs in the same run as ``reset_capture``. The case starts its
 middle stream after 400 idle symbols, because the cycle model times the SISO
 step shorter than the RTL and runs ahead of it while blocks queue (design
-review, row 31). In run 26 the bench measured ``block_cycles`` at 3,503
-(limit 4,745) and a latency of 94,057 ns at the pins (limit 107,000 ns).
+review, row 31). In run 28 the bench measured ``block_cycles`` at 3,503
+(limit 4,745), a latency of 94,057 ns at the pins in the workload, and
+103,721 ns in its worst block over every case (limit 107,000 ns).
 
 Layout
 ======
 
 Outline, pad ring, pad slots, macro rows and band heights are release
 1.0's. Run 24's sign-off checks of timing and electrical limits found three
-faults in release 1.0's settings, and the metal fill cost one path 0.32 ns.
-``flow/mult3.tcl`` changes these settings:
+faults in release 1.0's settings, the metal fill cost one path 0.32 ns, and
+run 28's first layout missed the hold of a scan input and the removal of
+the pad reset again. ``flow/mult3.tcl`` changes these settings:
 
 ==============================  ===========  ==========  =================================================
-setting                         release 1.0  derivative  reason (run 24)
+setting                         release 1.0  derivative  reason (runs 24 and 28)
 ==============================  ===========  ==========  =================================================
 capacitance in hand at the      10 %         20 %        three ``sg13g2_buf_1`` drivers of the capture
 repairs ahead of routing                                 macros' write data read 306 to 316 fF against
                                                          300 fF in the sign-off extraction
-removal margin of the delay     0.15 ns      0.30 ns     removal at the fast corner was -0.056 ns from
+removal margin of the delay     0.15 ns      0.50 ns     removal at the fast corner was -0.056 ns from
 cells before the reset pins,                             ``rst_n`` into ``u_core.u_regs`` in the scan
-scan modes                                               modes, where the tree had left +0.150 ns
+scan modes                                               modes, where the tree had left +0.150 ns (run
+                                                         24), and -0.048 ns into ``u_core.u_bin`` where
+                                                         it had left +0.30 ns (run 28)
+delay cells before the chain    none         0.50 ns     hold from ``scan_in[2]`` into the head of chain
+heads of ``scan_in``, test                               2 was -0.108 ns at the fast corner (run 28)
+modes
 ECO setup margin                (no ECO)     0.40 ns     sign-off timed the ``z_out`` paths 0.20 ns below
                                                          the ECO's nominal wires
 setup paths to each endpoint    1            16          the flow ranked another path first into
@@ -204,8 +211,8 @@ Power
 
 The derivative is the first build that runs the sustained three-pass
 workload, for which the requirements set the IR-drop limit. Its sign-off
-run (run 26) found 77.89 mW under that workload and a static drop of 0.77 %
-on VDD and 0.76 % on VSS against 1.6 %, below the hand-off reports' bound
+run (run 28) found 76.97 mW under that workload and a static drop of 0.77 %
+on VDD and 0.74 % on VSS against 1.6 %, below the hand-off reports' bound
 of 1.04 % (section Three passes), so the grid and pads stay release 1.0's.
-The idle power is 4.35 mW, 6.2 % of the power under load. All of these rest
+The idle power is 4.28 mW, 6.2 % of the power under load. All of these rest
 on the typical corner and are estimates.

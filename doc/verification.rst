@@ -218,10 +218,18 @@ for each why it cannot show and what was tried. The reasons are arguments
 backed by those runs, not sign-off proofs. Mutant 97 has a bench run of its
 own (``reset_mbist``), which passes with the mutant in.
 
-In the three-multiplier derivative's sign-off run (run 26) the same six
-survive, and a seventh, mutant 92 (``bin_unit.sv`` line 139, ``starting``
-inverted as the condition that loads ``u_core.u_bin.first``). With it the
-check catches 26 of 30 and 17 of 20, one more proved equivalent. The same
+In the three-multiplier derivative's sign-off run (run 28) the same six
+survive, and two more in control logic: mutant 92 (``bin_unit.sv`` line 139,
+``starting`` inverted as the condition that loads ``u_core.u_bin.first``)
+and mutant 99 (``cap_framing.sv`` line 242, the condition of the count of a
+complete block's following symbols stuck at 1 in the logic of
+``ready_follow_next``). With them the check catches 26 of 30 and 16 of 20,
+one more proved equivalent. Mutant 99 rewrites a ready block's follow flag
+with the complete block's stale one on every symbol while no block is
+complete and the stale count stands at 64. The two flags differ only after
+a drop has cleared the ready block's flag, so it shows only with a drop at a
+stream end and a close start before the block is accepted, which no case of
+the bench holds. No test for it was written, and it stays open. The same
 draw catches mutant 92 in release 1.0, revision B and the grade, in their
 run ``reset_datapath`` at two passes. It is not equivalent. The mutant lets
 ``first`` fall to ``x_first`` during the ``u_chan`` initialization after a

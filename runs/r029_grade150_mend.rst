@@ -1,6 +1,6 @@
-======================================
+=======================================
 Run 29: the 150 MHz grade with its mend
-======================================
+=======================================
 
 Run 29 built the grade's sources with the capture mend (commit e203e3e,
 ``grade150/rtl.patch``: the ring positions given back at a stream end) from
