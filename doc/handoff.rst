@@ -277,41 +277,42 @@ rules of the main deck.
 150 MHz grade
 =============
 
-The 150 MHz grade is handed off from run 23 in a folder of its own (``make
+The 150 MHz grade is handed off from run 29 in a folder of its own (``make
 handoff-150``, ``build/flow/grade150/handoff``), with the views of release
-1.0. Its routed layout is that of runs 20 and 21, and run 22 changed its
-metal fill alone. Its own checks ran on its netlist and layout (``make
-own-checks-150``, runs 20, 21 and 23 with the same figures), the memory test at
-6.666 ns and expecting revision B's ID, and the idle power through revision
-B's testbench at 150 MHz.
+1.0. Its routed layout carries the capture mend, with final DEF and GDS
+SHA-256 2947cd3162fb and 1710a0891c2b. Its own checks ran on its netlist and
+layout (``make own-checks-150``, run 29), the memory test at 6.666 ns and
+expecting revision B's ID, and the idle power through revision B's
+testbench at 150 MHz.
 
 =============================  ==================================================================
-report                         150 MHz grade (runs 20 to 23)
+report                         150 MHz grade (run 29)
 =============================  ==================================================================
 memory test                    11 of 11 macros pass, 2,827.4 cycles (18.85 us),
                                ``MBIST_STATUS`` 0x0002
 memory test, fault run         ``u_bank2`` alone fails, ``MBIST_FAIL`` 0x0010
-idle power (standard cells)    4.876 mW against 61.597 mW under load, 7.9 % (limit 15 %)
+idle power (standard cells)    4.730 mW against 64.163 mW under load, 7.4 % (limit 15 %)
 scan chains                    2,816, 2,815, 2,816, 2,815
 spare cells                    1,134 in 81 groups, none used
-decap                          145,278 decap cells, no free run of 4 sites without one
-clock trees, slow corner       register skew 0.225 ns in the worst branch and 0.293 ns over
-                               ``clk`` (limit 0.30 ns), insertion up to 2.46 ns (limit 3.0 ns);
-                               macro leads 0.48 to 0.64 ns (window 0.3 to 0.7 ns), 0.20 to
-                               0.28 ns at the fast corner (window 0.1 to 0.7 ns)
-static IR drop                 8.69 mV (0.72 %) on the worse rail
-power under the workload       69.58 mW
+decap                          143,836 decap cells, no free run of 4 sites without one
+clock trees, slow corner       register skew 0.298 ns in the worst branch and 0.324 ns over
+                               ``clk``, which fails the limit of 0.30 ns; insertion up to
+                               2.98 ns (limit 3.0 ns); macro leads 0.46 to 0.61 ns (window
+                               0.3 to 0.7 ns), 0.19 to 0.26 ns at the fast corner (window 0.1
+                               to 0.7 ns)
+static IR drop                 8.80 mV (0.73 %) on VDD, 8.38 mV (0.70 %) on VSS
+power under the workload       71.41 mW
 =============================  ==================================================================
 
 The power figures are estimates at the typical corner. The three-pass bound
 of section Three passes (a factor of 1.5 on the analysed power) puts the
-grade's drop at 1.09 % against the limit of 1.6 %. With the metal fill in the
-timing setup is +0.052 ns at the slow corner and hold +0.062 ns at the fast
-corner (runs 22 and 23, ``make fill-timing`` with the grade's settings).
-The kit's extra DRC rules found no violation of their 863 rules on the
-grade's final GDS (run 23, ``make drc-extra-150``), and its tapeout
-checklist is ``doc/checklist_150.rst`` (``make doc-checklist-150``): 10
-items met.
+grade's drop at 1.10 % against the limit of 1.6 %. With the metal fill in the timing setup is +0.103 ns at the slow corner
+and hold +0.094 ns at the fast corner (run 29, ``make fill-timing`` with the
+grade's settings). The kit's
+extra DRC rules have not run on this GDS, and the tapeout checklist
+``doc/checklist_150.rst`` (``make doc-checklist-150``, run 29) has 9 items
+met and the extra rules not yet run. The checklist does not hold the own
+clock check, which fails on the register skew over ``clk``.
 
 Three-multiplier derivative
 ===========================

@@ -389,3 +389,56 @@ B on their released layouts.
      - 0
      - 1.443
      - ``r026_mult3_signoff.rst``
+   * - 27
+     - e203e3e
+     - the bench of every design with the short-stream tests and the
+       latency of every block: release 1.0 and revision B fail
+       ``overwrite``; the grade and the derivative pass every run (worst
+       block 89,711 and 103,721 ns); the derivative without its mends
+       lost a block and reached 164,476 ns
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - ``r027_short_streams_bench.rst``
+   * - 28
+     - e203e3e, a5d7f1a, 1defdba
+     - the derivative with its mends to the GDS: the first layout misses
+       hold from ``scan_in[2]`` (-0.108 ns) and removal (-0.048 ns); with
+       delay cells against 0.50 ns, ``make signoff-mult3``: SIGNOFF PASS
+       atyrau_fdeq_mult3, every own check, view check and fill timing
+       passes
+     - +0.257
+     - 0
+     - +0.038
+     - none; 45 congested gcell edges
+     - 0
+     - 1.443
+     - ``r028_mult3_mends.rst``
+   * - 29
+     - e203e3e, 1defdba
+     - the grade with the capture mend to the GDS: the first layout misses
+       hold from ``scan_in[2]`` (-0.051 ns); with delay cells against 0.40
+       ns, the whole sign-off run; the own clock check fails (skew 0.324
+       ns over ``clk`` against 0.30 ns)
+     - +0.146
+     - 0
+     - +0.027
+     - none; 74 congested gcell edges
+     - 0
+     - 1.470
+     - ``r029_grade150_mend.rst``
+   * - 30
+     - 0efc0aa
+     - function checks of release 1.0 and revision B on their released
+       layouts: SIGNOFF PARTIAL, open on the pending rows of ``overwrite``
+       (bench, netlist simulations, coverage, mutants)
+     - not timed
+     - not timed
+     - not timed
+     - run 23's layouts
+     - not run
+     - 1.496
+     - ``r030_release_b_function.rst``

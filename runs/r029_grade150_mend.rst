@@ -55,6 +55,34 @@ with a clock slew of 0.084 ns, so the ECO's copy of a leaf driver does not
 apply to them. The earliest are on the pad's own branch (2.654 ns). In run
 23 the same skew was 0.293 ns.
 
+The whole sign-off run on this layout (commit 1defdba) passed::
+
+    PASS  slack        84 of 84 items passed, 989 s
+    PASS  mutants      2 of 2 items passed, 2741 s
+    PASS  drc          3 of 3 items passed, 3665 s
+    PASS  lvs          25 of 25 items passed, 3951 s
+    SIGNOFF PASS atyrau_fdeq_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=================================  ===============  ===============
+figure                             run 23           run 29
+=================================  ===============  ===============
+setup, slow, 6.666 ns              +0.074 ns        +0.146 ns
+hold, fast                         +0.064 ns        +0.027 ns
+power under the workload           69.58 mW         71.41 mW
+static IR drop, VDD                0.72 %           0.73 %
+coverage, lines / branches         98.9 / 98.1 %    98.9 / 98.1 %
+mutants, all / control             27 / 18          27 / 18
+rtl check, random compare points   397 of 36,748    397 of 36,748
+``bench_llr_latency_ns``           89,691 ns        89,691 ns
+final GDS                          b24f7d067fdd     1710a0891c2b
+=================================  ===============  ===============
+
+The power now covers the workload alone (``[power] to_ns``), where run 23
+took the whole workload run. The worst block over every case of the bench
+is 89,711 ns (``sync_mid``). The view check passed. Every own check but the
+clock check passed: the memory test and its fault run, scan chains of 2,815
+and 2,816, four states, idle power 7.4 %, spares, decap and floorplan.
+
 A trial of the timing ECO that gave clock leaves more than 0.28 ns late a
 larger buffer counted the clock gates' latches among the registers, so it
 measured every leaf against their early clock pins and upsized 1,528

@@ -17,20 +17,21 @@ atyrau_fdeq,timed_endpoints,101205
 atyrau_fdeq,wire_length_um,6.09667e+06
 atyrau_fdeq_150,bench_block_cycles,3315
 atyrau_fdeq_150,bench_llr_latency_ns,89691
-atyrau_fdeq_150,cell_area_um2,1.64796e+06
+atyrau_fdeq_150,bench_workload_end_ns,364337
+atyrau_fdeq_150,cell_area_um2,1.66513e+06
 atyrau_fdeq_150,core_area_um2,4.60978e+06
 atyrau_fdeq_150,die_area_um2,8.22542e+06
-atyrau_fdeq_150,excepted_endpoints,2314
+atyrau_fdeq_150,excepted_endpoints,2058
 atyrau_fdeq_150,exceptions,18
-atyrau_fdeq_150,hold_slack_ns,0.064076
+atyrau_fdeq_150,hold_slack_ns,0.027278
 atyrau_fdeq_150,max_delays_ns,41.666
 atyrau_fdeq_150,multicycles,15
 atyrau_fdeq_150,period_ns,6.666
-atyrau_fdeq_150,power_mw,69.5826
-atyrau_fdeq_150,setup_slack_ns,0.074118
-atyrau_fdeq_150,synth_cells,91705
+atyrau_fdeq_150,power_mw,71.4059
+atyrau_fdeq_150,setup_slack_ns,0.146071
+atyrau_fdeq_150,synth_cells,91716
 atyrau_fdeq_150,timed_endpoints,101589
-atyrau_fdeq_150,wire_length_um,6.18549e+06
+atyrau_fdeq_150,wire_length_um,6.15653e+06
 atyrau_fdeq_eco1,bench_block_cycles,3315
 atyrau_fdeq_eco1,bench_llr_latency_ns,95718
 atyrau_fdeq_eco1,cell_area_um2,1.5997e+06
