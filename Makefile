@@ -293,7 +293,7 @@ signoff:
 	$(call step_time,own-checks)
 	$(MAKE) own-checks
 	$(call step_time,signoff)
-	$(MAKE) sources-bench
+	$(MAKE) sources-bench sources-release
 	mkdir -p build/signoff
 	signoff run signoff/$(TOP).toml -j $(ROUTE_THREADS) --record --out build/signoff/$(TOP)
 	$(call step_time,check-views)
@@ -313,7 +313,7 @@ signoff:
 .PHONY: signoff-release
 SIGNOFF_RELEASE_NAMES := $(TOP) $(TOP)_eco1 $(TOP)_150 $(TOP)_mult3
 signoff-release:
-	$(MAKE) sources-bench sources-eco1 grade-sources sources-mult3
+	$(MAKE) sources-bench sources-release sources-eco1 grade-sources sources-mult3
 	mkdir -p build/signoff
 	for name in $(SIGNOFF_RELEASE_NAMES); do \
 		echo "step release-$$name starts at $$(date -u +%H:%M:%S)"; \

@@ -1,52 +1,52 @@
 {
  "top": "atyrau_fdeq",
  "files": [
-  "rtl/atyrau_fdeq.sv",
-  "rtl/bin_cmult.sv",
-  "rtl/bin_pipeline.sv",
-  "rtl/bin_recip_rom.sv",
-  "rtl/bin_unit.sv",
-  "rtl/cap_ddr_input.sv",
-  "rtl/cap_fifo.sv",
-  "rtl/cap_framing.sv",
-  "rtl/cap_ring_writer.sv",
-  "rtl/clk_div8.sv",
-  "rtl/clk_gate.sv",
-  "rtl/clk_mux.sv",
-  "rtl/fdeq_core.sv",
-  "rtl/fft_addr_gen.sv",
-  "rtl/fft_butterfly.sv",
-  "rtl/fft_complex_mult.sv",
-  "rtl/fft_engine.sv",
-  "rtl/fft_soft_port.sv",
-  "rtl/fft_tail_store.sv",
-  "rtl/fft_twiddle_mult.sv",
-  "rtl/fft_twiddle_rom.sv",
-  "rtl/llr_formatter.sv",
-  "rtl/mbist.sv",
-  "rtl/mbist_collar.sv",
-  "rtl/pass_sequencer.sv",
-  "rtl/reset_control.sv",
-  "rtl/rst_mux.sv",
-  "rtl/rst_sync.sv",
-  "rtl/siso_acs.sv",
-  "rtl/siso_alpha_store.sv",
-  "rtl/siso_costs.sv",
-  "rtl/siso_decoder.sv",
-  "rtl/siso_llr.sv",
-  "rtl/siso_mapper.sv",
-  "rtl/siso_soft_arbiter.sv",
-  "rtl/siso_span.sv",
-  "rtl/siso_tanh_rom.sv",
-  "rtl/siso_write_fifo.sv",
-  "rtl/siso_z_store.sv",
-  "rtl/spi_regs.sv",
-  "rtl/spi_slave.sv",
-  "rtl/sram_1p256x32.sv",
-  "rtl/sram_1p256x64.sv",
-  "rtl/sram_2p256x32.sv",
-  "rtl/sym_capture.sv",
-  "rtl/sync_2ff.sv"
+  "build/flow/mult2/src/rtl/atyrau_fdeq.sv",
+  "build/flow/mult2/src/rtl/bin_cmult.sv",
+  "build/flow/mult2/src/rtl/bin_pipeline.sv",
+  "build/flow/mult2/src/rtl/bin_recip_rom.sv",
+  "build/flow/mult2/src/rtl/bin_unit.sv",
+  "build/flow/mult2/src/rtl/cap_ddr_input.sv",
+  "build/flow/mult2/src/rtl/cap_fifo.sv",
+  "build/flow/mult2/src/rtl/cap_framing.sv",
+  "build/flow/mult2/src/rtl/cap_ring_writer.sv",
+  "build/flow/mult2/src/rtl/clk_div8.sv",
+  "build/flow/mult2/src/rtl/clk_gate.sv",
+  "build/flow/mult2/src/rtl/clk_mux.sv",
+  "build/flow/mult2/src/rtl/fdeq_core.sv",
+  "build/flow/mult2/src/rtl/fft_addr_gen.sv",
+  "build/flow/mult2/src/rtl/fft_butterfly.sv",
+  "build/flow/mult2/src/rtl/fft_complex_mult.sv",
+  "build/flow/mult2/src/rtl/fft_engine.sv",
+  "build/flow/mult2/src/rtl/fft_soft_port.sv",
+  "build/flow/mult2/src/rtl/fft_tail_store.sv",
+  "build/flow/mult2/src/rtl/fft_twiddle_mult.sv",
+  "build/flow/mult2/src/rtl/fft_twiddle_rom.sv",
+  "build/flow/mult2/src/rtl/llr_formatter.sv",
+  "build/flow/mult2/src/rtl/mbist.sv",
+  "build/flow/mult2/src/rtl/mbist_collar.sv",
+  "build/flow/mult2/src/rtl/pass_sequencer.sv",
+  "build/flow/mult2/src/rtl/reset_control.sv",
+  "build/flow/mult2/src/rtl/rst_mux.sv",
+  "build/flow/mult2/src/rtl/rst_sync.sv",
+  "build/flow/mult2/src/rtl/siso_acs.sv",
+  "build/flow/mult2/src/rtl/siso_alpha_store.sv",
+  "build/flow/mult2/src/rtl/siso_costs.sv",
+  "build/flow/mult2/src/rtl/siso_decoder.sv",
+  "build/flow/mult2/src/rtl/siso_llr.sv",
+  "build/flow/mult2/src/rtl/siso_mapper.sv",
+  "build/flow/mult2/src/rtl/siso_soft_arbiter.sv",
+  "build/flow/mult2/src/rtl/siso_span.sv",
+  "build/flow/mult2/src/rtl/siso_tanh_rom.sv",
+  "build/flow/mult2/src/rtl/siso_write_fifo.sv",
+  "build/flow/mult2/src/rtl/siso_z_store.sv",
+  "build/flow/mult2/src/rtl/spi_regs.sv",
+  "build/flow/mult2/src/rtl/spi_slave.sv",
+  "build/flow/mult2/src/rtl/sram_1p256x32.sv",
+  "build/flow/mult2/src/rtl/sram_1p256x64.sv",
+  "build/flow/mult2/src/rtl/sram_2p256x32.sv",
+  "build/flow/mult2/src/rtl/sym_capture.sv",
+  "build/flow/mult2/src/rtl/sync_2ff.sv"
  ],
  "inc": [],
  "clocks": [

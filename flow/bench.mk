@@ -9,6 +9,6 @@ BENCH_SRC := build/flow/bench/src
 $(BENCH_SRC)/tb.key: FORCE
 	@$(call stamp,$(wildcard tb/*) bench/tb.patch)
 $(BENCH_SRC)/tb.log: $(BENCH_SRC)/tb.key
-	$(call derivative_copy,tb,$(BENCH_SRC)/tb,bench/tb.patch)
+	$(call patched_copy,tb,$(BENCH_SRC)/tb,bench/tb.patch)
 
 sources-bench: $(BENCH_SRC)/tb.log

@@ -1,6 +1,7 @@
 # revision B, a metal-only ECO of release 1.0: CTRL[2] IRQ_LOW and ID 0xFDE1
 #
-#   make sources-eco1        a copy of rtl/ with eco/rtl.patch and of the common bench with eco/tb.patch
+#   make sources-release     a copy of rtl/ with the capture mend of mend/rtl.patch: release 1.0's sources as laid out
+#   make sources-eco1        a copy of those with eco/rtl.patch and of the common bench with eco/tb.patch
 #   make synth-eco1          the patched RTL synthesized with release 1.0's settings, for the equivalence check
 #   make final-eco1 | gds-eco1 | views-eco1 | handoff-eco1     the ECO on the release database, to its hand-off
 #   make eco-gds-test        the mask table against its bad inputs
@@ -15,12 +16,14 @@
 ECO := $(BUILD)/eco1
 ECO_HANDOFF := $(ECO)/handoff
 ECO_SIGNOFF := build/signoff/$(TOP)_eco1
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/src/rtl/%,$(RTL_FILES))
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_TB_PATCH := eco/tb.patch
-# the patched sources in the release build folder, which the grade and the derivative start from
+# the patched sources in the release build folder: release 1.0's, which revision B starts from, and revision B's,
+# which the grade and the derivative start from
+RELEASE_SRC := build/flow/mult2/src
 REVISION_B_SRC := build/flow/mult2/eco1/src
 
-.PHONY: sources-eco1 synth-eco1 final-eco1 gds-eco1 views-eco1 handoff-eco1 own-checks-eco1 check-views-eco1
+.PHONY: sources-release sources-eco1 synth-eco1 final-eco1 gds-eco1 views-eco1 handoff-eco1 own-checks-eco1 check-views-eco1
 .PHONY: fill-timing-eco1 signoff-eco1 eco-gds-test checklist-eco1 doc-checklist-eco1 drc-extra-eco1
 
 eco-gds-test:
@@ -28,31 +31,35 @@ eco-gds-test:
 
 # patched sources
 
-# $(1) the folder, $(2) its patch. Hunks must apply without fuzz, so that a patch made against other
-# sources is refused rather than placed nearby.
+# $(1) the folder copied, $(2) the copy, $(3) its patch. Hunks must apply without fuzz, so that a
+# patch made against other sources is refused rather than placed nearby.
 define patched_copy
-	rm -rf $(ECO)/src/$(1) $(ECO)/src/$(1).partial && mkdir -p $(ECO)/src
-	cp -r $(1) $(ECO)/src/$(1).partial
-	if [ -f $(2) ]; then \
-		patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO)/src/$(1).partial -i $(CURDIR)/$(2) \
-			> $(ECO)/src/$(1).log.partial 2>&1 || { cat $(ECO)/src/$(1).log.partial; exit 1; }; \
-	else \
-		echo "no $(2): $(1)/ copied unpatched" > $(ECO)/src/$(1).log.partial; \
-	fi
-	mv $(ECO)/src/$(1).partial $(ECO)/src/$(1)
-	mv $(ECO)/src/$(1).log.partial $(ECO)/src/$(1).log
-	@cat $(ECO)/src/$(1).log
+	rm -rf $(2) $(2).partial $(2).log && mkdir -p $(dir $(2))
+	cp -r $(1) $(2).partial
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(2).partial -i $(CURDIR)/$(3) \
+		> $(2).log.partial 2>&1 || { cat $(2).log.partial; exit 1; }
+	mv $(2).partial $(2)
+	mv $(2).log.partial $(2).log
+	@cat $(2).log
 endef
 
+# release 1.0: the released RTL with the capture mend, whose synthesis waits for it
+$(RELEASE_SRC)/rtl.key: FORCE
+	@$(call stamp,$(wildcard rtl/*.sv) mend/rtl.patch)
+$(RELEASE_SRC)/rtl.log: $(RELEASE_SRC)/rtl.key
+	$(call patched_copy,rtl,$(RELEASE_SRC)/rtl,mend/rtl.patch)
+sources-release: $(RELEASE_SRC)/rtl.log
+build/flow/mult2/synth.key: | $(RELEASE_SRC)/rtl.log
+
 $(ECO)/rtl.key: FORCE
-	@$(call stamp,$(wildcard rtl/*.sv) eco/rtl.patch)
-$(ECO)/src/rtl.log: $(ECO)/rtl.key
-	$(call patched_copy,rtl,eco/rtl.patch)
+	@$(call stamp,$(wildcard rtl/*.sv) mend/rtl.patch eco/rtl.patch)
+$(ECO)/src/rtl.log: $(ECO)/rtl.key | $(RELEASE_SRC)/rtl.log
+	$(call patched_copy,$(RELEASE_SRC)/rtl,$(ECO)/src/rtl,eco/rtl.patch)
 
 $(ECO)/tb.key: FORCE
 	@$(call stamp,$(wildcard tb/*) bench/tb.patch $(ECO_TB_PATCH))
 $(ECO)/src/tb.log: $(ECO)/tb.key | sources-bench
-	$(call derivative_copy,$(BENCH_SRC)/tb,$(ECO)/src/tb,$(ECO_TB_PATCH))
+	$(call patched_copy,$(BENCH_SRC)/tb,$(ECO)/src/tb,$(ECO_TB_PATCH))
 
 sources-eco1: $(ECO)/src/rtl.log $(ECO)/src/tb.log
 

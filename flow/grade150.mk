@@ -1,7 +1,7 @@
 # the 150 MHz grade, atyrau_fdeq_150: make TARGET GRADE=150 runs a stage of the Makefile on the grade's file
 # list, mode files and layout settings, in build/flow/grade150
 #
-#   make grade-sources                 a copy of revision B's patched sources with grade150/rtl.patch
+#   make grade-sources                 a copy of revision B's patched sources
 #   make grade-design                  grade150/design.json from revision B's, that copy and the grade's own modules
 #   make endpoint-count [GRADE=150]    setup endpoints of the placed design below ENDPOINT_SLACK, by unit and kind
 #   make endpoint-count-test           the endpoint table against made-up lists
@@ -22,17 +22,19 @@ endpoint-count: $(BUILD)/layout/placed.def
 		> $(BUILD)/count/table_$(ENDPOINT_SLACK).txt
 	@cat $(BUILD)/count/table_$(ENDPOINT_SLACK).txt
 
-# the grade's file list names its copy of revision B's patched sources, with the capture mend of
-# grade150/rtl.patch, and revision B's bench
+# the grade's file list names its copy of revision B's patched sources, and revision B's bench
 ifeq ($(GRADE),150)
 $(BUILD)/synth.key: | grade-sources
 endif
 GRADE_SRC := build/flow/grade150/src
 
 $(GRADE_SRC)/rtl.key: FORCE
-	@$(call stamp,$(wildcard rtl/*.sv) eco/rtl.patch grade150/rtl.patch)
+	@$(call stamp,$(wildcard rtl/*.sv) mend/rtl.patch eco/rtl.patch)
 $(GRADE_SRC)/rtl.log: $(GRADE_SRC)/rtl.key | revision-b-sources
-	$(call derivative_copy,$(REVISION_B_SRC)/rtl,$(GRADE_SRC)/rtl,grade150/rtl.patch)
+	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/rtl.partial $@ && mkdir -p $(GRADE_SRC)
+	cp -r $(REVISION_B_SRC)/rtl $(GRADE_SRC)/rtl.partial
+	mv $(GRADE_SRC)/rtl.partial $(GRADE_SRC)/rtl
+	echo "copied from $(REVISION_B_SRC)/rtl" > $@
 
 .PHONY: grade-sources grade-design grade-design-check
 grade-sources:

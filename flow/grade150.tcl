@@ -44,12 +44,6 @@ set macro_root_buffer sg13g2_buf_8
 set clock_leaf_reach 150.0
 set clock_leaf_fanout 8
 
-# test modes
-# the scan inputs' hold into their chain heads lost about 0.2 ns from the tree to sign-off in run 29
-# (scan_in[2] at -0.051 ns, fast corner), so they take delay cells before the heads against 0.40 ns
-set port_hold_starts {scan_in*}
-set port_hold_margin 0.40
-
 # timing ECO on the routed database
 # flops further than the clock reach (um) from their leaf driver whose clock slew at the slow corner is
 # over the limit (ns) get a copy of that driver, where its parent net has fewer loads than the library's

@@ -17,27 +17,15 @@ MULT3_SIGNOFF := build/signoff/$(TOP)_mult3
 revision-b-sources:
 	$(MAKE) --no-print-directory sources-eco1 GRADE= DERIVATIVE=
 
-# $(1) revision B's folder, $(2) the derivative's, $(3) its patch. Hunks must apply without fuzz, so that a
-# patch made against other sources is refused rather than placed nearby.
-define derivative_copy
-	rm -rf $(2) $(2).partial $(2).log && mkdir -p $(dir $(2))
-	cp -r $(1) $(2).partial
-	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(2).partial -i $(CURDIR)/$(3) \
-		> $(2).log.partial 2>&1 || { cat $(2).log.partial; exit 1; }
-	mv $(2).partial $(2)
-	mv $(2).log.partial $(2).log
-	@cat $(2).log
-endef
-
 $(MULT3_SRC)/rtl.key: FORCE
-	@$(call stamp,$(wildcard rtl/*.sv) eco/rtl.patch mult3/rtl.patch)
+	@$(call stamp,$(wildcard rtl/*.sv) mend/rtl.patch eco/rtl.patch mult3/rtl.patch)
 $(MULT3_SRC)/rtl.log: $(MULT3_SRC)/rtl.key | revision-b-sources
-	$(call derivative_copy,$(REVISION_B_SRC)/rtl,$(MULT3_SRC)/rtl,mult3/rtl.patch)
+	$(call patched_copy,$(REVISION_B_SRC)/rtl,$(MULT3_SRC)/rtl,mult3/rtl.patch)
 
 $(MULT3_SRC)/tb.key: FORCE
 	@$(call stamp,$(wildcard tb/*) bench/tb.patch eco/tb.patch mult3/tb.patch)
 $(MULT3_SRC)/tb.log: $(MULT3_SRC)/tb.key | revision-b-sources
-	$(call derivative_copy,$(REVISION_B_SRC)/tb,$(MULT3_SRC)/tb,mult3/tb.patch)
+	$(call patched_copy,$(REVISION_B_SRC)/tb,$(MULT3_SRC)/tb,mult3/tb.patch)
 
 sources-mult3: $(MULT3_SRC)/rtl.log $(MULT3_SRC)/tb.log
 

@@ -170,10 +170,11 @@ set removal_margin $test_hold_margin
 set removal_delay_cell sg13g2_dlygate4sd3_1
 set removal_rounds 8
 set reset_pins {RESET_B}
-# input ports whose hold paths get the same delay cells before their endpoints against a margin of their
-# own, none by default
-set port_hold_starts {}
-set port_hold_margin $removal_margin
+# the scan inputs' hold into their chain heads loses about 0.2 ns from the tree to sign-off (scan_in[2] at
+# -0.051 ns in the grade's run 29 and -0.020 ns in release 1.0's run 31, fast corner), so they take the same
+# delay cells before the heads against a margin of their own
+set port_hold_starts {scan_in*}
+set port_hold_margin 0.40
 
 # capacitance kept in hand by the repairs ahead of routing, for the extracted wires
 set cap_margin 10

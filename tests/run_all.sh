@@ -37,9 +37,9 @@ signoff_function() {
     signoff run signoff/atyrau_fdeq_mult3.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function
 }
 
-# release 1.0's bench: every run but the pending overwrite must pass
+# release 1.0's bench on its sources with the capture mend
 signoff_release_bench() {
-  make sources-bench && signoff run signoff/atyrau_fdeq.toml --only lock,design,bench -j 6 --out build/signoff_release_bench
+  make sources-bench sources-release && signoff run signoff/atyrau_fdeq.toml --only lock,design,bench -j 6 --out build/signoff_release_bench
 }
 
 # revision B's patched sources and its bench on them
@@ -55,7 +55,7 @@ signoff_150_bench() {
 
 # the patched sources that several lanes read are made once, before the lanes start
 steps=(sources)
-step sources make sources-bench sources-eco1 grade-sources sources-mult3
+step sources make sources-bench sources-release sources-eco1 grade-sources sources-mult3
 
 # three lanes side by side: the layout flows of four threads each, and the benches and unit tests
 lane_flows() {
