@@ -87,10 +87,10 @@
    "+test=workload,short_streams,short_gaps,multi_block,follow_edge +passes=3",
    "+test=reset_chip +passes=3",
    "+test=reset_capture,reset_capture_accepted +passes=3",
-   "+test=reset_datapath +passes=3",
+   "+test=reset_datapath,reset_datapath_sweep +passes=3",
    "+test=reset_spi +passes=3",
    "+test=overrun +passes=3",
-   "+test=gap,sync,overwrite,overwrite_long +passes=3",
+   "+test=gap,sync,overwrite,overwrite_long,slot_wait +passes=3",
    "+test=regs +passes=3",
    "+test=mbist +passes=3",
    "+test=reset_mbist +passes=3",

@@ -314,6 +314,11 @@ def cases():
              multipath, TUNED_REGISTERS, seed=26),
         Case('follow_edge', streams(2 * block, 127, 4) + streams(block, 127, 3) + streams(block, 128, 3)
              + [Segment('gap', TRAILING)], multipath, TUNED_REGISTERS, seed=27, passes=(3,)),
+        Case('slot_wait', streams(block, 136, 5) + runs(block) + [Segment('gap', 2000)] + runs(block)
+             + [Segment('gap', TRAILING)], multipath, TUNED_REGISTERS, seed=28, symbol_ns=62.0, passes=(3,)),
+        Case('datapath_sweep', [Segment('run', 1037, sync_offset=300), Segment('gap', 200),
+                                Segment('run', 7 * block + 64, sync_offset=300), Segment('gap', TRAILING)],
+             multipath, TUNED_REGISTERS, [chip.Reset('datapath', 1033, 100)], seed=29, passes=(3,)),
     ]
 
 
