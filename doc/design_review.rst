@@ -361,14 +361,14 @@ chip; "open" means that the finding still needs work or a later stage.
      - A stream end gives back the positions of the block that it cuts
        short, so the writer moves on by one position a symbol and one
        rounding to 128 for each complete block (specification, section
-       Capture, drops and discards). The grade's and the derivative's
-       patched sources carry the change. Release 1.0's and revision B's
-       masks do not.
+       Capture, drops and discards). Every design carries the change
+       (``mend/rtl.patch``, specification, section RTL freeze), and release
+       1.0 and revision B are laid out again with it.
      - bench tests ``overwrite`` (all designs) and ``overwrite_long``
        (derivative) bit for bit against the model, with the RTL's
-       assertion ``window_kept``: pass on the grade and the derivative,
-       fail on release 1.0 and revision B (run 27)
-     - open
+       assertion ``window_kept``: failed on release 1.0 and revision B
+       before the change (run 27), pass on every design (runs 27 and 31)
+     - closed
    * - 33
      - Three passes: one-block streams a few idle symbols apart queued,
        since each block after a gap waited for the last sweep of the block

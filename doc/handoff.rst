@@ -2,14 +2,49 @@
 atyrau-fdeq hand-off reports
 ============================
 
-atyrau_fdeq is handed off from run 9: one call of ``make signoff`` on a
-clean clone of commit 1c6f89e, with the flow from synthesis to the GDS, the
-project's own checks on that layout and the whole sign-off run, which
-passed, as did the release run on the same build. The chip is the two-pass build (``NUM_MULT`` = 2)
-at 133.3 MHz in IHP SG13G2. The reports below complete the sign-off run's
-figures for the memory test, the idle power, the static IR drop and the
-tapeout checklist, and each figure names its run. The integration notes give
-the views and the pins' use.
+atyrau_fdeq is the two-pass build (``NUM_MULT`` = 2) at 133.3 MHz in IHP
+SG13G2. Release 1.0 was handed off from run 9: one call of ``make signoff``
+on a clean clone of commit 1c6f89e, with the flow from synthesis to the GDS,
+the project's own checks on that layout and the whole sign-off run, which
+passed, as did the release run on the same build. The reports below
+complete the sign-off run's figures for the memory test, the idle power,
+the static IR drop and the tapeout checklist, and each figure names its
+run. The integration notes give the views and the pins' use.
+
+Release 1.0 with the capture mend
+=================================
+
+Release 1.0 and revision B at this checkout are laid out again with the
+capture mend (specification, section RTL freeze) and handed off from run
+32, in the same folders and with the same own checks as runs 9 and 10. The
+sections after this one give the released layout's reports, whose methods
+are unchanged.
+
+================================  ===============================  ===============================
+report                            release 1.0 (run 32)             revision B (run 32)
+================================  ===============================  ===============================
+memory test                       11 of 11 macros pass, 2,827.7    11 of 11 macros pass, 2,827.7
+                                  cycles, ``MBIST_STATUS`` 0x0002  cycles, ``MBIST_STATUS`` 0x0002
+memory test, fault run            ``u_bank2`` alone fails,         ``u_bank2`` alone fails,
+                                  ``MBIST_FAIL`` 0x0010            ``MBIST_FAIL`` 0x0010
+idle power (standard cells)       3.931 mW against 59.689 mW,      3.936 mW against 59.694 mW,
+                                  6.6 %                            6.6 %
+scan chains                       2,803, 2,804, 2,803, 2,803       2,803, 2,804, 2,803, 2,804
+spare cells                       1,134 in 81 groups, none used    1,134 in 81 groups, 9 used in
+                                                                   group 67
+decap                             every free site that takes one   every free site that takes one
+clock trees, ``clk`` skew slow    0.26 ns, insertion 2.16 to       0.26 ns, insertion 2.16 to
+                                  2.41 ns                          2.41 ns
+static IR drop, VDD and VSS       8.10 mV (0.68 %), 7.68 mV        8.10 mV (0.68 %), 7.68 mV
+                                  (0.64 %)                         (0.64 %)
+power under the workload          65.83 mW                         65.84 mW
+fill timing, setup slow and hold  +0.079 ns, +0.087 ns             +0.079 ns, +0.087 ns
+fast
+final DEF and GDS                 1599cd729098, 17d2ec2a169b       ba0d14c33338, 0159081f3e71
+================================  ===============================  ===============================
+
+The power figures are estimates at the typical corner. Revision B's spare
+group is 209 um from the register file's registers on this layout.
 
 Memory test
 ===========

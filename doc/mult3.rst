@@ -18,11 +18,10 @@ Sources and build
 The released RTL and testbench are not edited. ``make sources-mult3`` copies
 revision B's patched sources and applies ``mult3/rtl.patch``, and copies
 revision B's testbench and applies ``mult3/tb.patch``. The RTL patch sets
-the default of ``NUM_MULT`` to 3 and the chip identifier to 0xFDE2, gives
-back the ring positions of a block that a stream end cuts short, as the
-150 MHz grade does, and lets the first block of a close stream follow the
-block before it in the ``u_chan`` order (specification, sections Capture,
-drops and discards, and Holds). The bench patch expects the identifier and
+the default of ``NUM_MULT`` to 3 and the chip identifier to 0xFDE2, and
+lets the first block of a close stream follow the block before it in the
+``u_chan`` order (specification, section Holds). The capture mend comes
+with revision B's sources (specification, section RTL freeze). The bench patch expects the identifier and
 adds three tests (section Testbench). ``mult3/design.json`` names these copies
 and gives every bench run ``+passes=3``. ``flow/grade_design.py`` writes it
 (``make mult3-design``). The per-bin unit, the SISO decoder and the

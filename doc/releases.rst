@@ -91,7 +91,11 @@ Released sums
 =============
 
 The final DEF and GDS of each released design, first 12 digits of their
-SHA-256, to which a build from the same checkout must come again:
+SHA-256, to which a build from the tagged checkout must come again. From
+commit 9f2f50e on, release 1.0 and revision B are laid out again with the
+capture mend (specification, section RTL freeze), and from commit 1defdba
+on the grade is, so a build of a later commit comes to other sums (README,
+section Sign-off):
 
 ===========================  ============  ============
 design                       DEF           GDS

@@ -364,12 +364,6 @@ that is accepted at its deadline while the data it reads are still right.
 In streams that are not whole blocks, the rounding after a short tail
 leaves as few as 65 symbols after the deadline.
 
-Release 1.0 and revision B, as laid out, do not give positions back at a
-stream end. A run of short streams there moves the writer by up to 128
-positions in two symbol periods, and can reach the window of an accepted
-block before F0 has read it. The 150 MHz grade and the three-multiplier
-derivative give the positions back.
-
 The capture FIFO is sized from the same ring-read burst. Should the ring
 writer be held off for a whole first stage of F0 (171 cycles, 1.28 us), 14
 symbols would arrive, and the FIFO's read pointer reaches the symbol domain
@@ -1215,6 +1209,13 @@ change that the whole sign-off runs called for. A later change to ``rtl/``
 needs a reason from a sign-off or project report, a review finding or a
 failing test, named in its commit message.
 
+``rtl/`` stays as released. The capture mend (design review, row 32) is a
+patch, ``mend/rtl.patch``, that make applies to a copy of ``rtl/`` in
+``build/flow/mult2/src``. Release 1.0 is synthesized and laid out from that
+copy, and revision B, the 150 MHz grade and the three-multiplier
+derivative start from it. The masks released as 1.0 and 1.1 do not carry
+the mend, and they are rebuilt from the tags ``v1.0`` and ``v1.1``.
+
 Revision B
 ==========
 
@@ -1225,11 +1226,10 @@ status bits XOR ``IRQ_LOW``, and ``IRQ_LOW`` is written with ``CAP_RST`` and
 ``DP_RST`` and reset by ``rst_n`` alone. Nothing else changes at the pins or
 in the registers.
 
-Revision B is made after tapeout as a metal-only change of release 1.0, so
-that the base-layer masks are reused. Release 1.0's RTL, constraints and
-flow scripts stay as they are, and make still rebuilds its database and GDS
-bit for bit. The RTL and testbench changes are patches in ``eco/`` that make
-applies to copies. The patched RTL is synthesized with release 1.0's
+Revision B is made as a metal-only change of release 1.0, so that the
+base-layer masks are reused. The RTL and testbench changes are patches in
+``eco/`` that make applies to copies of release 1.0's sources and
+testbench. The patched RTL is synthesized with release 1.0's
 settings, and that netlist is the reference of revision B's equivalence
 proof. The reference model is unchanged, since it models the datapath and
 not the registers.

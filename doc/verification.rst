@@ -201,11 +201,6 @@ its last LLR. Each run prints its worst block as ``llr_latency_ns``, and the
 run named after the workload plays the short-stream cases after the
 workload, so ``bench_llr_latency_ns`` is the worst of those. The sign-off
 power window ends with the workload (``FIGURE workload_end_ns``).
-Release 1.0 and revision B fail ``overwrite``, since their masks keep the
-capture that design review row 32 describes. Their sign-off therefore
-carries pending rows for that run in the bench and the netlist
-simulations, and for coverage and mutants, which need every run to pass
-(section Sign-off run of the README).
 
 Surviving mutants
 =================
@@ -219,33 +214,32 @@ backed by those runs, not sign-off proofs. Mutant 97 has a bench run of its
 own (``reset_mbist``), which passes with the mutant in.
 
 In the three-multiplier derivative's sign-off run (run 28) the same six
-survive, and two more in control logic: mutant 92 (``bin_unit.sv`` line 139,
-``starting`` inverted as the condition that loads ``u_core.u_bin.first``)
-and mutant 99 (``cap_framing.sv`` line 242, the condition of the count of a
-complete block's following symbols stuck at 1 in the logic of
-``ready_follow_next``). With them the check catches 26 of 30 and 16 of 20,
-one more proved equivalent. Mutant 99 rewrites a ready block's follow flag
-with the complete block's stale one on every symbol while no block is
-complete and the stale count stands at 64. The two flags differ only after
-a drop has cleared the ready block's flag, so it shows only with a drop at a
-stream end and a close start before the block is accepted, which no case of
-the bench holds. No test for it was written, and it stays open. The same
-draw catches mutant 92 in release 1.0, revision B and the grade, in their
-run ``reset_datapath`` at two passes. It is not equivalent. The mutant lets
-``first`` fall to ``x_first`` during the ``u_chan`` initialization after a
-reset, so that sweep makes an LMS update from whatever bin the pair
-registers hold, ``power_mean`` ends away from the square of ``CHAN_INIT``
-(7,944 against 8,192 in one trace) and the next block's first weight scale
-moves by 0.1 to 0.6 %. In the derivative's bench the pair registers hold
-equal points when the resets land, or the case after the reset decodes
-without error at pass 1, so no LLR changes. A scratch test, which lands a
-datapath soft reset 96 us into the workload stream and plays the workload
-case again, passed on the clean RTL and failed on the mutant (up to 65
-LLRs of a burst differ) in both simulators. Over landings from 40 to 130 us
-the clean RTL passed at all 91 and the mutant failed at 34. The
-derivative's bench patch holds only its identifier and its added case, and
-the released bench is locked, so the test is not in the bench, and the
-mutant stays open.
+survived, and two more in control logic: mutant 92 (``bin_unit.sv`` line
+139, ``starting`` inverted as the condition that loads ``u_core.u_bin.first``)
+and mutant 99 (``cap_framing.sv`` line 242, the value of
+``ready_follow_next`` after the stream-end step stuck at 1 under ``if
+(complete_valid && !new_stream)``). Mutant 99 sets a ready block's follow
+flag on every symbol that arrives while no block is complete, and at every
+stream start, so a block that waits for its slot while the next stream
+starts follows the block before it. Mutant 92 lets ``first`` fall to
+``x_first`` during the ``u_chan`` initialization after a reset, so that
+sweep makes an LMS update from whatever bin the pair registers hold, and
+the next block's first weight scale moves by 0.1 to 0.6 %. The same draw
+catches it in release 1.0, revision B and the grade, in their run
+``reset_datapath`` at two passes.
+
+The derivative's bench patch adds a test for each. ``slot_wait`` plays six
+one-block streams 136 idle symbols apart at 62 ns a symbol, so that block 4
+waits for its slot while the next stream starts; mutant 99 changes 118 LLRs
+of its burst and 11 of block 5's, as the model gives for a set flag.
+``reset_datapath_sweep`` lands a datapath soft reset 96 us into the
+workload's stream, during a sweep, and then plays a whole seven-block
+stream; mutant 92 changes 10 to 33 LLRs in each of its first five blocks.
+Both were seen to fail on hand-made copies of the mutants and on run 28's
+mutated netlist, and to pass on the clean RTL. With them the derivative's
+mutant check catches 26 of 30 and 18 of 20, one more proved equivalent (the
+test command's function checks on a fresh clone of commit 2a49e5e), and the
+six of run 8 survive.
 
 Two weaknesses of the bench came up in the same probes. Started from all X
 in the project's simulator, the clean bench fails, because ``spi_miso``
@@ -347,8 +341,7 @@ Make targets
 ``make test`` is the test command that CI runs. It runs the model's tests,
 the unit benches, the sign-off command's lock, design, bench, coverage and
 mutant checks on the three-multiplier derivative, release 1.0's and
-revision B's lock, design and bench checks on their patched benches (their
-overwrite run on its pending row), the flow through placement with its checks and their bad-input
+revision B's lock, design and bench checks on their patched benches, the flow through placement with its checks and their bad-input
 tests, the equivalence check of the placed netlist and the early sign-off
 run, and the bad-input tests of the tapeout checklist, the worst-path tables,
 the fill timing, the size table, the ECO's mask table, the seal-ring check
@@ -433,8 +426,9 @@ target                        result
 ``make picture-congestion``   the placed design's estimated congestion as a picture
 ``make sources-bench``        the common testbench, ``tb/`` with ``bench/tb.patch``, in
                               ``build/flow/bench/src/tb``
+``make sources-release``     ``rtl/`` with ``mend/rtl.patch``, release 1.0's sources, in
+                              ``build/flow/mult2/src/rtl``
 ``make grade-sources``        revision B's patched sources and the grade's copy of them
-                              with ``grade150/rtl.patch``
 ``make drc-extra-mult3``      the extra-rule DRC on the derivative's GDS, in
                               ``build/signoff/drc_extra_mult3``
 ``make checklist-mult3``      the derivative's tapeout checklist (``doc-checklist-mult3``

@@ -12,11 +12,10 @@ every mode; hold at the fast corner). The commit of runs 4 and 5 is the one
 that holds their stage scripts; their RTL is run 3's.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
-design, run 23 for release 1.0, revision B and the grade and run 26 for the
-derivative, as the sign-off command's ``--record`` option writes them
-(``make signoff``). Runs 9, 10, 11, 21 and 23 wrote release 1.0's figures of
-run 8 again, runs 11, 21 and 23 revision B's figures of run 10, and run 23
-the grade's figures of run 21.
+design, as the sign-off command's ``--record`` option writes them (``make
+signoff``): run 32 for release 1.0 and revision B, run 29 for the grade and
+run 28 for the derivative. Runs 9 to 23 wrote release 1.0's and revision
+B's figures of the released layouts.
 Rows B1 and B2 are trials of revision B's ECO in scratch folders.
 
 Runs 12 and later build the 150 MHz grade at 6.666 ns (``GRADE=150``), and
@@ -29,7 +28,9 @@ Runs 24 to 26 and 28 build the three-multiplier derivative at 7.5 ns
 and hold come from the sign-off command's slack check on the routed layout,
 or from the whole sign-off run where the row is one. Run 27 is a bench run
 of every design, and run 30 the function checks of release 1.0 and revision
-B on their released layouts.
+B on their released layouts. Runs 31 and 32 lay out release 1.0 again with
+the capture mend, and run 33 checks the derivative's new bench tests and
+the test command.
 
 .. list-table::
    :header-rows: 1
@@ -442,3 +443,41 @@ B on their released layouts.
      - not run
      - 1.496
      - ``r030_release_b_function.rst``
+   * - 31
+     - 9f2f50e (before its settings)
+     - release 1.0 with the capture mend to the GDS, revision B's ECO on it:
+       sign-off hold misses from ``scan_in[2]`` (-0.020 ns); the grade and
+       the derivative rebuilt with the common port-hold settings to the same
+       DEF and GDS
+     - +0.200
+     - 0
+     - -0.020
+     - not read
+     - 0
+     - 1.494
+     - ``r031_release_mend_layout.rst``
+   * - 32
+     - 9f2f50e
+     - release 1.0 and revision B with the capture mend and delay cells
+       before the scan chain heads: both whole sign-off runs pass
+     - +0.148
+     - 0
+     - +0.064
+     - none; 41 congested gcell edges
+     - 0
+     - 1.494
+     - ``r032_release_b_mend_signoff.rst``
+   * - 33
+     - 2a49e5e
+     - the derivative's bench with ``slot_wait`` and
+       ``reset_datapath_sweep``: bench, coverage, mutants (26 of 30, 18 of
+       20) and netlist simulations pass on run 28's layout; the test
+       command on a fresh clone, 17 passed
+     - not timed
+     - not timed
+     - not timed
+     - run 28's layout
+     - not run
+     - 1.443
+     - ``r033_mult3_mutant_tests.rst``
+
