@@ -14,10 +14,9 @@ Sources and build
 
 The released RTL and testbench are not edited. The grade's own version of
 each engine module that it changes stands in ``rtl/grade150/`` under the
-same module name. ``make grade-sources`` copies revision B's patched sources
-and applies ``grade150/rtl.patch``, which gives back the ring positions of a
-block that a stream end cuts short (specification, section Capture, drops
-and discards). ``grade150/design.json`` names that copy with the engine
+same module name. ``make grade-sources`` copies revision B's patched sources,
+which carry the capture mend (specification, section RTL freeze).
+``grade150/design.json`` names that copy with the engine
 modules in their place, and revision B's testbench. ``flow/grade_design.py`` writes it (``make
 grade-design``). The grade is built by the same make targets as release 1.0
 with ``GRADE=150``, into ``build/flow/grade150``. Its mode files in
@@ -222,7 +221,19 @@ front of the tap where the lead is too long (about 0.13 ns each), whichever
 comes nearest 0.5 ns at the slow corner. A register that clustering hung
 more than 150 um from its leaf driver moves to the nearest leaf of its
 branch with room, since the one such read register in run 19 had a slow
-clock edge there.
+clock edge there. A leaf buffer hung across a macro from its driver moves to
+another child of the same parent on its own side, where that shifts no
+register by more than 0.05 ns. The macros close the vertical layers, so
+its net would run round the macro's end, which the tree's estimate
+underrates: in run 29 one such leaf came 0.13 ns later than estimated and
+set the skew over ``clk`` at 0.324 ns.
+
+The timing ECO on the routed database sizes cells to +0.30 ns at the slow
+corner. Sizing ends at the library's largest cell, so a driver on a late
+path whose edge is slower than 0.5 ns first gets a ``sg13g2_buf_8`` beside
+it, which takes its long wire: four ``sg13g2_and3_2`` above ``u_spec0``
+that drove ``gain_scale`` registers below ``u_bank0``, by wires round both
+macros, left sign-off at -0.020 ns without it (trial T5).
 
 Floorplan
 =========

@@ -9,7 +9,9 @@ from the front-end demodulator on ``sym_clk``, runs its core on ``clk`` at
 the M/H decoder with ``llr_clk``. These notes give what the package, the
 board and the tester need beyond the interface specification, which holds the
 ports, protocols and registers. Layout figures are those of run 9, the
-signed-off layout of release 1.0.
+signed-off layout of release 1.0 as released. Run 32 laid release 1.0 out
+again with the capture mend, and its figures are in the hand-off reports
+(section Release 1.0 with the capture mend).
 
 Pads and supplies
 =================
@@ -439,12 +441,12 @@ items matter:
   section Density fill).
 - The kit's extra DRC rules. The whole sign-off run leaves them out, since
   they take over an hour at this size. A DRC run of its own with the extra
-  rules found no violation of its 863 rules on run 9's GDS (tapeout
-  checklist).
+  rules found no violation of its 863 rules on run 9's GDS. It has not run
+  on run 32's GDS.
 - Fill in the timing. The sign-off extraction reads the routed database,
   which holds no fill. The project's fill timing, with the fill as grounded
   metal, puts setup at +0.104 ns at the slow corner and hold at +0.110 ns at
-  the fast corner (run 9). The fill keeps clear of the nets of the
+  the fast corner (run 9), and at +0.079 ns and +0.087 ns in run 32. The fill keeps clear of the nets of the
   near-critical setup paths.
 - The inside of the kit's macros, pads and bond pads. DRC and LVS take them
   as boxes, and 841 DRC markers where a bond pad meets its pad cell are not

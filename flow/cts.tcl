@@ -331,6 +331,102 @@ proc delay_branches {macros} {
     puts "branch delays: $::branch_delays chains of [llength $::branch_delay_buffers] buffers, [dict size $::macro_roots] macro roots"
 }
 
+# whether every way between two points, in database units, has to climb past a macro from edge to edge:
+# the macros close Metal2 to Metal4, so a clock wire crosses them along x on Metal5 alone, and one that
+# must pass them along y runs round their ends
+proc across_macros {boxes x1 y1 x2 y2} {
+    set low [expr {min($y1, $y2)}]
+    set high [expr {max($y1, $y2)}]
+    set spans {}
+    foreach box $boxes {
+        if {[$box yMin] >= $low && [$box yMax] <= $high} { lappend spans [list [$box xMin] [$box xMax]] }
+    }
+    set covered [expr {min($x1, $x2)}]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span left right
+        if {$left > $covered} break
+        set covered [expr {max($covered, $right)}]
+    }
+    expr {[llength $spans] > 0 && $covered >= max($x1, $x2)}
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+# leaf buffers across a macro from their driver move to the net of another child of the driver's parent,
+# on their own side and under the fanout limit, the one whose other loads they delay least, where that
+# shifts those loads and the leaf's registers by at most the shift at the slow corner
+proc move_leaves_off_macros {fanout limit} {
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+    }
+    estimate_parasitics -placement
+    set moved 0
+    foreach inst [$::block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        set registers [net_loads $output]
+        set leaf [llength $registers]
+        foreach iterm $registers {
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock] || [$load findITerm CLK] eq "NULL"
+                || [$iterm getMTerm] ne [[$load findITerm CLK] getMTerm]} { set leaf 0 }
+        }
+        if {!$leaf} continue
+        set input [$inst findITerm A]
+        set net [$input getNet]
+        set parent [net_driver $net]
+        if {$parent eq "" || [$net isDoNotTouch] || ![string match sg13g2_buf_* [[[$parent getInst] getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        lassign [[$parent getInst] getLocation] parent_x parent_y
+        if {![across_macros $boxes $x $y $parent_x $parent_y]} continue
+        set arrival [clock_pin_arrival [lindex $registers 0] slow]
+        set best ""
+        foreach sibling [net_loads [[[$parent getInst] findITerm A] getNet]] {
+            set other [$sibling getInst]
+            if {$other eq [$parent getInst] || ![string match sg13g2_buf_* [[$other getMaster] getName]]} continue
+            set candidate [[$other findITerm X] getNet]
+            if {$candidate eq "NULL" || [$candidate isDoNotTouch] || [llength [net_loads $candidate]] >= $fanout} continue
+            lassign [$other getLocation] other_x other_y
+            if {[across_macros $boxes $x $y $other_x $other_y]} continue
+            set others {}
+            foreach iterm [net_loads $candidate] { dict set others $iterm [clock_pin_arrival $iterm slow] }
+            $input disconnect
+            $input connect $candidate
+            estimate_parasitics -placement
+            set shift 0.0
+            dict for {iterm before} $others {
+                set shift [expr {max($shift, [clock_pin_arrival $iterm slow] - $before)}]
+            }
+            set change [expr {[clock_pin_arrival [lindex $registers 0] slow] - $arrival}]
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            puts [format "clock leaves: %s on %s, other loads %.3f ns later, registers %+.3f ns" [$inst getName] \
+                [$candidate getName] $shift $change]
+            if {$shift > $limit || abs($change) > $limit} continue
+            if {$best eq "" || $shift < [lindex $best 0]} { set best [list $shift $candidate] }
+        }
+        if {$best eq ""} {
+            puts "clock leaves: [$inst getName] stays across a macro from [[$parent getInst] getName]"
+            continue
+        }
+        $input disconnect
+        $input connect [lindex $best 1]
+        incr moved
+        puts "clock leaves: [$inst getName] from [$net getName] across a macro to [[lindex $best 1] getName]"
+    }
+    estimate_parasitics -placement
+    puts "clock leaves: $moved leaf buffers moved to their side of a macro"
+}
+
 # macro clock pins off their nets, where the settings give the macros a lead
 if {[info exists macro_clock_lead]} {
     set macro_clocks {}
@@ -348,6 +444,11 @@ if {[info exists macro_clock_lead]} {
 # clock tree
 # no buffer distance is given: with one the tree grew to 42 levels and 1 ns more insertion
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size
+
+# leaves across a macro from their driver
+if {[info exists clock_leaf_shift]} {
+    move_leaves_off_macros $clock_leaf_fanout $clock_leaf_shift
+}
 
 # macro clocks
 if {[info exists macro_clock_lead]} {

@@ -74,8 +74,38 @@ foreach net [$block getNets] {
 }
 puts $report "clock sink drivers added: $added"
 
-# setup by cell sizes alone
 global_route -start_incremental
+
+# slow data edges on late paths
+# a driver on a setup path under the margin whose edge at the slow corner is slower than the limit gets a
+# buffer beside it, which takes the long wire off it where no larger size would
+if {[info exists eco_data_slew]} {
+    set slow_nets {}
+    foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 \
+        -slack_max $eco_setup_margin] {
+        foreach pin [[$end path] pins] {
+            if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output" || [$pin net] eq "NULL"} continue
+            set driver [sta::sta_to_db_inst [$pin instance]]
+            set net [sta::sta_to_db_net [$pin net]]
+            set slew [get_property $pin slew_max]
+            if {[[$driver getMaster] isBlock] || [[$driver getMaster] isPad] || [$net getSigType] ne "SIGNAL"
+                || [$net isDoNotTouch] || $slew <= $eco_data_slew} continue
+            dict set slow_nets [get_full_name [$pin net]] \
+                [list [$pin net] $driver [get_full_name [$pin instance]] $slew]
+        }
+    }
+    dict for {name found} $slow_nets {
+        lassign $found net driver driver_name slew
+        lassign [$driver getLocation] x y
+        set buffer [insert_buffer -buffer_cell $eco_data_buffer -net $net -buffer_name eco_data_buffer \
+            -net_name eco_data_net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]]
+        puts $report [format "data net %s, %.2f ns edge from %s, behind %s" $name $slew $driver_name \
+            [get_full_name $buffer]]
+    }
+    puts $report "data net buffers added: [dict size $slow_nets]"
+}
+
+# setup by cell sizes
 repair_timing -setup -setup_margin $eco_setup_margin -sequence size -skip_cell_moves
 
 # cells by row, to find what a changed cell overlaps

@@ -44,6 +44,14 @@ set macro_root_buffer sg13g2_buf_8
 set clock_leaf_reach 150.0
 set clock_leaf_fanout 8
 
+# a leaf buffer across a macro from its driver moves to another child of that driver's parent on its own
+# side, where it delays the other loads there and its own registers by at most the shift (ns). The macros
+# close the vertical layers, so such a net runs round the macro's end, which the estimate underrates: the
+# leaf of seven u_spec1 read registers above u_spec1 hung on a buffer below u_bank1, by a net of 1,504 um
+# for 478 um between its pins, came 0.13 ns later than the tree's estimate and set the skew over clk at
+# 0.324 ns
+set clock_leaf_shift 0.05
+
 # timing ECO on the routed database
 # flops further than the clock reach (um) from their leaf driver whose clock slew at the slow corner is
 # over the limit (ns) get a copy of that driver, where its parent net has fewer loads than the library's
@@ -57,6 +65,13 @@ set eco_clock_slew 0.20
 set eco_clock_fanout 8
 set eco_setup_margin 0.30
 set eco_reach 20.0
+# sizing stops at the library's largest cell, so a driver on a late path whose edge at the slow corner is
+# slower than the limit (ns) first gets a buffer beside it. With the leaf move the repair on global routes
+# left four gain_scale registers below u_bank0 on their sg13g2_and3_2 drivers above u_spec0, by wires round
+# both macros (2,220 um and 0.30 pF to gain_scale[10], edges of 0.83 to 0.95 ns); sizing took back every
+# step, and sign-off timed gain_scale[10] at -0.020 ns
+set eco_data_slew 0.50
+set eco_data_buffer sg13g2_buf_8
 
 # metal fill
 # the fill keeps clear of the nets of the 16 worst setup paths to each endpoint within the fill margin:
