@@ -277,13 +277,10 @@ simulated through revision B's testbench. Both power figures are estimates
 at the typical corner, as for release 1.0.
 
 Revision B's tapeout checklist comes from its own sign-off run and layout
-checks of run 11 (``make checklist-eco1``, copied here by ``make
-doc-checklist-eco1``). The DRC with the kit's extra rules ran later, alone
-on its released GDS, and found no violation of its 863 rules (record of
-run 11). The table below was generated before that run, so its row still
-reads not yet run; ``make doc-checklist-eco1`` gives the row once it is run
-on a build that holds revision B's sign-off run beside that DRC, which was
-not done.
+checks of run 32 (``make checklist-eco1``, copied here by ``make
+doc-checklist-eco1``). The DRC with the kit's extra rules found no
+violation of its 863 rules on the released GDS (record of run 11), and has
+not run on run 32's GDS, so its row reads not yet run.
 
 .. include:: checklist_eco1.rst
 
@@ -297,11 +294,12 @@ floorplan and seal-ring checks, which it runs again on the routed layout and
 its GDS. It first makes sure that the sign-off run judged the same DEF and
 GDS, and it stops on an input that is missing or cannot be read. ``make
 doc-checklist`` copies the table here. The extra DRC rules run apart, and
-their row is filled when ``EXTRA_DRC_DIR`` names that run's folder. The
-table below is run 11's, and its extra-rule row is run 9's DRC alone with
-the extra rules (``make drc-extra``), whose report judged the same GDS, as
-the generator checks by its SHA-256 (``EXTRA_DRC_RUN=9``). ``make
-checklist-test`` shows the generator failing on each of its bad inputs.
+their row is filled when ``EXTRA_DRC_DIR`` names that run's folder, whose
+report must have judged the same GDS, as the generator checks by its
+SHA-256. The table below is run 32's. The extra rules passed on run 9's
+GDS, the released one, and have not run on run 32's, so that row reads not
+yet run. ``make checklist-test`` shows the generator failing on each of its
+bad inputs.
 
 The density figures are each layer's share of the die, which the kit's
 density deck reports with its limits. Its window rules count among the DRC
