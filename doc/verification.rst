@@ -426,7 +426,7 @@ target                        result
 ``make picture-congestion``   the placed design's estimated congestion as a picture
 ``make sources-bench``        the common testbench, ``tb/`` with ``bench/tb.patch``, in
                               ``build/flow/bench/src/tb``
-``make sources-release``     ``rtl/`` with ``mend/rtl.patch``, release 1.0's sources, in
+``make sources-release``      ``rtl/`` with ``mend/rtl.patch``, release 1.0's sources, in
                               ``build/flow/mult2/src/rtl``
 ``make grade-sources``        revision B's patched sources and the grade's copy of them
 ``make drc-extra-mult3``      the extra-rule DRC on the derivative's GDS, in
