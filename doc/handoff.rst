@@ -310,42 +310,40 @@ rules of the main deck.
 150 MHz grade
 =============
 
-The 150 MHz grade is handed off from run 29 in a folder of its own (``make
+The 150 MHz grade is handed off from run 34 in a folder of its own (``make
 handoff-150``, ``build/flow/grade150/handoff``), with the views of release
 1.0. Its routed layout carries the capture mend, with final DEF and GDS
-SHA-256 2947cd3162fb and 1710a0891c2b. Its own checks ran on its netlist and
-layout (``make own-checks-150``, run 29), the memory test at 6.666 ns and
+SHA-256 4b02df9e361e and 44cec028edce. Its own checks ran on its netlist and
+layout (``make own-checks-150``, run 34), the memory test at 6.666 ns and
 expecting revision B's ID, and the idle power through revision B's
 testbench at 150 MHz.
 
 =============================  ==================================================================
-report                         150 MHz grade (run 29)
+report                         150 MHz grade (run 34)
 =============================  ==================================================================
 memory test                    11 of 11 macros pass, 2,827.4 cycles (18.85 us),
                                ``MBIST_STATUS`` 0x0002
 memory test, fault run         ``u_bank2`` alone fails, ``MBIST_FAIL`` 0x0010
-idle power (standard cells)    4.730 mW against 64.163 mW under load, 7.4 % (limit 15 %)
+idle power (standard cells)    4.727 mW against 64.166 mW under load, 7.4 % (limit 15 %)
 scan chains                    2,816, 2,815, 2,816, 2,815
 spare cells                    1,134 in 81 groups, none used
-decap                          143,836 decap cells, no free run of 4 sites without one
-clock trees, slow corner       register skew 0.298 ns in the worst branch and 0.324 ns over
-                               ``clk``, which fails the limit of 0.30 ns; insertion up to
-                               2.98 ns (limit 3.0 ns); macro leads 0.46 to 0.61 ns (window
-                               0.3 to 0.7 ns), 0.19 to 0.26 ns at the fast corner (window 0.1
-                               to 0.7 ns)
-static IR drop                 8.80 mV (0.73 %) on VDD, 8.38 mV (0.70 %) on VSS
+decap                          143,611 decap cells, no free run of 4 sites without one
+clock trees, slow corner       register skew 0.243 ns in the worst branch and 0.279 ns over
+                               ``clk`` (limit 0.30 ns); insertion up to 2.92 ns (limit 3.0
+                               ns); macro leads 0.45 to 0.60 ns (window 0.3 to 0.7 ns), 0.20
+                               to 0.25 ns at the fast corner (window 0.1 to 0.7 ns)
+static IR drop                 8.78 mV (0.73 %) on VDD, 8.35 mV (0.70 %) on VSS
 power under the workload       71.41 mW
 =============================  ==================================================================
 
 The power figures are estimates at the typical corner. The three-pass bound
 of section Three passes (a factor of 1.5 on the analysed power) puts the
-grade's drop at 1.10 % against the limit of 1.6 %. With the metal fill in the timing setup is +0.103 ns at the slow corner
-and hold +0.094 ns at the fast corner (run 29, ``make fill-timing`` with the
-grade's settings). The kit's
-extra DRC rules have not run on this GDS, and the tapeout checklist
-``doc/checklist_150.rst`` (``make doc-checklist-150``, run 29) has 9 items
-met and the extra rules not yet run. The checklist does not hold the own
-clock check, which fails on the register skew over ``clk``.
+grade's drop at 1.10 % against the limit of 1.6 %. With the metal fill in
+the timing setup is +0.176 ns at the slow corner and hold +0.071 ns at the
+fast corner (run 34, ``make fill-timing`` with the grade's settings). The
+kit's extra DRC rules have not run on this GDS, and the tapeout checklist
+``doc/checklist_150.rst`` (``make doc-checklist-150``, run 34) has 9 items
+met and the extra rules not yet run.
 
 Three-multiplier derivative
 ===========================

@@ -13,7 +13,7 @@ that holds their stage scripts; their RTL is run 3's.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 design, as the sign-off command's ``--record`` option writes them (``make
-signoff``): run 32 for release 1.0 and revision B, run 29 for the grade and
+signoff``): run 32 for release 1.0 and revision B, run 34 for the grade and
 run 28 for the derivative. Runs 9 to 23 wrote release 1.0's and revision
 B's figures of the released layouts.
 Rows B1 and B2 are trials of revision B's ECO in scratch folders.
@@ -29,8 +29,9 @@ and hold come from the sign-off command's slack check on the routed layout,
 or from the whole sign-off run where the row is one. Run 27 is a bench run
 of every design, and run 30 the function checks of release 1.0 and revision
 B on their released layouts. Runs 31 and 32 lay out release 1.0 again with
-the capture mend, and run 33 checks the derivative's new bench tests and
-the test command.
+the capture mend, run 33 checks the derivative's new bench tests and the
+test command, and run 34 builds the grade with its clock leaves moved off
+the macros. Trial T5 is run 34's clock step alone, in a scratch copy.
 
 .. list-table::
    :header-rows: 1
@@ -480,4 +481,28 @@ the test command.
      - not run
      - 1.443
      - ``r033_mult3_mutant_tests.rst``
+   * - T5
+     - 9f2f50e with the clock step
+     - the grade with its clock leaf across ``u_bank1`` moved to its own
+       side: the own clock check passes (0.277 ns), sign-off setup misses by
+       0.020 ns to ``gain_scale[10]``, whose driver cannot grow
+     - -0.020
+     - not read
+     - +0.050
+     - not read
+     - not run
+     - 1.470
+     - ``r034_grade150_clock_leaves.rst``
+   * - 34
+     - 5cf9317
+     - the grade with the clock step and buffers beside slow data edges in
+       its timing ECO, to the GDS and ``make signoff-150``'s steps: SIGNOFF
+       PASS atyrau_fdeq_150, every own check passes (``clk`` skew 0.279 ns)
+     - +0.151
+     - 0
+     - +0.049
+     - none; 80 congested gcell edges
+     - 0
+     - 1.470
+     - ``r034_grade150_clock_leaves.rst``
 

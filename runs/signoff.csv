@@ -19,20 +19,20 @@ atyrau_fdeq,wire_length_um,5.78183e+06
 atyrau_fdeq_150,bench_block_cycles,3315
 atyrau_fdeq_150,bench_llr_latency_ns,89691
 atyrau_fdeq_150,bench_workload_end_ns,364337
-atyrau_fdeq_150,cell_area_um2,1.66513e+06
+atyrau_fdeq_150,cell_area_um2,1.66769e+06
 atyrau_fdeq_150,core_area_um2,4.60978e+06
 atyrau_fdeq_150,die_area_um2,8.22542e+06
 atyrau_fdeq_150,excepted_endpoints,2058
 atyrau_fdeq_150,exceptions,18
-atyrau_fdeq_150,hold_slack_ns,0.027278
+atyrau_fdeq_150,hold_slack_ns,0.048815
 atyrau_fdeq_150,max_delays_ns,41.666
 atyrau_fdeq_150,multicycles,15
 atyrau_fdeq_150,period_ns,6.666
-atyrau_fdeq_150,power_mw,71.4059
-atyrau_fdeq_150,setup_slack_ns,0.146071
+atyrau_fdeq_150,power_mw,71.4063
+atyrau_fdeq_150,setup_slack_ns,0.15089
 atyrau_fdeq_150,synth_cells,91716
 atyrau_fdeq_150,timed_endpoints,101589
-atyrau_fdeq_150,wire_length_um,6.15653e+06
+atyrau_fdeq_150,wire_length_um,6.13694e+06
 atyrau_fdeq_eco1,bench_block_cycles,3315
 atyrau_fdeq_eco1,bench_llr_latency_ns,95718
 atyrau_fdeq_eco1,bench_workload_end_ns,373000
