@@ -4,8 +4,9 @@ atyrau-fdeq verification and own checks
 
 atyrau_fdeq is signed off by the ``signoff`` command. The command does not
 measure everything that the project needs, and the project's own checks
-cover the rest. Revision A was signed off in run 9, and each figure below
-names the run that made it.
+cover the rest. Revision A was signed off in run 9 as released, and again
+in run 32 as laid out with the capture mend. Each figure below names the
+run that made it.
 
 Sign-off run
 ============
@@ -21,6 +22,10 @@ afterwards. The routed layout of run 9 is run 8's, and only the fill of the
 GDS differs. Both sign-off runs passed, and their reports are excerpted in
 the record of run 9 ("Run 9: one-call sign-off, fill in the timing,
 release", section Sign-off).
+
+Run 32 ran the same steps, without the release run and the extra rules,
+for release 1.0 laid out again with the capture mend and for revision B's
+ECO on it (commit 9f2f50e), and both whole runs passed (record of run 32).
 
 The whole run writes ``runs/signoff.csv``, so its record item does not
 apply, and the release run then holds its figures to that file. No item is
