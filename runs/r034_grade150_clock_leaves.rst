@@ -94,5 +94,8 @@ Every own check passed: the memory test and its fault run (2,827.4 cycles),
 scan chains of 2,815 and 2,816 flops, four states, idle power, spares,
 decap, floorplan and clocks. The view check passed.
 
+The test command on a fresh clone of commit c3a3ec5, which holds this
+run's documents, ended ``17 passed, 0 failed`` in 17 minutes.
+
 Not run: the DRC with the kit's extra rules on this GDS, and the release
 run.
