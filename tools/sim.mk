@@ -21,3 +21,18 @@ SIM_RUN := $(SIM_TOOL) sim --threads 4 --build-threads 4 -nospecify +define+FUNC
 
 # net activity of one scope, from a time in ps to the end of the run; the checks fill in the braces
 SIM_ACTIVITY := --activity {file} --activity-scope {scope} --activity-from {start}
+
+# RTL runs of the bench for checks/overrun.mk: the kit's own cell models (the RTL instantiates its clock gates,
+# reset muxes and pads), registers from 0 as in the sign-off's two-state bench runs, and a build cache that
+# the runs of one design share
+SIM_RTL_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	-v $(SIM_KIT_CELLS) \
+	-v $(SIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	-v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	-v $(CURDIR)/checks/bondpad_70x70.v
+SIM_RTL_RUN = $(SIM_TOOL) sim --threads 1 --build-threads 2 --x-initial 0 --cache $(SIM_RTL_CACHE) -nospecify \
+	+define+FUNCTIONAL $(SIM_RTL_MODELS)
