@@ -2,8 +2,8 @@
 # of two to four whole blocks, 1 to 200 idle symbols apart, through the RTL at the shortest symbol period that
 # the specification states and at the period of the design's overrun run (checks/overrun_streams.py)
 #
-#   make check-overrun-streams          the four designs, in build/checks/overrun
-#   make check-overrun-streams-tests    the judge against its bad inputs
+#   make check-high-rate          the four designs, in build/checks/overrun
+#   make check-high-rate-tests    the judge against its bad inputs
 
 OVERRUN_WORK := build/checks/overrun
 OVERRUN_ROOT := $(OVERRUN_WORK)/root
@@ -11,7 +11,7 @@ OVERRUN_JOBS ?= 4
 # the simulator's build cache of each design; $(1) is the design's name inside overrun_streams
 SIM_RTL_CACHE = $(CURDIR)/$(OVERRUN_WORK)/$(1)/cache
 
-.PHONY: check-overrun-streams check-overrun-streams-tests
+.PHONY: check-high-rate check-high-rate-tests
 
 $(OVERRUN_ROOT)/cases.key: FORCE
 	@mkdir -p $(OVERRUN_ROOT)
@@ -31,25 +31,25 @@ define overrun_streams
 endef
 
 # every design runs even when one before it fails, and the target fails if any did
-check-overrun-streams: $(OVERRUN_ROOT)/cases.log
+check-high-rate: $(OVERRUN_ROOT)/cases.log
 	$(MAKE) --no-print-directory sources-bench sources-release sources-eco1 grade-sources sources-mult3 GRADE= DERIVATIVE=
 	status=0; \
-	$(MAKE) --no-print-directory overrun-streams-release || status=1; \
-	$(MAKE) --no-print-directory overrun-streams-revision-b || status=1; \
-	$(MAKE) --no-print-directory overrun-streams-grade || status=1; \
-	$(MAKE) --no-print-directory overrun-streams-derivative || status=1; \
+	$(MAKE) --no-print-directory high-rate-release || status=1; \
+	$(MAKE) --no-print-directory high-rate-revision-b || status=1; \
+	$(MAKE) --no-print-directory high-rate-grade || status=1; \
+	$(MAKE) --no-print-directory high-rate-derivative || status=1; \
 	exit $$status
 
-.PHONY: overrun-streams-release overrun-streams-revision-b overrun-streams-grade overrun-streams-derivative
-overrun-streams-release:
+.PHONY: high-rate-release high-rate-revision-b high-rate-grade high-rate-derivative
+high-rate-release:
 	$(call overrun_streams,release,design.json,build/flow/bench/src/tb,51.9 55)
-overrun-streams-revision-b:
+high-rate-revision-b:
 	$(call overrun_streams,revision-b,eco/design.json,build/flow/mult2/eco1/src/tb,51.9)
-overrun-streams-grade:
+high-rate-grade:
 	$(call overrun_streams,grade,grade150/design.json,build/flow/mult2/eco1/src/tb,46.1 48.88)
-overrun-streams-derivative:
+high-rate-derivative:
 	$(call overrun_streams,derivative,mult3/design.json,build/flow/atyrau_fdeq_mult3/src/tb,45 55)
 
-check-overrun-streams-tests:
+check-high-rate-tests:
 	rm -rf $(OVERRUN_WORK)/tests
 	python3 checks/overrun_streams.py test --work $(OVERRUN_WORK)/tests

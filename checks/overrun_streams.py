@@ -165,7 +165,7 @@ def command_run(args):
     cases_dir = args.root / 'tests' / 'cases'
     names = sorted(path.name[:-len('.stim.hex')] for path in cases_dir.glob(CASE_PREFIX + '*.stim.hex'))
     if not names:
-        print('overrun-streams %s: FAIL, no cases in %s' % (args.name, cases_dir))
+        print('high-rate %s: FAIL, no cases in %s' % (args.name, cases_dir))
         return 1
     args.work.mkdir(parents=True, exist_ok=True)
     file_list = (args.work / 'files.f').resolve()
@@ -208,7 +208,7 @@ def command_run(args):
     for period in args.periods:
         if period in drops:
             print('%s at %s ns: %d bursts matched, %d blocks dropped and counted' % (args.name, period, *drops[period]))
-    print('overrun-streams %s: %s, %d of %d runs pass (clk %s ns, %d passes)' % (
+    print('high-rate %s: %s, %d of %d runs pass (clk %s ns, %d passes)' % (
         args.name, 'PASS' if not failed else 'FAIL', len(runs) - failed, len(runs), clock, passes))
     return 1 if failed else 0
 
@@ -259,7 +259,7 @@ def command_test(args):
         right = passed == expected
         failed += not right
         print('%s: %s (%s; %s)' % (label, 'as expected' if right else 'WRONG', 'pass' if passed else 'fail', message))
-    print('overrun-streams tests: %s, %d of %d' % ('PASS' if not failed else 'FAIL', len(trials) - failed, len(trials)))
+    print('high-rate tests: %s, %d of %d' % ('PASS' if not failed else 'FAIL', len(trials) - failed, len(trials)))
     return 1 if failed else 0
 
 

@@ -78,7 +78,7 @@ lane_benches() {
   step signoff_eco1_bench signoff_eco1_bench
   step signoff_150_bench signoff_150_bench
   step signoff_release_bench signoff_release_bench
-  step overrun_streams make check-overrun-streams-tests check-overrun-streams OVERRUN_JOBS=2
+  step overrun_streams make check-high-rate-tests check-high-rate OVERRUN_JOBS=2
 }
 steps+=(flow flow_150 flow_mult3 signoff_function model cases unit_fft unit_fft_150 unit_bin unit_siso unit_seqcap unit_infra
         signoff_eco1_bench signoff_150_bench signoff_release_bench overrun_streams report_tests)
