@@ -396,3 +396,27 @@ chip; "open" means that the finding still needs work or a later stage.
        cases.
      - the bench of every design (run 27)
      - closed
+   * - 35
+     - The capture's assertion ``window_kept`` held each window until F0 had
+       ended, though F0 reads the window in its first stage alone. A block
+       accepted just before its drop deadline needs its window for F0's wait
+       and first stage only, and the assertion's longer hold put its highest
+       symbol rate (shortest periods 82.7 ns with two multipliers, 73.5 ns
+       for the grade) below the rate at which blocks are dropped, so no
+       overrun run could keep to it. In random streams of whole blocks it
+       fired in two of eight runs at 51.9 ns on revision B and in two of
+       eight at the grade's overrun period of 48.88 ns (run 35).
+     - moderate
+     - ``window_kept`` keeps a window from its block's acceptance until F0's
+       128 granted ring reads; ``window_reads_counted`` and
+       ``window_read_whole`` tie the count to F0 (specification, section
+       Capture, drops and discards, which states each design's highest
+       symbol rate). The change is assertions and registers that only they
+       read, in ``mend/rtl.patch``: every design's synthesized netlist is
+       unchanged.
+     - the highest-rate check (``make check-high-rate``), 56 runs at each
+       design's shortest period and overrun period, all passing (run 35);
+       with the earlier assertion it failed on revision B and the grade as
+       above; the new assertion fails the bench test ``overwrite`` on
+       release 1.0's sources without the capture mend (run 35)
+     - closed

@@ -51,7 +51,6 @@ unit              macro read  multiplier  crossbar  control  all  worst, ns
 ================  ==========  ==========  ========  =======  ===  =========
 SISO decoder      23                                         23   +0.200
 transform engine  20          1           1                  22   +0.209
-================  ==========  ==========  ========  =======  ===  =========
 all               43          1           1         0        45   +0.200
 ================  ==========  ==========  ========  =======  ===  =========
 
@@ -286,7 +285,9 @@ the short-stream cases and ``overwrite`` among its tests.
 The overrun run raises the symbol rate past what the core sustains, and a
 core 12.5 % faster keeps up with release 1.0's 55 ns symbol period over that
 run's blocks, so the grade's design file gives it ``+overrun_ns=48.88``, the
-same ratio of symbol period to core period (55 ns x 6.666 / 7.5).
+same ratio of symbol period to core period (55 ns x 6.666 / 7.5). That
+period lies within the grade's highest symbol rate, whose shortest period is
+46.1 ns (specification, section Capture, drops and discards).
 
 Power
 =====

@@ -93,11 +93,19 @@ A block's LLRs leave within 107,000 ns of its last symbol as long as the
 symbol rate stays at 10.762 MHz. This latency runs from the ``sym_clk`` rising
 edge that launches the last symbol's I to the ``llr_clk`` rising edge on which
 the M/H decoder samples the last LLR. At a higher rate, in streams of whole
-blocks and down to a symbol period of 51.9 ns (46.1 ns for the 150 MHz grade
-and 45 ns for the three-multiplier derivative), every block is decoded from
-its own samples or dropped whole and counted (specification, section Capture,
-drops and discards). The timing of I and Q above then holds with T/2 - 18 ns
-of setup at a period T, and the chip needs 4.5 ns of it.
+blocks, every block is decoded from its own samples or dropped whole and
+counted up to the highest symbol rate of the table (specification, section
+Capture, drops and discards, which derives it). The timing of I and Q above
+then holds with T/2 - 18 ns of setup and 2 ns of hold at a period T, and the
+chip needs 4.5 ns of the setup.
+
+==================================  ==============  ==================  =============================
+design                              highest rate    shortest period T   I and Q setup at T (budget)
+==================================  ==============  ==================  =============================
+release 1.0, revision B             19.27 MHz       51.9 ns             7.9 ns (needs 4.5 ns)
+150 MHz grade                       21.69 MHz       46.1 ns             5.0 ns (needs 4.5 ns)
+three-multiplier derivative         22.22 MHz       45 ns               4.5 ns (needs 4.5 ns)
+==================================  ==============  ==================  =============================
 
 LLR output
 ==========

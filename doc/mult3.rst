@@ -153,7 +153,9 @@ of 55 ns. At the grade's 48.88 ns and 7.5 ns, block 2's drop deadline (cycle
 10,010) would come before block 0's last inverse transform ends (about
 10,162), so block 2 would be dropped before any burst and the run would
 fail. At 55 ns block 0's last transform ends near cycle 10,560, before block
-2's deadline at 11,264.
+2's deadline at 11,264. The 55 ns lie within the derivative's highest
+symbol rate, whose shortest period is 45 ns, set by its I and Q inputs
+(specification, section Capture, drops and discards).
 
 With three passes the case ``rate`` no longer puts its capture soft reset on
 an accepted block that waits for its first transform. The reset lands

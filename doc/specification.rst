@@ -337,32 +337,45 @@ before its deadline in a stream of whole blocks has 192 symbol periods for
 its F0 to start, within one engine step, and to read the window in its
 first stage, during which the writer also refuses F0 one cycle for every
 two symbols. While these 192 periods cover that time, every block is
-decoded from its own window or dropped whole and counted. The assertion
-``window_kept`` holds each window until the whole F0 has ended, so it needs
-the whole F0 in place of the first stage. The I and Q inputs keep T/2 - 18
-ns of setup and 2 ns of hold at a symbol period T, and the capture flops
-need 4.5 ns of it at the slow corner.
+decoded from its own window or dropped whole and counted. The capture's
+assertion ``window_kept`` holds each window from its block's acceptance
+until F0 has read it, that is until F0's 128 granted ring reads, and so
+holds at the same rates. Two more assertions bind it to F0:
+``window_reads_counted`` (every granted ring read is one of these 128 of the
+oldest accepted window) and ``window_read_whole`` (F0 ends only after all
+128). The I and Q inputs keep T/2 - 18 ns of setup and 2 ns of hold at a
+symbol period T, and the capture flops need 4.5 ns of it at the slow corner.
 
-==================================  =========  ==============  ===============  ===========
-design                              ``clk``    own window      ``window_kept``  overrun run
-==================================  =========  ==============  ===============  ===========
-release 1.0, revision B             7.5 ns     51.9 ns         82.7 ns          55 ns
-150 MHz grade                       6.666 ns   46.1 ns         73.5 ns          48.88 ns
-three-multiplier derivative         7.5 ns     45 ns (inputs)  56.5 ns          55 ns
-==================================  =========  ==============  ===============  ===========
+==================================  =========  ===========  ========  =========  =======  ========
+design                              ``clk``    F0 wait and  shortest  highest    I and Q  overrun
+                                               first stage  period    rate       setup    run
+==================================  =========  ===========  ========  =========  =======  ========
+release 1.0, revision B             7.5 ns     1,051 + 256  51.9 ns   19.27 MHz  7.9 ns   55 ns
+150 MHz grade                       6.666 ns   1,051 + 256  46.1 ns   21.69 MHz  5.0 ns   48.88 ns
+three-multiplier derivative         7.5 ns     717 + 171    45 ns     22.22 MHz  4.5 ns   55 ns
+==================================  =========  ===========  ========  =========  =======  ========
 
-The periods are the shortest that meet each condition, from the step table
-(1,051 + 256 cycles with two multipliers, 717 + 171 with three, and 1,051
-or 717 for the whole F0). The derivative's own window would allow 35.5 ns,
-below what its inputs take. At the shortest period of each design the I and
-Q inputs keep 7.9 ns (release 1.0 and revision B), 5.0 ns (grade) and 4.5
-ns (derivative) of setup. Below the rate the core sustains every block is
-accepted as it becomes ready and ``window_kept`` holds at any of these
-rates. Above it a block can wait until its deadline, and the overrun runs
-lie between the two bounds, so there ``window_kept`` can fire on a block
-that is accepted at its deadline while the data it reads are still right.
-In streams that are not whole blocks, the rounding after a short tail
-leaves as few as 65 symbols after the deadline.
+The F0 figures are cycles from the step table: an engine step with an X
+sweep running, then F0's first stage with the sweep running. The shortest
+period T meets 192 T >= (wait + first stage + r) x ``clk``, where r, the
+cycles refused by the writer, is one for every two symbols of the first
+stage (20 cycles at these periods; 51.84 ns and 46.07 ns before rounding
+up). The derivative's own window would allow 35.5 ns, below what its inputs
+take, so its inputs set its highest rate. Each overrun run lies between the
+highest rate and the rate the core sustains, so it drops blocks while every
+window is kept. In streams that are not whole blocks, the rounding after a
+short tail leaves as few as 65 symbols after the deadline, and the highest
+rate above does not hold for them.
+
+The highest-rate check (``make check-high-rate``; verification and own
+checks, section Own checks) plays random streams of two to four whole blocks,
+1 to 200 idle symbols apart, through each design's RTL at its shortest period
+and at its overrun run's. In run 35 no assertion failed in its 56 runs, and
+every block came out equal to the model's or was dropped whole and counted.
+The bound is a worst case. On release 1.0's RTL the same streams also passed
+the check at 30, 36, 40 and 44 ns (run 35), periods at which the I and Q
+inputs no longer keep the 4.5 ns of setup that the capture flops need, so no
+rate above the table's is stated.
 
 The capture FIFO is sized from the same ring-read burst. Should the ring
 writer be held off for a whole first stage of F0 (171 cycles, 1.28 us), 14
@@ -1209,9 +1222,12 @@ change that the whole sign-off runs called for. A later change to ``rtl/``
 needs a reason from a sign-off or project report, a review finding or a
 failing test, named in its commit message.
 
-``rtl/`` stays as released. The capture mend (design review, row 32) is a
-patch, ``mend/rtl.patch``, that make applies to a copy of ``rtl/`` in
-``build/flow/mult2/src``. Release 1.0 is synthesized and laid out from that
+``rtl/`` stays as released. The capture mend (design review, row 32) and
+the window check that ends at F0's last ring read (design review, row 35)
+are a patch, ``mend/rtl.patch``, that make applies to a copy of ``rtl/`` in
+``build/flow/mult2/src``. The window check is assertions and the registers
+that only they read, so it leaves every design's synthesized netlist as it
+was. Release 1.0 is synthesized and laid out from that
 copy, and revision B, the 150 MHz grade and the three-multiplier
 derivative start from it. The masks released as 1.0 and 1.1 do not carry
 the mend, and they are rebuilt from the tags ``v1.0`` and ``v1.1``.

@@ -74,7 +74,33 @@ ECO masks                   XOR of every layer of revision B's GDS against relea
 seal ring                   one closed ring on each of its 18 layers within 60 um of  ``check-seal-ring``
                             the die edge, around the core, and the die's boundary
                             on EdgeSeal; the tapeout checklist runs it
+highest symbol rate         random streams of whole blocks through the RTL of each    ``check-high-
+                            design at its shortest symbol period and its overrun      rate``
+                            run's: no assertion fails, every complete block read
+                            out or dropped and counted, every burst equal to the
+                            model's block
 ==========================  ========================================================  ==================
+
+The highest-rate check was added in run 35. It runs eight random cases of
+five streams, each of two to four whole blocks and 1 to 200 idle symbols
+after the one before, in the bench run ``overrun_streams``
+(``checks/overrun_streams_tb.patch`` on a copy of each design's bench): at
+51.9 and 55 ns on release 1.0, 51.9 ns on revision B, 46.1 and 48.88 ns on the
+grade and 45 and 55 ns on the derivative. The bench prints every burst, and
+``checks/overrun_streams.py`` finds for each, in stream order, the block of
+the reference model that it equals, takes the blocks it skips as dropped
+(the model then starts the next block of their stream from zero history) and
+holds their number to ``DROP_CNT``. In run 35 all 56 runs passed: 101 bursts
+matched and 23 blocks dropped at 51.9 ns on release 1.0, 100 and 24 at 46.1
+ns on the grade, 71 and 53 at 45 ns on the derivative. On revision B's
+sources with the earlier ``window_kept``, which held a window until F0 ended,
+two of the eight runs at 51.9 ns failed on that assertion. ``make
+check-high-rate-tests`` holds the judge to ten bad inputs (an LLR
+changed, two bursts swapped, ``DROP_CNT`` one short, a burst missing, a
+failed assertion, an ERROR line, BENCH FAIL, no count line, the complete
+blocks miscounted), each ending as expected. The check does not cover
+streams with short tails, for which the specification states no highest
+rate.
 
 The seal-ring check was added after run 10. It passed on the GDS of both
 revisions of run 11, through their tapeout checklists, and its bad-input
@@ -434,6 +460,9 @@ target                        result
 ``make sources-release``      ``rtl/`` with ``mend/rtl.patch``, release 1.0's sources, in
                               ``build/flow/mult2/src/rtl``
 ``make grade-sources``        revision B's patched sources and the grade's copy of them
+``make check-high-rate``      the highest-rate check of the four designs, in
+                              ``build/checks/overrun`` (``check-high-rate-tests`` holds
+                              its judge to bad inputs)
 ``make drc-extra-mult3``      the extra-rule DRC on the derivative's GDS, in
                               ``build/signoff/drc_extra_mult3``
 ``make checklist-mult3``      the derivative's tapeout checklist (``doc-checklist-mult3``
