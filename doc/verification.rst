@@ -26,6 +26,9 @@ release", section Sign-off).
 Run 32 ran the same steps, without the release run and the extra rules,
 for release 1.0 laid out again with the capture mend and for revision B's
 ECO on it (commit 9f2f50e), and both whole runs passed (record of run 32).
+Run 35 ran ``make signoff`` for all four designs on commit 546d9ea, after the
+window assertions changed and with the same netlists and layouts, and all
+four whole runs passed (record of run 35).
 
 The whole run writes ``runs/signoff.csv``, so its record item does not
 apply, and the release run then holds its figures to that file. No item is

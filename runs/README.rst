@@ -13,8 +13,8 @@ that holds their stage scripts; their RTL is run 3's.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 design, as the sign-off command's ``--record`` option writes them (``make
-signoff``): run 32 for release 1.0 and revision B, run 34 for the grade and
-run 28 for the derivative. Runs 9 to 23 wrote release 1.0's and revision
+signoff``): run 35 for all four designs, whose figures equal those of runs
+32, 34 and 28 on the same layouts. Runs 9 to 23 wrote release 1.0's and revision
 B's figures of the released layouts.
 Rows B1 and B2 are trials of revision B's ECO in scratch folders.
 
@@ -31,7 +31,10 @@ of every design, and run 30 the function checks of release 1.0 and revision
 B on their released layouts. Runs 31 and 32 lay out release 1.0 again with
 the capture mend, run 33 checks the derivative's new bench tests and the
 test command, and run 34 builds the grade with its clock leaves moved off
-the macros. Trial T5 is run 34's clock step alone, in a scratch copy.
+the macros. Trial T5 is run 34's clock step alone, in a scratch copy. Run 35
+changes the window assertions, whose netlists and layouts stay as they were,
+adds the highest-rate check and runs ``make signoff`` for all four designs;
+its row gives release 1.0's figures.
 
 .. list-table::
    :header-rows: 1
@@ -505,4 +508,15 @@ the macros. Trial T5 is run 34's clock step alone, in a scratch copy.
      - 0
      - 1.470
      - ``r034_grade150_clock_leaves.rst``
-
+   * - 35
+     - 546d9ea
+     - the window check to F0's last ring read (same netlists), the
+       highest-rate check, ``make signoff`` for all four designs: SIGNOFF
+       PASS for each
+     - +0.148
+     - 0
+     - +0.064
+     - as run 32 (same layout)
+     - 0
+     - as run 32
+     - ``r035_window_check_highest_rate.rst``
