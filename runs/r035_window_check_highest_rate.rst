@@ -91,8 +91,9 @@ sources (``checks/overrun_streams.py run`` with a design file naming the
 copy):
 
 - Revision B's sources with ``window_kept`` as before, at 51.9 ns: 2 of 8
-  runs failed on it (``[ProcAssertFail] concurrent assertion failed`` at
-  ``cap_framing.sv:439``, exit status 1); the other six passed.
+  runs failed on it (the simulator's assertion failure at
+  ``cap_framing.sv:439``, exit status 1; Tools, section RTL runs
+  of the bench, quotes the message); the other six passed.
 - The grade's sources with ``window_kept`` as before: 3 of 8 runs failed on
   it at 46.1 ns and 2 of 8 at 48.88 ns, the grade's overrun period.
 - Release 1.0's ``rtl/`` without the capture mend and with the new window
