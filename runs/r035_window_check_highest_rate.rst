@@ -156,4 +156,13 @@ The test command on a fresh clone of commit 59bd475, which runs the
 highest-rate check in its bench lane, ended ``18 passed, 0 failed`` in 15.5
 minutes.
 
-Not run: the extra-rule DRC, on any design.
+Extra-rule DRC
+==============
+
+After ``make signoff``, ``make drc-extra`` on release 1.0's GDS
+(17d2ec2a169b), with four threads: PASS, 0 violations of 863 rules, 5,484
+s. Release 1.0's tapeout checklist was made again with it and reads 10 met.
+Revision B's, started beside it, was stopped by hand after 25 minutes when
+the two runs held 41 of the machine's 47 GB; it gave no verdict. The extra
+rules have not run on revision B's, the grade's or the derivative's GDS of
+this checkout.
