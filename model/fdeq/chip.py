@@ -12,8 +12,8 @@ RESTARTS = ('datapath', 'chip', 'mbist')
 
 
 def follow_gap(passes):
-    # idle symbols below which the first block of a stream follows the last block of the stream before it
-    # in the u_chan order (three passes only); 0 for none
+    # symbol periods from the last complete block of a stream within which the next stream's first symbol
+    # must come for its first block to follow that block in the u_chan order (three passes only); 0 for none
     return 128 if passes == 3 else 0
 
 
@@ -201,21 +201,24 @@ def frame(stream, passes=None):
     return blocks
 
 
+def close_start(stream, runs, block, gap):
+    # the stream after the block's own ended with sym_valid falling and starts at most gap symbol periods after
+    # the block's last symbol, the rest of the block's stream included, with no reset between them
+    run = runs[block.run]
+    if gap <= 0 or run.end_cause != 'end' or run.number + 1 == len(runs) or runs[run.number + 1].restart:
+        return False
+    first = int(runs[run.number + 1].symbols[0])
+    if any(reset.start < first and reset.start + reset.length > run.end for reset in stream.resets):
+        return False
+    return first - block.last <= gap
+
+
 def mark_follows(stream, runs, blocks, gap):
-    # the first block of a stream follows the last complete block of the stream before it when that stream
-    # ended with sym_valid falling, fewer than gap idle symbols and no reset lie between them
-    if gap <= 0:
-        return
+    # the first block of a stream follows the last complete block of the stream before it on a close start
     for earlier, later in zip(blocks, blocks[1:]):
         if later.run != earlier.run + 1 or later.symbols[0] != runs[later.run].symbols[0]:
             continue
-        before = runs[earlier.run]
-        if before.end_cause != 'end' or runs[later.run].restart:
-            continue
-        first = int(later.symbols[0])
-        if any(reset.start < first and reset.start + reset.length > before.end for reset in stream.resets):
-            continue
-        if first - before.end < gap:
+        if close_start(stream, runs, earlier, gap):
             later.follows = True
 
 

@@ -28,7 +28,7 @@ SISO_OVERHEAD = 3
 FORMAT_SYMBOL = 8
 FORMAT_LATENCY = 4
 HANDOFF = 1
-# core cycles that the last block of a stream waits for a close start (three passes)
+# core cycles that the last block of a stream waits for a close start at most (three passes)
 FOLLOW_WAIT = 1664
 SWEEP_SLOT = 4
 FORMAT_READ = 8
@@ -204,21 +204,38 @@ class BlockSchedule:
 
     def follower_settled(self, state, now):
         # X_P(k) may run once X1(k+1) has ended or k+1 will not come; with three passes the last block of a
-        # stream waits for a close start, up to FOLLOW_WAIT cycles
+        # stream waits for a close start
         later = self.follower(state)
         if later is None:
-            run = self.runs[state.block.run]
-            news = self.timing.arrival(run.end)
-            if chip.follow_gap(self.passes) and run.end_cause == 'end':
-                news += FOLLOW_WAIT
-                if run.number + 1 < len(self.runs):
-                    news = min(news, self.timing.arrival(int(self.runs[run.number + 1].symbols[0])))
-            return news <= now
+            return self.follow_wait_end(state) <= now
         if later.fate == 'discarded':
             return self.timing.arrival(self.runs[later.block.run].end) <= now
         if later.fate in ('dropped', 'lost'):
             return True
         return later.done('X1', now)
+
+    def follow_wait_end(self, state):
+        # the wait ends at the idle symbol 128 symbol periods after the block's last one, FOLLOW_WAIT cycles
+        # after the stream end or at the next start, whichever comes first; a close stream without a complete
+        # block holds it until that stream ends. Past the stimulus sym_clk is taken as stopped, so only the
+        # cycle count runs there
+        run = self.runs[state.block.run]
+        end = self.timing.arrival(run.end)
+        gap = chip.follow_gap(self.passes)
+        if not gap or run.end_cause != 'end' or run.end - state.block.last >= gap:
+            return end
+        news = end + FOLLOW_WAIT
+        limit = state.block.last + gap
+        if limit < len(self.stream):
+            news = min(news, self.timing.arrival(limit))
+        if run.number + 1 < len(self.runs):
+            after = self.runs[run.number + 1]
+            start = self.timing.arrival(int(after.symbols[0]))
+            if start <= news:
+                news = start
+                if len(after.symbols) < chip.BLOCK and chip.close_start(self.stream, self.runs, state.block, gap):
+                    news = self.timing.arrival(after.end)
+        return news
 
     def step_ready(self, state, step, now):
         index = self.names.index(step)

@@ -145,8 +145,9 @@ class ChannelOrder(unittest.TestCase):
         self.assertTrue(np.array_equal(calls[2][0], calls[0][0]))
 
     def test_gap_waits_for_last_sweep(self):
-        # 128 idle symbols and more: X1 of the next stream's first block reads after the last sweep
-        for gap in (128, 200):
+        # the next stream's first symbol more than 128 symbol periods after the block's last one: X1 of its
+        # first block reads after the last sweep
+        for gap in (64, 128, 200):
             calls = self.sweeps(coded_stream([384 + 64, gap, 384 + 64, 4], scale=40), 3)
             self.assertTrue(np.array_equal(calls[3][0], calls[2][1]))
         # with two passes after any gap
@@ -154,9 +155,9 @@ class ChannelOrder(unittest.TestCase):
         self.assertTrue(np.array_equal(calls[2][0], calls[1][1]))
 
     def test_short_gap_follows(self):
-        # three passes, fewer than 128 idle symbols: X1 of the next stream's first block reads between the
-        # last two sweeps of the block before it, as in one stream
-        for gap in (1, 3, 127):
+        # three passes, the next stream's first symbol at most 128 symbol periods after the block's last one:
+        # X1 of its first block reads between the last two sweeps of the block before it, as in one stream
+        for gap in (1, 3, 63):
             calls = self.sweeps(coded_stream([384 + 64, gap, 384 + 64, 4], scale=40), 3)
             x2_k, x3_k, x1_next, x2_next = calls[1], calls[2], calls[3], calls[4]
             self.assertTrue(np.array_equal(x1_next[0], x2_k[1]), gap)

@@ -1,0 +1,107 @@
+import unittest
+from unittest import mock
+
+import numpy as np
+
+from fdeq import arith, chip, schedule
+
+BLOCK = chip.BLOCK
+LATENCY_LIMIT = 14274
+
+
+def gapped_stream(lengths):
+    # [run, gap, run, ...] of symbols, every symbol zero
+    valid = np.concatenate([np.full(length, index % 2 == 0) for index, length in enumerate(lengths)])
+    zero = np.zeros(len(valid), dtype=np.int64)
+    return chip.Stream(valid, zero.astype(bool), zero, zero)
+
+
+def second_stream_follows(tail, gap, passes=3):
+    blocks = chip.frame(gapped_stream([BLOCK + tail, gap, BLOCK + 64, 8]), passes)
+    return blocks[1].follows
+
+
+class CloseStart(unittest.TestCase):
+    def test_tail_and_gap_at_the_limit(self):
+        # tail symbols after the last complete block, idle symbols, follows
+        for tail, gap, follows in ((64, 63, True), (64, 64, False), (126, 1, True), (127, 1, False),
+                                   (100, 27, True), (100, 28, False), (0, 127, True), (0, 128, False)):
+            with self.subTest(tail=tail, gap=gap):
+                self.assertEqual(second_stream_follows(tail, gap), follows)
+
+    def test_long_tail_never_follows(self):
+        for tail in (127, 200, 383):
+            for gap in (1, 2, 64):
+                with self.subTest(tail=tail, gap=gap):
+                    self.assertFalse(second_stream_follows(tail, gap))
+
+    def test_whole_block_streams(self):
+        for gap in (1, 2, 64, 126, 127, 128, 129, 400):
+            blocks = chip.frame(gapped_stream([2 * BLOCK, gap, BLOCK, gap, BLOCK, 8]), 3)
+            with self.subTest(gap=gap):
+                self.assertEqual([block.follows for block in blocks], [False, True] + [gap < 128] * 2)
+
+    def test_two_passes_never_follow_a_gap(self):
+        for tail, gap in ((0, 1), (64, 63)):
+            self.assertFalse(second_stream_follows(tail, gap, passes=2))
+
+    def test_stream_without_complete_block_between(self):
+        blocks = chip.frame(gapped_stream([BLOCK + 64, 20, 300, 20, BLOCK, 8]), 3)
+        self.assertEqual(len(blocks), 2)
+        self.assertFalse(blocks[1].follows)
+
+    def test_long_tail_sweeps_after_last_sweep(self):
+        # the next stream's first block reads u_chan after the last sweep of the block before it
+        stream = gapped_stream([BLOCK + 383, 1, BLOCK + 64, 4])
+        stream.i = np.resize(np.array([240, -144, 48, 336, -240, -48]), len(stream))
+        calls = []
+        original = arith.x_sweep
+
+        def record(*args):
+            out = original(*args)
+            calls.append((np.array(args[4]), np.array(out[4])))
+            return out
+
+        with mock.patch.object(arith, 'x_sweep', side_effect=record):
+            chip.run(stream, chip.Registers(lms_step=0x2000), 3)
+        self.assertEqual(len(calls), 6)
+        self.assertTrue(np.array_equal(calls[3][0], calls[2][1]))
+        self.assertFalse(np.array_equal(calls[3][0], calls[1][1]))
+
+
+class FollowWait(unittest.TestCase):
+    def test_long_tail_close_start_latency(self):
+        # a block with 383 symbols of its stream after it, one idle symbol, then two blocks
+        run = schedule.simulate(gapped_stream([BLOCK + 383, 1, 2 * BLOCK, 200]), 3)
+        first, second = run.states[0], run.states[1]
+        self.assertEqual(run.fates(), {})
+        self.assertFalse(second.block.follows)
+        self.assertGreaterEqual(second.started['X1'], first.ended['X3'])
+        self.assertLess(run.latency(first), LATENCY_LIMIT)
+
+    def test_close_stream_without_block_holds_last_sweep(self):
+        # the block waits until the close stream ends, as its cut block is discarded only then
+        stream = gapped_stream([BLOCK + 64, 63, 383, 3000])
+        run = schedule.simulate(stream, 3)
+        close_end = run.timing.arrival(run.runs[1].end)
+        self.assertGreaterEqual(run.states[0].started['X3'], close_end)
+        self.assertLess(run.latency(run.states[0]), LATENCY_LIMIT)
+
+    def test_late_stream_without_block_holds_nothing(self):
+        stream = gapped_stream([BLOCK + 64, 64, 383, 3000])
+        run = schedule.simulate(stream, 3)
+        self.assertLess(run.states[0].started['X3'], run.timing.arrival(run.runs[1].end))
+
+    def test_whole_block_streams_unchanged(self):
+        for gap, follows in ((127, True), (128, False)):
+            run = schedule.simulate(schedule.repeated_streams(BLOCK, gap, 3), 3)
+            for earlier, later in zip(run.states, run.states[1:]):
+                self.assertEqual(later.block.follows, follows)
+                if follows:
+                    self.assertGreaterEqual(earlier.started['X3'], later.ended['X1'])
+                else:
+                    self.assertGreaterEqual(later.started['X1'], earlier.ended['X3'])
+
+
+if __name__ == '__main__':
+    unittest.main()
