@@ -94,7 +94,8 @@ def main():
                         help='speed grade: 1.0 is the release at 7.5 ns, 150 the 6.666 ns core with four more '
                              'per-bin stages')
     timing.set_defaults(handler=command_schedule)
-    streams = commands.add_parser('streams', help='latency of short streams of whole blocks, a few symbols apart')
+    streams = commands.add_parser('streams', help='latency of short streams of whole blocks and a tail, a few '
+                                                  'symbols apart')
     streams.add_argument('--passes', type=int, nargs='+', choices=(2, 3), default=[3, 2])
     streams.add_argument('--count', type=int, default=10)
     streams.add_argument('--grade', choices=sorted(schedule.GRADES), default='1.0')

@@ -521,27 +521,30 @@ def report(passes_list=(3, 2), blocks=24, sustained=120, grade=RELEASE):
     return '\n'.join(lines)
 
 
-STREAM_SHAPES = ((1, 1), (1, 2), (1, 3), (2, 1), (3, 2), (1, 64), (1, 127), (2, 127), (3, 127), (1, 128),
-                 (2, 128), (1, 400))
+# blocks a stream, symbols of the stream after its last complete block, idle symbols after the stream
+STREAM_SHAPES = ((1, 0, 1), (1, 0, 2), (1, 0, 3), (2, 0, 1), (3, 0, 2), (1, 0, 64), (1, 0, 127), (2, 0, 127),
+                 (3, 0, 127), (1, 0, 128), (2, 0, 128), (1, 0, 400),
+                 (1, 64, 1), (1, 64, 3), (1, 64, 63), (1, 64, 64), (2, 64, 63), (2, 64, 64), (1, 126, 1),
+                 (1, 127, 1), (1, 200, 1), (1, 200, 3), (1, 383, 1), (1, 383, 3), (2, 383, 1))
 
 
 def stream_report(passes_list=(3, 2), count=10, grade=RELEASE):
-    # short streams of whole blocks at the nominal rate: worst latency and the least margin to the deadline
+    # short streams of whole blocks and a tail at the nominal rate: worst latency and the least margin to the deadline
     margin_ns = 2 * 1000.0 / SYMBOL_MHZ
     rows = []
-    for blocks, gap in STREAM_SHAPES:
-        row = ['%d x %d blocks' % (count, blocks), gap]
+    for blocks, tail, gap in STREAM_SHAPES:
+        row = ['%d x %d blocks' % (count, blocks), tail, gap]
         for passes in passes_list:
-            schedule = simulate(repeated_streams(blocks * chip.BLOCK, gap, count), passes, grade=grade)
+            schedule = simulate(repeated_streams(blocks * chip.BLOCK + tail, gap, count), passes, grade=grade)
             done = [state for state in schedule.states if state.fate == 'ok' and 'OUT' in state.ended]
             worst = max(schedule.latency(state) for state in done)
             late = max(state.accepted - schedule.timing.arrival(state.block.ready) for state in done)
             row += ['%.0f' % (worst * grade.core_ns + margin_ns), late, len(schedule.fates())]
         rows.append(row)
-    header = ['streams', 'idle symbols']
+    header = ['streams', 'tail symbols', 'idle symbols']
     for passes in passes_list:
         header += ['latency ns, %d passes' % passes, 'acceptance wait', 'drops']
-    lines = ['%s, %d streams of whole blocks at %.3f MHz' % (grade.name, count, SYMBOL_MHZ), '']
+    lines = ['%s, %d streams of whole blocks and a tail at %.3f MHz' % (grade.name, count, SYMBOL_MHZ), '']
     return '\n'.join(lines + rst_table(header, rows))
 
 
