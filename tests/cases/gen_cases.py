@@ -270,6 +270,18 @@ def cases():
         return [segment for _ in range(count) for segment in (Segment('run', length), Segment('gap', gap))]
 
     single_symbols = streams(1, 1, 12)
+
+    # streams with a tail after their last complete block, and the next start close to it or not
+    long_tail = runs(2 * block - 1) + [Segment('gap', 1)] + runs(2 * block) + [Segment('gap', 200)]
+    tail_follow = (long_tail
+                   + runs(2 * block - 1) + [Segment('gap', 100)] + runs(block - 1) + [Segment('gap', 200)]
+                   + runs(block + 64) + [Segment('gap', 63)] + runs(block - 1) + [Segment('gap', 200)]
+                   + runs(block + 126) + [Segment('gap', 1)] + runs(block + 127) + [Segment('gap', 1)]
+                   + runs(block + 64) + [Segment('gap', 63)] + runs(block + 64) + [Segment('gap', 64)]
+                   + runs(block) + [Segment('gap', 127)] + runs(block) + [Segment('gap', 200)])
+    # a datapath soft reset 900 symbols into a stream, then the long tail again
+    tail_follow_reset = sum(segment.length for segment in tail_follow) + 900
+    tail_follow = tail_follow + runs(1000) + [Segment('gap', 200)] + long_tail[:-1] + [Segment('gap', TRAILING)]
     return [
         Case('workload', [Segment('run', 7 * block + 64, sync_offset=300), Segment('gap', TRAILING)],
              multipath, TUNED_REGISTERS, seed=11),
@@ -319,6 +331,8 @@ def cases():
         Case('datapath_sweep', [Segment('run', 1037, sync_offset=300), Segment('gap', 200),
                                 Segment('run', 7 * block + 64, sync_offset=300), Segment('gap', TRAILING)],
              multipath, TUNED_REGISTERS, [chip.Reset('datapath', 1033, 100)], seed=29, passes=(3,)),
+        Case('tail_follow', tail_follow, multipath, TUNED_REGISTERS,
+             [chip.Reset('datapath', tail_follow_reset, 150)], seed=30, passes=(3,)),
     ]
 
 
