@@ -24,6 +24,9 @@ MIN_WINDOW = 16
 DEFAULT_REGISTERS = chip.Registers()
 TUNED_REGISTERS = chip.Registers(chan_init=0x2000, noise_var=0x0100, lms_step=0x1000, llr_scale=0x0640)
 LOW_SCALE_REGISTERS = chip.Registers(chan_init=0x1E00, noise_var=0x0400, lms_step=0x0800, llr_scale=0x0180)
+# four times the usual LMS step, so that a block reading u_chan before or after the last sweep of the block
+# before it gives other LLRs
+FAST_LMS_REGISTERS = chip.Registers(chan_init=0x2000, noise_var=0x0100, lms_step=0x4000, llr_scale=0x0640)
 REGISTER_ADDRESS = (('CHAN_INIT', 0x06, 'chan_init'), ('NOISE_VAR', 0x07, 'noise_var'),
                     ('LMS_STEP', 0x08, 'lms_step'), ('LLR_SCALE', 0x09, 'llr_scale'))
 
@@ -331,8 +334,8 @@ def cases():
         Case('datapath_sweep', [Segment('run', 1037, sync_offset=300), Segment('gap', 200),
                                 Segment('run', 7 * block + 64, sync_offset=300), Segment('gap', TRAILING)],
              multipath, TUNED_REGISTERS, [chip.Reset('datapath', 1033, 100)], seed=29, passes=(3,)),
-        Case('tail_follow', tail_follow, multipath, TUNED_REGISTERS,
-             [chip.Reset('datapath', tail_follow_reset, 150)], seed=30, passes=(3,)),
+        Case('tail_follow', tail_follow, multipath, FAST_LMS_REGISTERS,
+             [chip.Reset('datapath', tail_follow_reset, 150)], seed=32, passes=(3,)),
     ]
 
 
