@@ -35,15 +35,16 @@ $(BUILD)/synth.key: | sources-mult3
 endif
 
 # mult3/design.json, generated from revision B's: the patched copies, every bench run at three passes and the
-# five added cases in runs of revision B (the capture soft reset that lands on an accepted block beside the
+# six added cases in runs of revision B (the capture soft reset that lands on an accepted block beside the
 # other capture reset, the datapath soft reset that lands in a sweep beside the other datapath reset, the
-# three-pass window overwrite and the streams whose blocks wait for a slot beside the two-pass overwrite, and
-# the streams on both sides of the close start beside the other short streams), since the bench takes twelve
-# runs at most (the overrun run keeps revision B's 55 ns)
+# three-pass window overwrite and the streams whose blocks wait for a slot beside the two-pass overwrite, the
+# streams on both sides of the close start beside the other short streams, and the streams with a tail before
+# a close start beside the chip reset, one of the shortest runs), since the bench takes twelve runs at most
+# (the overrun run keeps revision B's 55 ns)
 MULT3_DESIGN_OPTIONS := --base eco/design.json --move-sources $(REVISION_B_SRC)=$(MULT3_SRC) --passes 3 \
 	--sdc constraints/func.sdc --join-test reset_capture=reset_capture_accepted --join-test gap,sync,overwrite=overwrite_long \
 	--join-test workload,short_streams,short_gaps,multi_block=follow_edge --join-test reset_datapath=reset_datapath_sweep \
-	--join-test gap,sync,overwrite,overwrite_long=slot_wait
+	--join-test gap,sync,overwrite,overwrite_long=slot_wait --join-test reset_chip=tail_follow
 mult3-design:
 	python3 flow/grade_design.py $(MULT3_DESIGN_OPTIONS) -o mult3/design.json
 mult3-design-check:
