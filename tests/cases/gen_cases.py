@@ -281,7 +281,8 @@ def cases():
                    + runs(block + 64) + [Segment('gap', 63)] + runs(block - 1) + [Segment('gap', 200)]
                    + runs(block + 126) + [Segment('gap', 1)] + runs(block + 127) + [Segment('gap', 1)]
                    + runs(block + 64) + [Segment('gap', 63)] + runs(block + 64) + [Segment('gap', 64)]
-                   + runs(block) + [Segment('gap', 127)] + runs(block) + [Segment('gap', 200)])
+                   + runs(block) + [Segment('gap', 127)] + runs(block) + [Segment('gap', 128)] + runs(block)
+                   + [Segment('gap', 200)])
     # a datapath soft reset 900 symbols into a stream, then the long tail again
     tail_follow_reset = sum(segment.length for segment in tail_follow) + 900
     tail_follow = tail_follow + runs(1000) + [Segment('gap', 200)] + long_tail[:-1] + [Segment('gap', TRAILING)]
@@ -335,7 +336,7 @@ def cases():
                                 Segment('run', 7 * block + 64, sync_offset=300), Segment('gap', TRAILING)],
              multipath, TUNED_REGISTERS, [chip.Reset('datapath', 1033, 100)], seed=29, passes=(3,)),
         Case('tail_follow', tail_follow, multipath, FAST_LMS_REGISTERS,
-             [chip.Reset('datapath', tail_follow_reset, 150)], seed=32, passes=(3,)),
+             [chip.Reset('datapath', tail_follow_reset, 150)], seed=33, passes=(3,)),
     ]
 
 
