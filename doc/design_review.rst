@@ -376,10 +376,11 @@ chip; "open" means that the finding still needs work or a later stage.
        period. Ten such streams one symbol apart reached 156 us and lost a
        block.
      - serious
-     - With three passes the first block of a stream that starts fewer
-       than 128 idle symbols after the one before follows the stream's last
-       block as in one stream, and the last sweep of that block waits up to
-       1,664 cycles for such a start (specification, section Holds).
+     - With three passes the first block of a stream that starts close to
+       the one before follows that stream's last complete block as in one
+       stream, and the last sweep of that block waits a bounded time for
+       such a start (specification, section Holds, with the count of row
+       36).
      - the derivative's bench cases ``short_streams``, ``short_gaps``,
        ``multi_block`` and ``follow_edge`` with the latency of every block
        against 107,000 ns (run 27: worst 103,721 ns); the model's tests of
@@ -419,4 +420,26 @@ chip; "open" means that the finding still needs work or a later stage.
        with the earlier assertion it failed on revision B and the grade as
        above; the new assertion fails the bench test ``overwrite`` on
        release 1.0's sources without the capture mend (run 35)
+     - closed
+   * - 36
+     - Three passes: the close start counted idle symbols alone. A stream
+       that ended up to 383 symbols after its last complete block and
+       started again fewer than 128 idle symbols later kept that block's
+       last sweep waiting for the next stream's first block, ready only 448
+       symbols after its start, and a close stream without a complete block
+       held it until that stream ended. With a tail of 383 symbols and one
+       idle symbol the block's last LLR left 127.6 us after its last symbol.
+     - serious
+     - The capture passes idle symbols 2 to 128 of a gap to the core as
+       idle entries, and the framing adds them to the stream's tail after
+       its last complete block. The next stream's first block follows only
+       when fewer than 128 symbols lie between, so a block waits at most
+       128 symbol periods longer than in one stream (specification,
+       sections Holds and Cycle budget). The change is in
+       ``mult3/rtl.patch``, and the derivative is laid out again with it.
+     - the derivative's bench case ``tail_follow`` bit for bit against the
+       model, with the latency of every block: on the earlier RTL three
+       blocks missed the limit (worst 127,304 ns) and 13 of 15 bursts
+       differed, with the change every block matches (worst 103,433 ns, run
+       36); the model's tests of the rule at its edges
      - closed

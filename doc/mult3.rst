@@ -19,8 +19,9 @@ The released RTL and testbench are not edited. ``make sources-mult3`` copies
 revision B's patched sources and applies ``mult3/rtl.patch``, and copies
 revision B's testbench and applies ``mult3/tb.patch``. The RTL patch sets
 the default of ``NUM_MULT`` to 3 and the chip identifier to 0xFDE2, and
-lets the first block of a close stream follow the block before it in the
-``u_chan`` order (specification, section Holds). The capture mend comes
+lets the first block of a stream that starts close to the last complete
+block of the stream before it follow that block in the ``u_chan`` order
+(specification, section Holds). The capture mend comes
 with revision B's sources (specification, section RTL freeze). The bench patch expects the identifier and
 adds three tests (section Testbench). ``mult3/design.json`` names these copies
 and gives every bench run ``+passes=3``. ``flow/grade_design.py`` writes it
@@ -127,28 +128,44 @@ The bench's ``block_cycles`` must stay within 4,745, the figure that the
 requirements give for three passes.
 
 The steps from X1 to X3 of one block take about 5,600 cycles, more than the
-block period of 4,758. A stream that starts fewer than 128 idle symbols after
-the one before therefore lets its first block follow the last block of that
-stream, as in one stream, and the last sweep of a stream's last block waits
-up to 1,664 cycles for such a start (specification, section Holds). The
-worst latency is then that of streams 127 idle symbols apart, 102,238 ns in
-the cycle model and 103,721 ns at the pins in the bench's ``follow_edge``
-case (run 27). Streams 128 idle symbols or more apart take the two-pass
-rule, which the chain keeps up with from about 100 idle symbols in the
-cycle model.
+block period of 4,758. The first block of a stream therefore follows the
+last complete block k of the stream before it, as in one stream, when fewer
+than 128 symbols lie between them, the tail of k's stream after k and the
+idle symbols together. The last sweep of k waits for such a start until
+that count reaches 128, or 1,664 cycles at most (specification, section
+Holds). The worst latency is then that of streams of two or more blocks
+whose first symbol comes 128 symbol periods after the block before, 102,216
+to 102,238 ns in the cycle model and 103,721 ns at the pins in the bench's
+``follow_edge`` case (runs 27 and 36). Streams further apart take the
+two-pass rule, which the chain keeps up with from about 100 idle symbols in
+the cycle model.
 
 Testbench
 =========
 
 The derivative runs revision B's testbench with ``+passes=3`` on every run,
 against the three-pass expected outputs of every case
-(``tests/cases/*.p3.llr``). The bench patch adds three tests on three-pass
-cases of the case generator: ``reset_capture_accepted`` (below),
-``overwrite_long``, the short streams after which the window of an accepted
-block was overwritten before its F0 at three passes, in the run of the
-two-pass ``overwrite``, and ``follow_edge``, streams 127 and 128 idle
-symbols apart, in the run that plays the workload and the other short
-streams. The overrun run keeps revision B's symbol period
+(``tests/cases/*.p3.llr``). The bench patch adds six tests on three-pass
+cases of the case generator, each in a run of revision B's, since the bench
+takes twelve runs at most:
+
+============================  ===================  ====================================================
+test                          run                  case
+============================  ===================  ====================================================
+``reset_capture_accepted``    ``reset_capture``    ``capture_accepted``, a capture soft reset on an
+                                                   accepted block that awaits F0 (below)
+``reset_datapath_sweep``      ``reset_datapath``   ``datapath_sweep``, a datapath soft reset while a
+                                                   sweep runs
+``overwrite_long``            ``gap``              short streams after which the window of an accepted
+                                                   block was overwritten before its F0
+``slot_wait``                 ``gap``              one-block streams at 62 ns whose blocks wait for a
+                                                   slot while the next stream starts
+``follow_edge``               ``workload``         streams 127 and 128 idle symbols apart
+``tail_follow``               ``reset_chip``       streams with a tail of up to 383 symbols before a
+                                                   close start, on both sides of t + g = 128
+============================  ===================  ====================================================
+
+The overrun run keeps revision B's symbol period
 of 55 ns. At the grade's 48.88 ns and 7.5 ns, block 2's drop deadline (cycle
 10,010) would come before block 0's last inverse transform ends (about
 10,162), so block 2 would be dropped before any burst and the run would

@@ -228,13 +228,15 @@ soft-symbol tail       The last soft-symbol transform of block k (F3, or F2 with
                        block k+1 has zero history. No step waits on a later block for the
                        tail.
 channel ``u_chan``     Block k+1 follows block k when it has no zero history. With three
-                       passes it also follows when it is the first block of a stream that
-                       starts fewer than 128 idle symbols after the end of the stream whose
-                       last complete block is k. Then X1(k+1) waits for the second-last
-                       sweep of k (X2, or X1 with two passes), X2(k+1) waits for the last
-                       sweep of k, and the last sweep of k waits for X1(k+1) or for the news
-                       that block k+1 will not come (it was dropped, a capture reset or the
-                       end of its stream discarded it, or no stream started close enough).
+                       passes it also follows when it is the first block of a stream, k is
+                       the last complete block of the stream before it, fewer than 128
+                       symbols lie between them (those of k's stream after k and the idle
+                       symbols), and the start reaches the core within 1,664 core cycles of
+                       the end of k's stream. Then X1(k+1) waits for the second-last sweep
+                       of k (X2, or X1 with two passes), X2(k+1) waits for the last sweep of
+                       k, and the last sweep of k waits for X1(k+1) or for the news that
+                       block k+1 will not come (it was dropped, a capture reset or the end of
+                       its stream discarded it, or no stream started close enough).
                        Otherwise X1(k+1) waits for the last sweep of block k.
 last-pass z            I3(k) (the last I step) waits until the read-out of the block that
                        used the same slot before, k-2, has ended.
@@ -246,14 +248,25 @@ channel after restart  After a chip reset, a datapath soft reset and an MBIST ru
 With three passes the steps from X1 to X3 of one block take about 5,600
 cycles, more than a block period of 4,758, so one-block streams a few symbols
 apart would queue if each block waited for the last sweep of the block before
-it. The symbol capture therefore marks a stream start that comes fewer than
-128 idle symbols after the end of the stream before it, and after a stream
-end the last sweep of the stream's last block waits up to 1,664 core cycles
-(134 symbol periods) for such a start. The order of the sweeps follows the
-stream alone, since a start after fewer than 128 idle symbols arrives well
-within that wait while ``sym_clk`` runs through the gap at 10.762 MHz. With
-two passes the chain fits in a block period, and a block after a gap always
-waits for the last sweep of the block before it.
+it. At a stream end the capture therefore counts the symbols of the stream
+after its last complete block, its tail, and adds every idle symbol up to the
+128th, which the symbol clock passes to the core as idle entries of the
+capture FIFO. The last sweep of that block waits for the next stream's start
+until the count reaches 128, or for 1,664 core cycles (134 symbol periods)
+after the end reached the core. A block with a tail of 127 symbols or more
+does not wait. While ``sym_clk`` runs through the gap at 10.762 MHz, the
+count always ends the wait first, and a start with fewer than 128 symbols
+between it and block k reaches the core within 1,600 cycles, so the
+order of the sweeps follows from the symbols at the pins. ``sym_clk`` may stop
+in the gap (interface specification, section Symbol input), and then no idle
+symbol is counted. A start that reaches the core more than 1,664 cycles after
+the end then does not follow, the block before it ends its last sweep
+without it, and X1 of the new block waits for that sweep as after a long
+gap. The end and the start each cross into the core clock with an
+uncertainty of a cycle, so a start that reaches the core within a few cycles
+of that limit may take either order. With two passes the chain fits in a
+block period, and a block after a gap always waits for the last sweep of the
+block before it.
 
 Slots
 -----
@@ -414,17 +427,19 @@ data symbols this chain takes 5,550 + 547 + 539 + 539 + 547 + 800 + 3,072 =
 800 + 3,072 = 12,098 cycles with two, before the read-out's prefetch and the
 waits for the other slot's steps.
 
-Streams of whole blocks a few symbols apart take the same chain. The first
-block of the next stream is ready at the end of its stream, or 448 symbols
-after its first symbol, so the last block of a stream waits g + 1 symbol
-periods longer for g idle symbols between the streams. With two passes a
-block after a gap instead waits for the last sweep of the block before it,
-and that block's steps from X1 to the last sweep, about 3,500 cycles, fit in
-a block period. With three passes they take about 5,600 cycles, so only a
-stream that starts 128 idle symbols or more after the one before waits for
-the last sweep, and a closer stream's first block follows as in one stream
-(section Holds). The worst case is then a stream of two or more blocks that
-starts 127 idle symbols after the one before.
+Streams a few symbols apart take the same chain. Let a stream end t symbols
+after its last complete block k (its tail, 0 to 383), and let the next stream
+start after g idle symbols. With three passes and t + g below 128, the next
+stream's first block follows k. It is ready 448 symbols after its first
+symbol, or at the end of its stream, so k waits t + g + 1 symbol periods
+longer than in one stream, 128 at most. A next stream that holds no complete
+block ends the wait at its own end, which comes before a block of it could
+be ready. With t + g of 128 or more, or with two passes, k waits for no later
+stream. The next stream's first block then waits for the last sweep of k,
+and k's steps from X1 to its last sweep, about 3,500 cycles with two passes
+and 5,600 with three, end before that block is ready. The worst case is
+therefore a stream of two or more blocks whose first symbol comes 128 symbol
+periods after the last symbol of the block before it (t + g = 127).
 
 The cycle model of the reference model (``model/fdeq/schedule.py``) applies
 the rules of this section cycle by cycle to a stream of contiguous blocks
@@ -460,36 +475,49 @@ the formatter reads. With two multipliers, the chip's build, the worst
 latency of 95,263 ns lies 11.7 us inside the limit of 107,000 ns. The
 testbench measures 95,718 ns at the pins in its workload run.
 
-For streams of whole blocks a few symbols apart, ``python3 model/run_model.py
-streams`` gives the model's worst latency over ten streams of each shape at
-10.762 MHz, with the figure in ns as above. No block is dropped and every
-block is accepted in the cycle in which it becomes ready. The model times
-the SISO step about 106 cycles shorter than the RTL (design review, row 31),
-so its latencies are estimates that lie 1 to 2 us below the testbench's.
+For streams a few symbols apart, ``python3 model/run_model.py streams`` gives
+the model's worst latency over ten streams of each shape at 10.762 MHz, with
+the figure in ns as above. Each stream holds the blocks named and a tail of
+t symbols. No block is dropped and every block is accepted in the cycle in
+which it becomes ready. The model times the SISO step about 106 cycles
+shorter than the RTL (design review, row 31), so its latencies are estimates
+that lie 1 to 2 us below the testbench's.
 
-==================  ============  ===================  ===================
-streams             idle symbols  NUM_MULT 3, ns       NUM_MULT 2, ns
-==================  ============  ===================  ===================
-one block           1 to 3        86,353 to 86,458     79,033 to 79,101
-two blocks          1             97,288               88,378
-three blocks        2             92,271               94,326
-one block           64            91,738               67,746
-one block           127           96,246               67,746
-two blocks          127           102,216              88,318
-three blocks        127           102,238              94,326
-one block           128           86,616               67,746
-two blocks          128           87,936               88,318
-one block           400           78,396               67,753
-==================  ============  ===================  ===================
+============  =======  ============  ==============  ==============
+streams       tail t   idle symbols  NUM_MULT 3, ns  NUM_MULT 2, ns
+============  =======  ============  ==============  ==============
+one block     0        1 to 3        86,353-86,458   79,033-79,101
+two blocks    0        1             97,288          88,378
+three blocks  0        2             92,271          94,326
+one block     0        64            91,738          67,746
+one block     0        127           96,246          67,746
+two blocks    0        127           102,216         88,318
+three blocks  0        127           102,238         94,326
+one block     0        128           86,616          67,746
+two blocks    0        128           87,936          88,318
+one block     0        400           78,396          67,753
+one block     64       1 and 3       96,651-97,356   73,746-73,761
+one block     64       63            102,193         73,693
+one block     64       64            92,556          73,686
+two blocks    64       63            102,216         94,266
+two blocks    64       64            92,308          94,266
+one block     126      1             102,238         73,768
+one block     127      1             92,391          73,768
+one block     200      1 and 3       84,381-84,396   73,753-73,768
+one block     383      1 and 3       84,388          75,096
+two blocks    383      1             91,573          94,333
+============  =======  ============  ==============  ==============
 
 The testbench checks every block of every case at 10.762 MHz against the
 limit, the short streams included (cases ``short_streams``, ``short_gaps``,
-``multi_block``, and ``follow_edge`` for three passes with streams 127 and
-128 idle symbols apart). Its figure ``llr_latency_ns`` is the worst block of
-the run, and the run named after the workload also plays the short-stream
-cases. In run 27 the worst blocks came to 95,718 ns in release 1.0 and
-revision B (workload), 89,711 ns in the 150 MHz grade (``sync_mid``) and
-103,721 ns in the three-multiplier derivative (``follow_edge``).
+``multi_block``, and for three passes ``follow_edge``, streams 127 and 128
+idle symbols apart, and ``tail_follow``, streams with tails of up to 383
+symbols on both sides of t + g = 128). Its figure ``llr_latency_ns`` is the
+worst block of the run, and the run named after the workload also plays the
+short-stream cases. The worst blocks came to 95,718 ns in release 1.0 and
+revision B (workload, run 27), 89,711 ns in the 150 MHz grade (``sync_mid``,
+run 27) and 103,721 ns in the three-multiplier derivative (``follow_edge``,
+runs 27 and 36; ``tail_follow``, 103,433 ns).
 
 Size and the number of multipliers
 ----------------------------------

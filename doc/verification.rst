@@ -226,6 +226,12 @@ test                 case
 ``overwrite_long``   the derivative's overwrite: 389 symbols, three idle, 418
                      symbols, then the twelve one-symbol streams
 ``follow_edge``      the derivative's streams 127 and 128 idle symbols apart
+``tail_follow``      the derivative's streams that end up to 383 symbols after
+                     a complete block and start again 1 to 128 idle symbols
+                     later, on both sides of t + g = 128 (specification,
+                     section Holds), a close stream without a complete
+                     block, and the first shape again after a datapath soft
+                     reset; in the run of ``reset_chip``
 ===================  ==========================================================
 
 Every case at 10.762 MHz checks each block's latency against 107,000 ns,
