@@ -428,7 +428,8 @@ chip; "open" means that the finding still needs work or a later stage.
        last sweep waiting for the next stream's first block, ready only 448
        symbols after its start, and a close stream without a complete block
        held it until that stream ended. With a tail of 383 symbols and one
-       idle symbol the block's last LLR left 127.6 us after its last symbol.
+       idle symbol the block's last LLR left 127.3 us after its last symbol
+       (run 36).
      - serious
      - The capture passes idle symbols 2 to 128 of a gap to the core as
        idle entries, and the framing adds them to the stream's tail after

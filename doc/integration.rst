@@ -180,13 +180,13 @@ and register map, and reads 0xFDE2 from ``ID``, so one host program can tell
 it from revisions A and B and from the grade. A board takes it in place of
 revision B with no change. It makes three passes a block, so its LLRs are
 those of pass 3. In the cycle model a block's worst latency from its last
-symbol to its last LLR falls from 95,263 ns to 92,233 ns, the bench measures
-94,057 ns at the pins, and blocks are first dropped at 1.13 times the
+symbol to its last LLR falls from 95,263 ns to 92,233 ns, the bench measured
+94,057 ns at the pins in the workload (run 28), and blocks are first dropped at 1.13 times the
 nominal symbol rate over 24 blocks, against 1.36 times with two passes. The
 model times the SISO step shorter than the RTL, so its figures are
 optimistic (design review, row 31). The sign-off run puts the power under
-the three-pass workload at 77.9 mW, against 67.3 mW for release 1.0 at two
-passes (typical corner, an estimate). The memory test takes 2,823 core
+the three-pass workload at 77.2 mW (run 36), against 67.3 mW for release 1.0
+at two passes (typical corner, an estimate). The memory test takes 2,823 core
 cycles, 21.2 us.
 
 Clocks

@@ -21,9 +21,9 @@ revision B's testbench and applies ``mult3/tb.patch``. The RTL patch sets
 the default of ``NUM_MULT`` to 3 and the chip identifier to 0xFDE2, and
 lets the first block of a stream that starts close to the last complete
 block of the stream before it follow that block in the ``u_chan`` order
-(specification, section Holds). The capture mend comes
-with revision B's sources (specification, section RTL freeze). The bench patch expects the identifier and
-adds three tests (section Testbench). ``mult3/design.json`` names these copies
+(specification, section Holds). The capture mend comes with revision B's
+sources (specification, section RTL freeze). The bench patch expects the
+identifier and adds six tests (section Testbench). ``mult3/design.json`` names these copies
 and gives every bench run ``+passes=3``. ``flow/grade_design.py`` writes it
 (``make mult3-design``). The per-bin unit, the SISO decoder and the
 transform engine are release 1.0's RTL, which has carried both multiplier
@@ -86,20 +86,20 @@ size-units DERIVATIVE=mult3``, ``doc/size_units_mult3.rst``) with release
 ============================  ===========  ==========  ========  ============
 unit                          release 1.0  derivative  change    area change
 ============================  ===========  ==========  ========  ============
-transform engine              21,118       23,041      +1,923    +16,900 um2
-per-bin unit                  35,070       35,256      +186      +2,091 um2
-SISO decoder                  24,089       23,945      -144      -17 um2
-other units                   7,706        7,922       +216      +2,816 um2
-flat synthesis                87,247       89,735      +2,488    +23,914 um2
+transform engine              21,118       23,239      +2,121    +19,351 um2
+per-bin unit                  35,070       35,089      +19       +463 um2
+SISO decoder                  24,089       24,164      +75       +752 um2
+other units                   7,706        7,935       +229      +3,323 um2
+flat synthesis                87,247       90,127      +2,880    +30,484 um2
 ============================  ===========  ==========  ========  ============
 
 The engine grows by the third twiddle lane and its multiplier. The other
 units differ by up to a few hundred cells: the symbol capture by the close
 start and the positions given back, the SPI register file by revision B's
 ``IRQ_LOW``, and the rest by the spread of synthesis from one run to the
-next. The start of placement is at 51.9 %,
-against 51.4 % in release 1.0, within the floorplan check's 52 % and one
-point, and the check passes on the derivative's placement (203 items).
+next. The start of placement is at 52.1 % (run 36), against 51.4 % in
+release 1.0, within the floorplan check's 52 % and one point, and the check
+passes on the derivative's placement.
 
 Schedule
 ========
@@ -185,9 +185,9 @@ and before its first transform (case summary: accepted in symbol cycle
 the test runs in the same run as ``reset_capture``. The case starts its
 middle stream after 400 idle symbols, because the cycle model times the SISO
 step shorter than the RTL and runs ahead of it while blocks queue (design
-review, row 31). In run 28 the bench measured ``block_cycles`` at 3,503
-(limit 4,745), a latency of 94,057 ns at the pins in the workload, and
-103,721 ns in its worst block over every case (limit 107,000 ns).
+review, row 31). In run 36 the bench measured ``block_cycles`` at 3,503
+(limit 4,745) and 103,721 ns in its worst block over every case (limit
+107,000 ns), and the workload alone gave 94,057 ns at the pins in run 28.
 
 Layout
 ======
@@ -219,6 +219,13 @@ kept clear of the fill                                   ``unbiased_im``; sign-o
                                                          fill on a 305 fF net and lost 0.32 ns
 ==============================  ===========  ==========  =================================================
 
+The timing ECO gives a flop that the tree left far from its leaf a copy of
+the leaf's driver beside it. In run 36 the copy for ``valid_fall``, the
+capture's falling-edge flop, first landed 457 um away, because the timing
+repair that follows moved it off the flop it overlapped, and its clock slew
+read 225 ps against 150 ps. The copy now takes a spot beside the flop,
+where only decap cells stand, before the repair.
+
 The delay cells before the reset pins sit on nets whose functional
 recovery checks keep more than a nanosecond of slack. No timing exception
 is added: the derivative's constraints, exceptions and their reasons are
@@ -229,8 +236,8 @@ Power
 
 The derivative is the first build that runs the sustained three-pass
 workload, for which the requirements set the IR-drop limit. Its sign-off
-run (run 28) found 76.97 mW under that workload and a static drop of 0.77 %
-on VDD and 0.74 % on VSS against 1.6 %, below the hand-off reports' bound
+run (run 36) found 77.18 mW under that workload and a static drop of 0.79 %
+on VDD and 0.72 % on VSS against 1.6 %, below the hand-off reports' bound
 of 1.04 % (section Three passes), so the grid and pads stay release 1.0's.
-The idle power is 4.28 mW, 6.2 % of the power under load. All of these rest
+The idle power is 4.27 mW, 6.1 % of the power under load. All of these rest
 on the typical corner and are estimates.

@@ -13,8 +13,9 @@ that holds their stage scripts; their RTL is run 3's.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 design, as the sign-off command's ``--record`` option writes them (``make
-signoff``): run 35 for all four designs, whose figures equal those of runs
-32, 34 and 28 on the same layouts. Runs 9 to 23 wrote release 1.0's and revision
+signoff``): run 35 for release 1.0, revision B and the grade, whose figures
+equal those of runs 32 and 34 on the same layouts, and run 36 for the
+derivative's new layout (``make signoff-mult3``). Runs 9 to 23 wrote release 1.0's and revision
 B's figures of the released layouts.
 Rows B1 and B2 are trials of revision B's ECO in scratch folders.
 
@@ -23,7 +24,7 @@ their slack is against that period. Their cell area is taken from the start
 of placement's utilization over the core, less the macros. Rows T1 to T4 are
 trials of the grade in scratch folders or on uncommitted settings.
 
-Runs 24 to 26 and 28 build the three-multiplier derivative at 7.5 ns
+Runs 24 to 26, 28 and 36 build the three-multiplier derivative at 7.5 ns
 (``DERIVATIVE=mult3``), and run 29 the grade again at 6.666 ns. Their WNS
 and hold come from the sign-off command's slack check on the routed layout,
 or from the whole sign-off run where the row is one. Run 27 is a bench run
@@ -34,7 +35,8 @@ test command, and run 34 builds the grade with its clock leaves moved off
 the macros. Trial T5 is run 34's clock step alone, in a scratch copy. Run 35
 changes the window assertions, whose netlists and layouts stay as they were,
 adds the highest-rate check and runs ``make signoff`` for all four designs;
-its row gives release 1.0's figures.
+its row gives release 1.0's figures. Run 36 lays out the derivative again
+with the close start that counts the stream's tail.
 
 .. list-table::
    :header-rows: 1
@@ -520,3 +522,17 @@ its row gives release 1.0's figures.
      - 0
      - as run 32
      - ``r035_window_check_highest_rate.rst``
+   * - 36
+     - 3ee7e0b, 839317f, d98dd7d
+     - the derivative's close start counts the stream's tail, to the GDS:
+       the first layout's ECO set a clock driver copy 457 um from its flop
+       (clock slew 225 ps against 150 ps); with the copy placed before the
+       repair, ``make signoff-mult3``: SIGNOFF PASS atyrau_fdeq_mult3,
+       every own check, view check and fill timing passes
+     - +0.171
+     - 0
+     - +0.032
+     - none; 247 gcell edges over the adjusted capacity
+     - 0
+     - 1.452
+     - ``r036_mult3_tail_follow.rst``

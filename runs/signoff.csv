@@ -53,17 +53,17 @@ atyrau_fdeq_eco1,wire_length_um,5.78353e+06
 atyrau_fdeq_mult3,bench_block_cycles,3503
 atyrau_fdeq_mult3,bench_llr_latency_ns,103721
 atyrau_fdeq_mult3,bench_workload_end_ns,380080
-atyrau_fdeq_mult3,cell_area_um2,1.62425e+06
+atyrau_fdeq_mult3,cell_area_um2,1.62585e+06
 atyrau_fdeq_mult3,core_area_um2,4.60978e+06
 atyrau_fdeq_mult3,die_area_um2,8.22542e+06
-atyrau_fdeq_mult3,excepted_endpoints,2028
+atyrau_fdeq_mult3,excepted_endpoints,1908
 atyrau_fdeq_mult3,exceptions,18
-atyrau_fdeq_mult3,hold_slack_ns,0.037668
+atyrau_fdeq_mult3,hold_slack_ns,0.032096
 atyrau_fdeq_mult3,max_delays_ns,42.5
 atyrau_fdeq_mult3,multicycles,15
 atyrau_fdeq_mult3,period_ns,7.5
-atyrau_fdeq_mult3,power_mw,76.9735
-atyrau_fdeq_mult3,setup_slack_ns,0.256948
-atyrau_fdeq_mult3,synth_cells,89702
-atyrau_fdeq_mult3,timed_endpoints,101751
-atyrau_fdeq_mult3,wire_length_um,5.92689e+06
+atyrau_fdeq_mult3,power_mw,77.1816
+atyrau_fdeq_mult3,setup_slack_ns,0.1713
+atyrau_fdeq_mult3,synth_cells,90094
+atyrau_fdeq_mult3,timed_endpoints,101833
+atyrau_fdeq_mult3,wire_length_um,6.00468e+06
