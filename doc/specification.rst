@@ -258,9 +258,10 @@ does not wait. While ``sym_clk`` runs through the gap at 10.762 MHz, the
 count always ends the wait first, and a start with fewer than 128 symbols
 between it and block k reaches the core within 1,600 cycles, so the
 order of the sweeps follows from the symbols at the pins. ``sym_clk`` may stop
-in the gap (interface specification, section Symbol input), and then no idle
-symbol is counted. A start that reaches the core more than 1,664 cycles after
-the end then does not follow, the block before it ends its last sweep
+in the gap (interface specification, section Symbol input), and no idle
+symbol is counted while it stands still. A start that reaches the core more
+than 1,664 cycles after the end, after such a stop or at a symbol period
+above about 98 ns, does not follow, the block before it ends its last sweep
 without it, and X1 of the new block waits for that sweep as after a long
 gap. The end and the start each cross into the core clock with an
 uncertainty of a cycle, so a start that reaches the core within a few cycles
