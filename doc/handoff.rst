@@ -215,27 +215,28 @@ it is. At the workload's own power the bound put the three-pass drop at
 1.04 % on VDD against 1.6 %.
 
 The three-multiplier derivative (derivative specification) is the build
-that runs the sustained three-pass workload, and its sign-off run (run 28)
+that runs the sustained three-pass workload, and its sign-off run (run 36)
 gives the analysed figure against the limit as the requirements state it.
-The power check found 76.97 mW over the workload of the bench's run at three
+The power check found 77.18 mW over the workload of the bench's run at three
 passes (the first 380.1 us of the run, ``func`` mode, typical corner), 4.01
 mW of it in the pads, and the static drop check on that power read:
 
 ======  ==========  ===============  ===========================================  ==========
 rail    worst drop  share of 1.2 V   worst point                                  limit
 ======  ==========  ===============  ===========================================  ==========
-VDD     9.21 mV     0.77 %           ``_130639_`` at (1,563.95, 1,259.07)          1.6 %
-VSS     8.92 mV     0.74 %           ``clkbuf_2_1_0__000663_`` at (1,562.16,       1.6 %
-                                     1,255.35)
+VDD     9.50 mV     0.79 %           ``clkbuf_leaf_138__000665_`` at (1,581.58,   1.6 %
+                                     1,537.97)
+VSS     8.65 mV     0.72 %           ``clkbuf_6_24__f__000663_`` at (1,483.56,     1.6 %
+                                     900.02)
 ======  ==========  ===============  ===========================================  ==========
 
-That is 0.96 % on VDD at 1.25 times the workload's power, against 2 %. The
-analysed drop lies 0.27 points below the bound's 1.04 % and 0.23 points
+That is 0.99 % on VDD at 1.25 times the workload's power, against 2 %. The
+analysed drop lies 0.25 points below the bound's 1.04 % and 0.21 points
 below the datapath estimate's 1.00 %, because the three-pass workload drew
-1.14 times release 1.0's power (77.0 against 67.3 mW), not 1.44 to 1.5
+1.15 times release 1.0's power (77.2 against 67.3 mW), not 1.44 to 1.5
 times. A block arrives at the same rate and the engine's clock branch runs
 only 6 % more cycles, so a large part of the power does not scale with the
-passes. The worst points lie east of the die's centre.
+passes. The worst points lie east of the die's centre (run 36).
 These figures rest on the typical corner and a simulation without cell
 delays, so they are estimates too, and the derivative's grid and pads are
 release 1.0's.
@@ -348,38 +349,38 @@ met and the extra rules not yet run.
 Three-multiplier derivative
 ===========================
 
-The three-multiplier derivative is handed off from run 28 in a folder of its
+The three-multiplier derivative is handed off from run 36 in a folder of its
 own (``make handoff-mult3``, ``build/flow/atyrau_fdeq_mult3/handoff``), with
 the views of release 1.0. Its routed layout carries the capture mend and
-the close start of three passes, with final DEF and GDS SHA-256
-9d1cc46da520 and cff3c2037b2c. Its own checks ran on its netlist and layout
-in run 28 (``make own-checks-mult3``), the memory test expecting ``ID``
+the close start of three passes with the stream's tail counted, with final
+DEF and GDS SHA-256 ef2c3eaf9faa and b37157485292. Its own checks ran on
+its netlist and layout in run 36 (``make own-checks-mult3``), the memory test expecting ``ID``
 0xFDE2, and the idle power through the derivative's testbench at three
 passes.
 
 =============================  ==================================================================
-report                         three-multiplier derivative (run 28)
+report                         three-multiplier derivative (run 36)
 =============================  ==================================================================
 memory test                    11 of 11 macros pass, 2,827.7 cycles (21.21 us),
                                ``MBIST_STATUS`` 0x0002
 memory test, fault run         ``u_bank2`` alone fails, ``MBIST_FAIL`` 0x0010
-idle power (standard cells)    4.278 mW against 69.236 mW under the three-pass load, 6.2 %
+idle power (standard cells)    4.269 mW against 69.508 mW under the three-pass load, 6.1 %
                                (limit 15 %)
-scan chains                    2,817, 2,817, 2,817, 2,817
+scan chains                    2,819, 2,819, 2,818, 2,819
 spare cells                    1,134 in 81 groups, none used
-decap                          147,230 decap cells, no free run of 4 sites without one
-clock trees, slow corner       ``clk`` insertion 2.296 to 2.636 ns, 0.340 ns over the domain
-                               (limit 0.70 ns), 0.296 ns in the worst branch
-static IR drop                 9.21 mV (0.77 %) on VDD, 8.92 mV (0.74 %) on VSS, at the
+decap                          146,888 decap cells, no free run of 4 sites without one
+clock trees, slow corner       ``clk`` insertion 2.301 to 2.506 ns, 0.205 ns over the domain
+                               (limit 0.70 ns), 0.172 ns in the worst branch
+static IR drop                 9.50 mV (0.79 %) on VDD, 8.65 mV (0.72 %) on VSS, at the
                                three-pass workload's power (section Three passes)
-power under the workload       76.97 mW at three passes
+power under the workload       77.18 mW at three passes
 =============================  ==================================================================
 
 The power figures are estimates at the typical corner. With the metal fill
-in the timing setup is +0.192 ns at the slow corner and hold +0.092 ns at
-the fast corner (run 28, ``make fill-timing`` with the derivative's
+in the timing setup is +0.112 ns at the slow corner and hold +0.055 ns at
+the fast corner (run 36, ``make fill-timing`` with the derivative's
 settings). The kit's extra DRC rules have not run on this GDS. Its tapeout
-checklist (``make doc-checklist-mult3``, run 28) has 9 items met and the
-extra rules not yet run:
+checklist (``make doc-checklist-mult3``) was written from run 35 on the
+earlier layout and is not yet regenerated:
 
 .. include:: checklist_mult3.rst
