@@ -380,7 +380,7 @@ The power figures are estimates at the typical corner. With the metal fill
 in the timing setup is +0.112 ns at the slow corner and hold +0.055 ns at
 the fast corner (run 36, ``make fill-timing`` with the derivative's
 settings). The kit's extra DRC rules have not run on this GDS. Its tapeout
-checklist (``make doc-checklist-mult3``) was written from run 35 on the
-earlier layout and is not yet regenerated:
+checklist (``make doc-checklist-mult3``, run 36) has 9 items met and the
+extra rules not yet run:
 
 .. include:: checklist_mult3.rst
