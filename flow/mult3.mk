@@ -39,12 +39,14 @@ endif
 # other capture reset, the datapath soft reset that lands in a sweep beside the other datapath reset, the
 # three-pass window overwrite and the streams whose blocks wait for a slot beside the two-pass overwrite, the
 # streams on both sides of the close start beside the other short streams, and the streams with a tail before
-# a close start beside the chip reset, one of the shortest runs), since the bench takes twelve runs at most
+# a close start and those whose sym_clk stops in the gap beside the chip reset, one of the shortest runs), since
+# the bench takes twelve runs at most
 # (the overrun run keeps revision B's 55 ns)
 MULT3_DESIGN_OPTIONS := --base eco/design.json --move-sources $(REVISION_B_SRC)=$(MULT3_SRC) --passes 3 \
 	--sdc constraints/func.sdc --join-test reset_capture=reset_capture_accepted --join-test gap,sync,overwrite=overwrite_long \
 	--join-test workload,short_streams,short_gaps,multi_block=follow_edge --join-test reset_datapath=reset_datapath_sweep \
-	--join-test gap,sync,overwrite,overwrite_long=slot_wait --join-test reset_chip=tail_follow
+	--join-test gap,sync,overwrite,overwrite_long=slot_wait --join-test reset_chip=tail_follow \
+	--join-test reset_chip,tail_follow=stop_follow
 mult3-design:
 	python3 flow/grade_design.py $(MULT3_DESIGN_OPTIONS) -o mult3/design.json
 mult3-design-check:

@@ -22,6 +22,7 @@ def load_case(cases, name):
     field = lambda value: np.where(value & 0x200, value - 0x400, value)
     registers = chip.Registers()
     resets = []
+    stops = []
     symbol_mhz = schedule.SYMBOL_MHZ
     for line in data_lines(cases / ('%s.ctrl' % name)):
         if line[0] == 'reg':
@@ -30,15 +31,18 @@ def load_case(cases, name):
             resets.append(chip.Reset(line[1], int(line[2]), int(line[3])))
         elif line[0] == 'symbol_ns':
             symbol_mhz = 1000.0 / float(line[1])
+        elif line[0] == 'stop':
+            stops.append((int(line[1]), float(line[2])))
         else:
             raise SystemExit('unknown control line: %s' % ' '.join(line))
     stream = chip.Stream((words >> 21) & 1, (words >> 20) & 1, field((words >> 10) & 0x3FF), field(words & 0x3FF),
-                         resets=resets)
+                         resets=resets, stops=stops)
     return stream, registers, symbol_mhz
 
 
 def bursts(stream, registers, passes, symbol_mhz=schedule.SYMBOL_MHZ):
-    blocks, results = chip.run(stream, registers, passes, schedule.expected_fates(stream, passes, symbol_mhz))
+    blocks, results = chip.run(stream, registers, passes, schedule.expected_fates(stream, passes, symbol_mhz),
+                               symbol_mhz)
     return [result.burst for result in results if result.block.fate == 'ok']
 
 

@@ -85,7 +85,7 @@
   "seconds": 30,
   "plusargs": [
    "+test=workload,short_streams,short_gaps,multi_block,follow_edge +passes=3",
-   "+test=reset_chip,tail_follow +passes=3",
+   "+test=reset_chip,tail_follow,stop_follow +passes=3",
    "+test=reset_capture,reset_capture_accepted +passes=3",
    "+test=reset_datapath,reset_datapath_sweep +passes=3",
    "+test=reset_spi +passes=3",

@@ -9,6 +9,11 @@ FUTURE = 64
 PAST = 64
 TAIL = 64
 RESTARTS = ('datapath', 'chip', 'mbist')
+SYMBOL_MHZ = 10.762
+# the core clock of three passes, and the core cycles after a block's last symbol within which the next
+# stream's start must reach the core for its first block to follow that block
+CORE_NS = 7.5
+FOLLOW_WAIT = 1664
 
 
 def follow_gap(passes):
@@ -42,6 +47,9 @@ class Stream:
     z2: np.ndarray = None
     z1: np.ndarray = None
     resets: list = field(default_factory=list)
+    # (line, ns): sym_clk stands still low for ns after the falling edge of the cycle of line, so that
+    # the rising edge of every later line comes ns later
+    stops: list = field(default_factory=list)
 
     def __post_init__(self):
         self.valid = np.asarray(self.valid, dtype=bool)
@@ -173,7 +181,15 @@ def sync_run(flags):
     return start, length
 
 
-def frame(stream, passes=None):
+def arrival_cycle(line, cycles_per_symbol, stops, core_ns):
+    # core cycle in which the sample launched by the rising edge of a line reaches the ring writer
+    cycles = line * cycles_per_symbol
+    if stops:
+        cycles += sum(ns for stop, ns in stops if stop < line) / core_ns
+    return int(cycles) + 1
+
+
+def frame(stream, passes=None, symbol_mhz=SYMBOL_MHZ):
     blocks = []
     restart = ''
     runs = find_runs(stream)
@@ -197,28 +213,34 @@ def frame(stream, passes=None):
                                 start, length, restart, fate))
             restart = ''
     if passes is not None:
-        mark_follows(stream, runs, blocks, follow_gap(passes))
+        mark_follows(stream, runs, blocks, follow_gap(passes), symbol_mhz)
     return blocks
 
 
-def close_start(stream, runs, block, gap):
+def close_start(stream, runs, block, gap, symbol_mhz=SYMBOL_MHZ):
     # the stream after the block's own ended with sym_valid falling and starts at most gap symbol periods after
-    # the block's last symbol, the rest of the block's stream included, with no reset between them
+    # the block's last symbol, the rest of the block's stream included, with no reset between them, and its
+    # start reaches the core fewer than FOLLOW_WAIT core cycles after the block's last symbol, whether sym_clk
+    # ran or stood still in between
     run = runs[block.run]
     if gap <= 0 or run.end_cause != 'end' or run.number + 1 == len(runs) or runs[run.number + 1].restart:
         return False
     first = int(runs[run.number + 1].symbols[0])
     if any(reset.start < first and reset.start + reset.length > run.end for reset in stream.resets):
         return False
-    return first - block.last <= gap
+    if first - block.last > gap:
+        return False
+    cycles_per_symbol = 1000.0 / symbol_mhz / CORE_NS
+    arrival = lambda line: arrival_cycle(line, cycles_per_symbol, stream.stops, CORE_NS)
+    return arrival(first) - arrival(block.last) < FOLLOW_WAIT
 
 
-def mark_follows(stream, runs, blocks, gap):
+def mark_follows(stream, runs, blocks, gap, symbol_mhz=SYMBOL_MHZ):
     # the first block of a stream follows the last complete block of the stream before it on a close start
     for earlier, later in zip(blocks, blocks[1:]):
         if later.run != earlier.run + 1 or later.symbols[0] != runs[later.run].symbols[0]:
             continue
-        if close_start(stream, runs, earlier, gap):
+        if close_start(stream, runs, earlier, gap, symbol_mhz):
             later.follows = True
 
 
@@ -312,9 +334,9 @@ class Datapath:
         return BlockResult(block, results, burst)
 
 
-def run(stream, registers=None, passes=3, fates=None):
+def run(stream, registers=None, passes=3, fates=None, symbol_mhz=SYMBOL_MHZ):
     registers = registers or Registers()
-    blocks = apply_fates(frame(stream, passes), fates or {})
+    blocks = apply_fates(frame(stream, passes, symbol_mhz), fates or {})
     datapath = Datapath(registers, passes)
     results = []
     for block in blocks:

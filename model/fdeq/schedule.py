@@ -1,3 +1,4 @@
+import dataclasses
 import math
 from dataclasses import dataclass, field
 
@@ -5,8 +6,8 @@ import numpy as np
 
 from . import chip
 
-CORE_NS = 7.5
-SYMBOL_MHZ = 10.762
+CORE_NS = chip.CORE_NS
+SYMBOL_MHZ = chip.SYMBOL_MHZ
 RING = 1024
 RING_ALIGN = 128
 DROP_DISTANCE = 768
@@ -28,8 +29,9 @@ SISO_OVERHEAD = 3
 FORMAT_SYMBOL = 8
 FORMAT_LATENCY = 4
 HANDOFF = 1
-# core cycles that the last block of a stream waits for a close start at most (three passes)
-FOLLOW_WAIT = 1664
+# core cycles after its last symbol that the last block of a stream waits for a close start at most
+# (three passes)
+FOLLOW_WAIT = chip.FOLLOW_WAIT
 SWEEP_SLOT = 4
 FORMAT_READ = 8
 
@@ -61,6 +63,8 @@ GRADES = {'1.0': RELEASE, '150': Grade('atyrau_fdeq_150', 6.666, 0)}
 class Timing:
     symbol_mhz: float = SYMBOL_MHZ
     grade: Grade = RELEASE
+    # the stream's sym_clk stops, as chip.Stream.stops
+    stops: tuple = ()
 
     @property
     def cycles_per_symbol(self):
@@ -77,7 +81,7 @@ class Timing:
 
     def arrival(self, symbol_cycle):
         # core cycle in which the sample of a sym_clk cycle reaches the ring writer
-        return int(symbol_cycle * self.cycles_per_symbol) + 1
+        return chip.arrival_cycle(symbol_cycle, self.cycles_per_symbol, self.stops, self.grade.core_ns)
 
 
 @dataclass
@@ -126,8 +130,8 @@ class BlockSchedule:
     def __init__(self, stream, passes=3, timing=None, fates=None):
         self.stream = stream
         self.passes = passes
-        self.timing = timing or Timing()
-        self.blocks = chip.apply_fates(chip.frame(stream, passes), fates or {})
+        self.timing = dataclasses.replace(timing or Timing(), stops=tuple(stream.stops))
+        self.blocks = chip.apply_fates(chip.frame(stream, passes, self.timing.symbol_mhz), fates or {})
         self.runs = chip.find_runs(stream)
         self.names = step_names(passes)
         self.states = [BlockState(block, self.names, fate=block.fate) for block in self.blocks]
@@ -216,15 +220,15 @@ class BlockSchedule:
 
     def follow_wait_end(self, state):
         # the wait ends at the idle symbol 128 symbol periods after the block's last one, FOLLOW_WAIT cycles
-        # after the stream end or at the next start, whichever comes first; a close stream without a complete
-        # block holds it until that stream ends. Past the stimulus sym_clk is taken as stopped, so only the
-        # cycle count runs there
+        # after the block's last symbol (at the stream end if that comes later) or at the next start,
+        # whichever comes first; a close stream without a complete block holds it until that stream ends.
+        # Idle symbols count only while sym_clk runs, and past the stimulus it is taken as stopped
         run = self.runs[state.block.run]
         end = self.timing.arrival(run.end)
         gap = chip.follow_gap(self.passes)
         if not gap or run.end_cause != 'end' or run.end - state.block.last >= gap:
             return end
-        news = end + FOLLOW_WAIT
+        news = max(end, self.timing.arrival(state.block.last) + FOLLOW_WAIT)
         limit = state.block.last + gap
         if limit < len(self.stream):
             news = min(news, self.timing.arrival(limit))
@@ -233,7 +237,8 @@ class BlockSchedule:
             start = self.timing.arrival(int(after.symbols[0]))
             if start <= news:
                 news = start
-                if len(after.symbols) < chip.BLOCK and chip.close_start(self.stream, self.runs, state.block, gap):
+                if len(after.symbols) < chip.BLOCK and chip.close_start(self.stream, self.runs, state.block, gap,
+                                                                         self.timing.symbol_mhz):
                     news = self.timing.arrival(after.end)
         return news
 
@@ -436,14 +441,23 @@ def continuous_stream(blocks, gap_before=4):
     return chip.Stream(valid, zero.astype(bool), zero, zero)
 
 
-def repeated_streams(length, gap, count, trailing=8):
-    # count streams of length symbols, each followed by gap idle symbols
+def repeated_streams(length, gap, count, trailing=8, start_cycles=None):
+    # count streams of length symbols, each followed by gap idle symbols; with start_cycles, sym_clk stops
+    # after the idle symbols so that the next start comes start_cycles core cycles after the last symbol of
+    # the stream's last complete block, rising edge to rising edge
     valid = np.zeros(4 + count * (length + gap) + trailing, dtype=bool)
+    stops = []
+    tail = length % chip.BLOCK
     for index in range(count):
         first = 4 + index * (length + gap)
         valid[first:first + length] = True
+        if start_cycles is not None and index + 1 < count:
+            stop_ns = start_cycles * CORE_NS - (tail + gap + 1) * 1000.0 / SYMBOL_MHZ
+            if stop_ns <= 0:
+                raise ValueError('the start comes %d cycles after the block without a stop' % start_cycles)
+            stops.append((first + length + gap - 1, stop_ns))
     zero = np.zeros(len(valid), dtype=np.int64)
-    return chip.Stream(valid, zero.astype(bool), zero, zero)
+    return chip.Stream(valid, zero.astype(bool), zero, zero, stops=stops)
 
 
 def simulate(stream, passes, symbol_mhz=SYMBOL_MHZ, fates=None, grade=RELEASE):
@@ -526,16 +540,24 @@ STREAM_SHAPES = ((1, 0, 1), (1, 0, 2), (1, 0, 3), (2, 0, 1), (3, 0, 2), (1, 0, 6
                  (3, 0, 127), (1, 0, 128), (2, 0, 128), (1, 0, 400),
                  (1, 64, 1), (1, 64, 3), (1, 64, 63), (1, 64, 64), (2, 64, 63), (2, 64, 64), (1, 126, 1),
                  (1, 127, 1), (1, 200, 1), (1, 200, 3), (1, 383, 1), (1, 383, 3), (2, 383, 1))
+# streams whose sym_clk stops after three idle symbols, the next start so many core cycles after the last
+# symbol of the block before it: just inside and just outside the time limit, and 12.38 us after the end
+# of a tail of 64
+STOP_SHAPES = ((1, 0, 3, FOLLOW_WAIT - 8), (2, 0, 3, FOLLOW_WAIT - 8), (2, 64, 3, FOLLOW_WAIT - 8),
+               (2, 124, 3, FOLLOW_WAIT - 8), (2, 64, 3, FOLLOW_WAIT + 8), (2, 64, 3, 2456))
 
 
 def stream_report(passes_list=(3, 2), count=10, grade=RELEASE):
     # short streams of whole blocks and a tail at the nominal rate: worst latency and the least margin to the deadline
     margin_ns = 2 * 1000.0 / SYMBOL_MHZ
     rows = []
-    for blocks, tail, gap in STREAM_SHAPES:
-        row = ['%d x %d blocks' % (count, blocks), tail, gap]
+    for blocks, tail, gap, *stop in STREAM_SHAPES + STOP_SHAPES:
+        start_cycles = stop[0] if stop else None
+        idle = gap if start_cycles is None else '%d, stop, start %d cycles after' % (gap, start_cycles)
+        row = ['%d x %d blocks' % (count, blocks), tail, idle]
         for passes in passes_list:
-            schedule = simulate(repeated_streams(blocks * chip.BLOCK + tail, gap, count), passes, grade=grade)
+            stream = repeated_streams(blocks * chip.BLOCK + tail, gap, count, start_cycles=start_cycles)
+            schedule = simulate(stream, passes, grade=grade)
             done = [state for state in schedule.states if state.fate == 'ok' and 'OUT' in state.ended]
             worst = max(schedule.latency(state) for state in done)
             late = max(state.accepted - schedule.timing.arrival(state.block.ready) for state in done)

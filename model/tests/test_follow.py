@@ -103,5 +103,72 @@ class FollowWait(unittest.TestCase):
                     self.assertGreaterEqual(later.started['X1'], earlier.ended['X3'])
 
 
+SYMBOL_NS = 1000.0 / chip.SYMBOL_MHZ
+
+
+def stopped_stream(tail, idle, stop_ns, second=2 * BLOCK):
+    # a block and its tail, idle symbols, sym_clk stopped after the last of them, then the next stream
+    stream = gapped_stream([BLOCK + tail, idle, second, 200])
+    stream.stops = [(BLOCK + tail + idle - 1, stop_ns)]
+    return stream
+
+
+def stop_for(tail, idle, cycles):
+    # the stop after `idle` idle symbols that puts the next start `cycles` core cycles after the block's last
+    # symbol, from rising edge to rising edge
+    return cycles * chip.CORE_NS - (tail + idle + 1) * SYMBOL_NS
+
+
+class StoppedClock(unittest.TestCase):
+    def test_start_after_a_stop(self):
+        # tails of 64 and 124, three idle symbols, the next start 12.38 and 12.40 us after the first idle one
+        for tail, after_end in ((64, 12380.0), (124, 12400.0)):
+            with self.subTest(tail=tail):
+                stream = stopped_stream(tail, 3, after_end - 3 * SYMBOL_NS)
+                self.assertFalse(chip.frame(stream, 3)[1].follows)
+
+    def test_time_limit_from_the_last_symbol(self):
+        # fewer than FOLLOW_WAIT core cycles from the block's last symbol to the start follow, whatever the tail
+        for tail in (0, 64, 124):
+            for cycles, follows in ((chip.FOLLOW_WAIT - 8, True), (chip.FOLLOW_WAIT + 8, False)):
+                with self.subTest(tail=tail, cycles=cycles):
+                    stream = stopped_stream(tail, 3, stop_for(tail, 3, cycles))
+                    self.assertEqual(chip.frame(stream, 3)[1].follows, follows)
+
+    def test_time_limit_at_a_slow_rate(self):
+        # without a stop the time limit binds first above 97.5 ns a symbol
+        for gap, follows in ((119, True), (125, False)):
+            blocks = chip.frame(gapped_stream([BLOCK, gap, BLOCK + 64, 8]), 3, symbol_mhz=10.0)
+            with self.subTest(gap=gap):
+                self.assertEqual(blocks[1].follows, follows)
+
+    def test_stop_latency(self):
+        # the block before a stop meets the limit, and its last sweep waits for no later stream
+        for tail, after_end in ((64, 12380.0), (124, 12400.0)):
+            with self.subTest(tail=tail):
+                run = schedule.simulate(stopped_stream(tail, 3, after_end - 3 * SYMBOL_NS), 3)
+                first = run.states[0]
+                self.assertEqual(run.fates(), {})
+                self.assertLess(run.latency(first), LATENCY_LIMIT)
+                alone = schedule.simulate(gapped_stream([BLOCK + tail, 3000]), 3)
+                self.assertEqual(first.started['X3'], alone.states[0].started['X3'])
+                self.assertGreaterEqual(run.states[1].started['X1'], first.ended['X3'])
+
+    def test_wait_ends_with_the_time(self):
+        # no start comes: the wait ends FOLLOW_WAIT cycles after the block's last symbol
+        stream = gapped_stream([BLOCK + 64, 3, 200])
+        stream.stops = [(BLOCK + 64 + 2, 60000.0)]
+        run = schedule.simulate(stream, 3)
+        state = run.states[0]
+        self.assertEqual(run.follow_wait_end(state), run.timing.arrival(state.block.last) + chip.FOLLOW_WAIT)
+
+    def test_follow_just_inside_the_time_meets_the_limit(self):
+        run = schedule.simulate(stopped_stream(0, 3, stop_for(0, 3, chip.FOLLOW_WAIT - 8)), 3)
+        first, second = run.states[0], run.states[1]
+        self.assertTrue(second.block.follows)
+        self.assertGreaterEqual(first.started['X3'], second.ended['X1'])
+        self.assertLess(run.latency(first), LATENCY_LIMIT)
+
+
 if __name__ == '__main__':
     unittest.main()

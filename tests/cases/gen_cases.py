@@ -44,6 +44,9 @@ class Segment:
     length: int
     sync_offset: int = 0
     field_segment: int = None
+    # a 'stop' segment has no lines: sym_clk stands still low for stop_ns after the falling edge of the line
+    # before it
+    stop_ns: float = 0.0
 
 
 @dataclass
@@ -122,7 +125,15 @@ def receive(rng, levels, channel):
 def build_stream(case):
     rng = np.random.default_rng(case.seed)
     parts = {name: [] for name in ('valid', 'sync', 'i', 'q', 'z2', 'z1')}
+    stops = []
+    lines = 0
     for segment in case.segments:
+        if segment.kind == 'stop':
+            if lines == 0 or segment.stop_ns <= 0.0:
+                raise SystemExit('%s: a stop needs a line before it and a positive length' % case.name)
+            stops.append((lines - 1, segment.stop_ns))
+            continue
+        lines += segment.length
         if segment.kind == 'gap':
             zero = np.zeros(segment.length, dtype=np.int64)
             values = (zero.astype(bool), zero.astype(bool), zero, zero, zero - 1, zero - 1)
@@ -134,7 +145,7 @@ def build_stream(case):
             parts[name].append(value)
     joined = {name: np.concatenate(value) for name, value in parts.items()}
     return chip.Stream(joined['valid'], joined['sync'], joined['i'], joined['q'], joined['z2'], joined['z1'],
-                       list(case.resets))
+                       list(case.resets), stops)
 
 
 def awaiting_first_transform(timing, reset):
@@ -145,10 +156,10 @@ def awaiting_first_transform(timing, reset):
 
 
 def fate_signature(stream, passes, resets, symbol_mhz, on_accepted=False):
-    trial = chip.Stream(stream.valid, stream.sync, stream.i, stream.q, stream.z2, stream.z1, resets)
+    trial = chip.Stream(stream.valid, stream.sync, stream.i, stream.q, stream.z2, stream.z1, resets, stream.stops)
     timing = schedule.simulate(trial, passes, symbol_mhz)
     fates = timing.fates()
-    blocks = chip.apply_fates(chip.frame(trial, passes), fates)
+    blocks = chip.apply_fates(chip.frame(trial, passes, symbol_mhz), fates)
     signature = [(tuple(block.symbols), block.zero_history, block.follows, block.fate, block.restart)
                  for block in blocks]
     if on_accepted:
@@ -189,7 +200,7 @@ def stimulus_lines(stream):
     return lines
 
 
-def control_lines(case, windows, waiting):
+def control_lines(case, stream, windows, waiting):
     rate = '10.762 MHz' if case.symbol_ns is None else 'a period of %.1f ns' % case.symbol_ns
     values = 'both NUM_MULT values' if len(case.passes) == 2 else 'NUM_MULT %d' % case.passes[0]
     lines = [HEADER,
@@ -202,6 +213,9 @@ def control_lines(case, windows, waiting):
                      % (reset.kind, ' and '.join(str(number) for number in blocks)))
     if case.symbol_ns is not None:
         lines += ['// symbol_ns PERIOD: sym_clk period of the case (ns)', 'symbol_ns %.1f' % case.symbol_ns]
+    if stream.stops:
+        lines += ['// stop LINE NS: sym_clk stands still low for NS after the falling edge of the cycle of LINE']
+        lines += ['stop %d %.1f' % stop for stop in stream.stops]
     for name, address, attribute in REGISTER_ADDRESS:
         lines.append('reg %02x %04x' % (address, getattr(case.registers, attribute)))
     for reset, window in zip(case.resets, windows):
@@ -228,7 +242,7 @@ def last_lines(out, passes):
 
 def expected_lines(case, stream, passes):
     fates, timing, windows = reset_windows(stream, passes, case.symbol_mhz, case.reset_on_accepted)
-    blocks, results = chip.run(stream, case.registers, passes, fates)
+    blocks, results = chip.run(stream, case.registers, passes, fates, case.symbol_mhz)
     out = [result for result in results if result.block.fate == 'ok']
     lines = [HEADER, '// NUM_MULT %d: per block its burst length, then its LLR pairs {L(Z2), L(Z1)} (hex);' % passes,
              '// a block without data symbols has length 0 and raises no llr_valid']
@@ -286,6 +300,22 @@ def cases():
     # a datapath soft reset 900 symbols into a stream, then the long tail again
     tail_follow_reset = sum(segment.length for segment in tail_follow) + 900
     tail_follow = tail_follow + runs(1000) + [Segment('gap', 200)] + long_tail[:-1] + [Segment('gap', TRAILING)]
+
+    # streams that end with a tail and three idle symbols, after which sym_clk stops; the next stream starts
+    # after_end ns after the rising edge of the first idle symbol, or `cycles` core cycles after the last
+    # symbol of the block before
+    symbol_ns = 1000.0 / schedule.SYMBOL_MHZ
+
+    def stopped(tail, after_end=None, cycles=None, second=2 * block):
+        if cycles is not None:
+            after_end = cycles * schedule.CORE_NS - (tail + 1) * symbol_ns
+        return (runs(block + tail) + [Segment('gap', 3), Segment('stop', 0, stop_ns=round(after_end - 3 * symbol_ns, 1))]
+                + runs(second) + [Segment('gap', 200)])
+    inside = schedule.FOLLOW_WAIT - 8
+    outside = schedule.FOLLOW_WAIT + 8
+    stop_follow = (stopped(64, 12380.0) + stopped(124, 12400.0) + stopped(99, 9000.0)
+                   + stopped(64, cycles=inside) + stopped(64, cycles=outside) + stopped(0, cycles=inside)
+                   + stopped(124, cycles=inside) + stopped(64, cycles=inside, second=block - 1))
     return [
         Case('workload', [Segment('run', 7 * block + 64, sync_offset=300), Segment('gap', TRAILING)],
              multipath, TUNED_REGISTERS, seed=11),
@@ -337,6 +367,7 @@ def cases():
              multipath, TUNED_REGISTERS, [chip.Reset('datapath', 1033, 100)], seed=29, passes=(3,)),
         Case('tail_follow', tail_follow, multipath, FAST_LMS_REGISTERS,
              [chip.Reset('datapath', tail_follow_reset, 150)], seed=33, passes=(3,)),
+        Case('stop_follow', stop_follow, multipath, FAST_LMS_REGISTERS, seed=36, passes=(3,)),
     ]
 
 
@@ -369,7 +400,7 @@ def main():
             raise SystemExit('%s: the resets land on other blocks for other NUM_MULT values' % case.name)
         joint = [(max(bound[0] for bound in bounds), min(bound[1] for bound in bounds),
                   max(bound[2] for bound in bounds), min(bound[3] for bound in bounds)) for bounds in zip(*limits)]
-        write(args.out / ('%s.ctrl' % case.name), control_lines(case, joint, waiting[0]))
+        write(args.out / ('%s.ctrl' % case.name), control_lines(case, stream, joint, waiting[0]))
     if not args.only:
         write(args.out / 'summary.txt', summaries)
 
