@@ -72,7 +72,7 @@ def command_cases(args):
             lines, summary, _, _, last = gen_cases.expected_lines(case, stream, passes)
             gen_cases.write(args.out / ('%s.p%d.llr' % (case.name, passes)), lines)
             gen_cases.write(args.out / ('%s.p%d.last' % (case.name, passes)), last)
-        gen_cases.write(args.out / ('%s.ctrl' % case.name), gen_cases.control_lines(case, [], []))
+        gen_cases.write(args.out / ('%s.ctrl' % case.name), gen_cases.control_lines(case, stream, [], []))
         shape = ' '.join('%d' % (segment.length // chip.BLOCK) if segment.kind == 'run' else '(%d)' % segment.length
                          for segment in case.segments[:-1])
         print('%s: blocks and (idle symbols): %s' % (case.name, shape))
@@ -224,7 +224,7 @@ def command_test(args):
                           gen_cases.TUNED_REGISTERS, seed=7, passes=(2,))
     stream = gen_cases.build_stream(case)
     gen_cases.write(cases_dir / ('%s.stim.hex' % case.name), gen_cases.stimulus_lines(stream))
-    gen_cases.write(cases_dir / ('%s.ctrl' % case.name), gen_cases.control_lines(case, [], []))
+    gen_cases.write(cases_dir / ('%s.ctrl' % case.name), gen_cases.control_lines(case, stream, [], []))
     _, out = chip.run(stream, case.registers, 2, {1: 'dropped', 3: 'dropped'})
     bursts = [result.burst for result in out]
 
