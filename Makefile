@@ -212,16 +212,23 @@ ifneq ($(GRADE)$(DERIVATIVE),)
 ROUTED_STAGE := eco
 endif
 # timing ECO on the routed database, between detailed routing and the final stage, for the grade and the
-# derivative
+# derivative, then for the derivative a hold ECO in each of ECO_HOLD_MODES on the same database
+ECO_HOLD_MODES := $(if $(filter mult3,$(DERIVATIVE)),$(TIMING_MODE) $(TEST_MODES))
 ifeq ($(ROUTED_STAGE),eco)
 $(BUILD)/eco.key: FORCE | $(BUILD)/droute/droute.odb
-	@$(call stage_stamp,$(BUILD)/droute.key flow/eco_timing.tcl $(TIMING_COMMON))
+	@$(call stage_stamp,$(BUILD)/droute.key flow/eco_timing.tcl flow/eco_procs.tcl flow/eco_route.tcl \
+		$(if $(ECO_HOLD_MODES),flow/eco_hold.tcl $(CONSTRAINTS)) $(TIMING_COMMON) --value "ECO_HOLD_MODES=$(ECO_HOLD_MODES)")
 $(BUILD)/eco/eco.odb: $(BUILD)/eco.key
 	$(call check_global_route,$(BUILD)/groute/groute.log)
 	rm -rf $(BUILD)/eco && mkdir -p $(BUILD)/eco
 	MODE=$(TIMING_MODE) SDC=$(SDC_DIR)/$(TIMING_MODE).sdc \
 		$(call layout_stage,flow/eco_timing.tcl,$(BUILD)/droute,$(BUILD)/eco,eco) || { rm -f $@; false; }
 	@cat $(BUILD)/eco/reports/eco.txt
+	for mode in $(ECO_HOLD_MODES); do \
+		MODE=$$mode SDC=$(SDC_DIR)/$$mode.sdc $(call layout_stage,flow/eco_hold.tcl,$(BUILD)/eco,$(BUILD)/eco,eco_hold_$$mode) \
+			|| { rm -f $@; exit 1; }; \
+		cat $(BUILD)/eco/reports/hold_$$mode/eco.txt; \
+	done
 endif
 
 $(BUILD)/final.key: FORCE | $(BUILD)/$(ROUTED_STAGE)/$(ROUTED_STAGE).odb

@@ -30,6 +30,28 @@ set eco_clock_fanout 8
 set eco_setup_margin 0.40
 set eco_reach 20.0
 
+# hold ECO on the routed database (eco_hold.tcl, once for each mode of ECO_HOLD_MODES in the Makefile). In
+# run 37 the test modes' hold from the tree (+0.150 ns at the fast corner) had fallen to -0.071 ns on the
+# routed wires, and to -0.110 ns at sign-off, on scan paths from core-clock flops into the capture FIFO's
+# symbol-clock flops; 14 endpoints lay under 0.10 ns. The functional mode's path from sym_data[8] to its
+# falling-edge flop read +0.114 ns at the slow corner on the routed wires and -0.001 ns at sign-off, whose
+# extraction gave the symbol clock's pad branch 0.09 ns more, so the paths from the symbol inputs take a
+# buffer in front of their flop below 0.20 ns. The functional margin is that of the repair before routing.
+# Other endpoints take a delay cell if they are scan data pins, whose delay no functional path takes; one
+# whose setup slack is under the guard (ns) stops the stage, and rounds are repeated until no such
+# endpoint is left under its margin, a few at most. The macros' inputs keep their own margin from the
+# repairs before routing (macro_hold_margin) and are left alone.
+set eco_hold_margins {func 0.05 scan_capture 0.08 scan_shift 0.08}
+set eco_hold_pin_names {SCD}
+set eco_hold_cell sg13g2_dlygate4sd1_1
+set eco_hold_setup_guard 1.0
+set eco_hold_rounds 3
+# a delay cell found no clear spot within the timing ECO's 20 um beside the capture FIFO (run 37)
+set eco_hold_reach 50.0
+set eco_port_hold_starts {sym_*}
+set eco_port_hold_margin 0.20
+set eco_port_hold_cell sg13g2_buf_1
+
 # metal fill
 # the fill keeps clear of the nets of the 16 worst setup paths to each endpoint within the fill margin, as
 # the grade's: in run 24 the flow ranked the path from gain_im[1] first into u_core.u_bin.u_pipeline's
