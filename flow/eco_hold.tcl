@@ -29,6 +29,16 @@ foreach corner $timing_corners {
         [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
 }
 
+# the plain fill of the earlier ECO stage goes, so that the sites beside the new cells count as free and
+# take decap again; the stage's own filler placement fills every gap again at its end
+set fill_removed 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $narrow_fill_cells [[$inst getMaster] getName]] >= 0} {
+        odb::dbInst_destroy $inst
+        incr fill_removed
+    }
+}
+
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -93,6 +103,7 @@ dict for {pin slack} $passed_over {
 }
 if {[dict size $left]} { error "eco_hold: [dict size $left] endpoints under the margin after $eco_hold_rounds rounds" }
 puts $report "hold cells added: $added"
+puts $report "plain fill cells removed ahead of the refill: $fill_removed"
 
 if {$added == 0} {
     puts $report "$mode: no endpoint under a hold margin of $margin ns, database left as it is"
