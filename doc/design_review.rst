@@ -434,13 +434,37 @@ chip; "open" means that the finding still needs work or a later stage.
      - The capture passes idle symbols 2 to 128 of a gap to the core as
        idle entries, and the framing adds them to the stream's tail after
        its last complete block. The next stream's first block follows only
-       when fewer than 128 symbols lie between, so a block waits at most
-       128 symbol periods longer than in one stream (specification,
-       sections Holds and Cycle budget). The change is in
+       when fewer than 128 symbols lie between, so while ``sym_clk`` runs a
+       block waits at most 128 symbol periods longer than in one stream
+       (specification, sections Holds and Cycle budget; row 37 for a stop of
+       ``sym_clk``). The change is in
        ``mult3/rtl.patch``, and the derivative is laid out again with it.
      - the derivative's bench case ``tail_follow`` bit for bit against the
        model, with the latency of every block: on the earlier RTL three
        blocks missed the limit (worst 127,304 ns) and 13 of 15 bursts
        differed, with the change every block matches (worst 103,433 ns, run
        36); the model's tests of the rule at its edges
+     - closed
+   * - 37
+     - Three passes: the wait for a close start was bounded by 1,664 core
+       cycles from the stream end, and the idle count runs only on
+       ``sym_clk`` edges. When ``sym_clk`` stopped in the gap, as it may
+       between time slices, a start within those cycles made the last
+       complete block wait for its tail, the whole stop and 448 symbol
+       periods of the next stream: 109.9 to 115.5 us for tails of 64 to 124
+       and starts about 12.4 us after the end (run 37).
+     - serious
+     - The time limit counts core cycles from the cycle in which the block's
+       last symbol reaches the core, its tail included, and ends the wait
+       after 1,664 of them whether ``sym_clk`` runs or not; a start at most
+       1,662 cycles after the block's last symbol follows, one 1,665 or
+       more after it does not (specification, sections Holds and Cycle
+       budget). At 10.762 MHz the 128-symbol count still decides. The change
+       is in ``mult3/rtl.patch``, and the derivative is laid out again with
+       it.
+     - the derivative's bench case ``stop_follow`` bit for bit against the
+       model, which applies the time condition, with the latency of every
+       block: on the earlier RTL three blocks missed the limit (109,904,
+       115,498 and 109,797 ns) and 9 of 22 bursts differed, with the change
+       every block matches (run 37); the model's tests of the time limit
      - closed

@@ -215,28 +215,27 @@ it is. At the workload's own power the bound put the three-pass drop at
 1.04 % on VDD against 1.6 %.
 
 The three-multiplier derivative (derivative specification) is the build
-that runs the sustained three-pass workload, and its sign-off run (run 36)
+that runs the sustained three-pass workload, and its sign-off run (run 37)
 gives the analysed figure against the limit as the requirements state it.
-The power check found 77.18 mW over the workload of the bench's run at three
+The power check found 77.98 mW over the workload of the bench's run at three
 passes (the first 380.1 us of the run, ``func`` mode, typical corner), 4.01
 mW of it in the pads, and the static drop check on that power read:
 
 ======  ==========  ===============  ===========================================  ==========
 rail    worst drop  share of 1.2 V   worst point                                  limit
 ======  ==========  ===============  ===========================================  ==========
-VDD     9.50 mV     0.79 %           ``clkbuf_leaf_138__000665_`` at (1,581.58,   1.6 %
-                                     1,537.97)
-VSS     8.65 mV     0.72 %           ``clkbuf_6_24__f__000663_`` at (1,483.56,     1.6 %
-                                     900.02)
+VDD     9.07 mV     0.76 %           ``_115228_`` at (1,496.64, 1,417.92)         1.6 %
+VSS     8.73 mV     0.73 %           ``clkbuf_7_12__f__000669_`` at (1,483.16,     1.6 %
+                                     1,420.98)
 ======  ==========  ===============  ===========================================  ==========
 
-That is 0.99 % on VDD at 1.25 times the workload's power, against 2 %. The
-analysed drop lies 0.25 points below the bound's 1.04 % and 0.21 points
+That is 0.95 % on VDD at 1.25 times the workload's power, against 2 %. The
+analysed drop lies 0.28 points below the bound's 1.04 % and 0.24 points
 below the datapath estimate's 1.00 %, because the three-pass workload drew
-1.15 times release 1.0's power (77.2 against 67.3 mW), not 1.44 to 1.5
+1.16 times release 1.0's power (78.0 against 67.3 mW), not 1.44 to 1.5
 times. A block arrives at the same rate and the engine's clock branch runs
 only 6 % more cycles, so a large part of the power does not scale with the
-passes. The worst points lie east of the die's centre (run 36).
+passes. The worst points lie east of the die's centre (run 37).
 These figures rest on the typical corner and a simulation without cell
 delays, so they are estimates too, and the derivative's grid and pads are
 release 1.0's.
@@ -349,38 +348,40 @@ met and the extra rules not yet run.
 Three-multiplier derivative
 ===========================
 
-The three-multiplier derivative is handed off from run 36 in a folder of its
+The three-multiplier derivative is handed off from run 37 in a folder of its
 own (``make handoff-mult3``, ``build/flow/atyrau_fdeq_mult3/handoff``), with
 the views of release 1.0. Its routed layout carries the capture mend and
-the close start of three passes with the stream's tail counted, with final
-DEF and GDS SHA-256 ef2c3eaf9faa and b37157485292. Its own checks ran on
-its netlist and layout in run 36 (``make own-checks-mult3``), the memory test expecting ``ID``
+the close start of three passes with the stream's tail counted and the wait
+bounded in core cycles from the block's last symbol, with final DEF and GDS
+SHA-256 3d1fa8e3c08a and 7080876f05fd. Its own checks ran on its netlist
+and layout in run 37 (``make own-checks-mult3``), the memory test expecting ``ID``
 0xFDE2, and the idle power through the derivative's testbench at three
 passes.
 
 =============================  ==================================================================
-report                         three-multiplier derivative (run 36)
+report                         three-multiplier derivative (run 37)
 =============================  ==================================================================
 memory test                    11 of 11 macros pass, 2,827.7 cycles (21.21 us),
                                ``MBIST_STATUS`` 0x0002
 memory test, fault run         ``u_bank2`` alone fails, ``MBIST_FAIL`` 0x0010
-idle power (standard cells)    4.269 mW against 69.508 mW under the three-pass load, 6.1 %
+idle power (standard cells)    4.207 mW against 70.648 mW under the three-pass load, 6.0 %
                                (limit 15 %)
 scan chains                    2,819, 2,819, 2,818, 2,819
 spare cells                    1,134 in 81 groups, none used
-decap                          146,888 decap cells, no free run of 4 sites without one
-clock trees, slow corner       ``clk`` insertion 2.301 to 2.506 ns, 0.205 ns over the domain
-                               (limit 0.70 ns), 0.172 ns in the worst branch
-static IR drop                 9.50 mV (0.79 %) on VDD, 8.65 mV (0.72 %) on VSS, at the
+decap                          146,822 decap cells, no free run of 4 sites without one
+clock trees, slow corner       ``clk`` insertion 2.428 to 2.638 ns, 0.210 ns over the domain
+                               (limit 0.70 ns), 0.189 ns in the worst branch
+static IR drop                 9.07 mV (0.76 %) on VDD, 8.73 mV (0.73 %) on VSS, at the
                                three-pass workload's power (section Three passes)
-power under the workload       77.18 mW at three passes
+power under the workload       77.98 mW at three passes
 =============================  ==================================================================
 
 The power figures are estimates at the typical corner. With the metal fill
-in the timing setup is +0.112 ns at the slow corner and hold +0.055 ns at
-the fast corner (run 36, ``make fill-timing`` with the derivative's
-settings). The kit's extra DRC rules pass on this GDS with 0 violations of
-863 rules (run 36, ``make drc-extra-mult3``). Its tapeout checklist (``make
-doc-checklist-mult3``, run 36) has 10 items met:
+in the timing setup is +0.265 ns at the slow corner, and hold +0.086 ns at
+the fast corner and +0.036 ns at the slow one (run 37, ``make fill-timing``
+with the derivative's settings). The kit's extra DRC rules have not run on
+this GDS (``make drc-extra-mult3``); they passed on the derivative's GDS of
+run 36. Its tapeout checklist (``make doc-checklist-mult3``, run 37) has 9
+items met and the extra rules not yet run:
 
 .. include:: checklist_mult3.rst

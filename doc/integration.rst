@@ -185,7 +185,7 @@ symbol to its last LLR falls from 95,263 ns to 92,233 ns, the bench measured
 nominal symbol rate over 24 blocks, against 1.36 times with two passes. The
 model times the SISO step shorter than the RTL, so its figures are
 optimistic (design review, row 31). The sign-off run puts the power under
-the three-pass workload at 77.2 mW (run 36), against 67.3 mW for release 1.0
+the three-pass workload at 78.0 mW (run 37), against 67.3 mW for release 1.0
 at two passes (typical corner, an estimate). The memory test takes 2,823 core
 cycles, 21.2 us.
 

@@ -92,7 +92,11 @@ that its end reaches the core.
 A block's LLRs leave within 107,000 ns of its last symbol as long as the
 symbol rate stays at 10.762 MHz. This latency runs from the ``sym_clk`` rising
 edge that launches the last symbol's I to the ``llr_clk`` rising edge on which
-the M/H decoder samples the last LLR. At a higher rate, in streams of whole
+the M/H decoder samples the last LLR. The limit also holds when ``sym_clk``
+stops in the gap between two streams: with two passes no block waits for a
+later stream, and with three a block waits for the next stream only if its
+start comes fewer than 1,664 core cycles (12.48 us) after the block's last
+symbol (specification, sections Holds and Cycle budget). At a higher rate, in streams of whole
 blocks, every block is decoded from its own samples or dropped whole and
 counted up to the highest symbol rate of the table (specification, section
 Capture, drops and discards, which derives it). The timing of I and Q above

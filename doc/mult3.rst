@@ -33,7 +33,8 @@ The derivative is built by the same make targets as release 1.0 with
 ``DERIVATIVE=mult3``, into ``build/flow/atyrau_fdeq_mult3``, with release
 1.0's constraints. Its layout settings in ``flow/mult3.tcl`` are read over
 release 1.0's, and its final stage starts from a timing ECO on the routed
-database, as the grade's does. The sign-off configuration is
+database, as the grade's does, followed by a hold ECO of its own (section
+Layout). The sign-off configuration is
 ``signoff/atyrau_fdeq_mult3.toml``, and ``make signoff-mult3`` runs the
 derivative's part of ``make signoff``.
 
@@ -86,18 +87,18 @@ size-units DERIVATIVE=mult3``, ``doc/size_units_mult3.rst``) with release
 ============================  ===========  ==========  ========  ============
 unit                          release 1.0  derivative  change    area change
 ============================  ===========  ==========  ========  ============
-transform engine              21,118       23,239      +2,121    +19,351 um2
-per-bin unit                  35,070       35,089      +19       +463 um2
-SISO decoder                  24,089       24,164      +75       +752 um2
-other units                   7,706        7,935       +229      +3,323 um2
-flat synthesis                87,247       90,127      +2,880    +30,484 um2
+transform engine              21,118       23,118      +2,000    +16,557 um2
+per-bin unit                  35,070       35,003      -67       -1,807 um2
+SISO decoder                  24,089       24,034      -55       -1,433 um2
+other units                   7,706        7,952       +246      +3,644 um2
+flat synthesis                87,247       90,140      +2,893    +31,817 um2
 ============================  ===========  ==========  ========  ============
 
 The engine grows by the third twiddle lane and its multiplier. The other
 units differ by up to a few hundred cells: the symbol capture by the close
 start and the positions given back, the SPI register file by revision B's
 ``IRQ_LOW``, and the rest by the spread of synthesis from one run to the
-next. The start of placement is at 52.1 % (run 36), against 51.4 % in
+next. The start of placement is at 52.1 % (run 37), against 51.4 % in
 release 1.0, within the floorplan check's 52 % and one point, and the check
 passes on the derivative's placement.
 
@@ -131,21 +132,25 @@ The steps from X1 to X3 of one block take about 5,600 cycles, more than the
 block period of 4,758. The first block of a stream therefore follows the
 last complete block k of the stream before it, as in one stream, when fewer
 than 128 symbols lie between them, the tail of k's stream after k and the
-idle symbols together. The last sweep of k waits for such a start until
-that count reaches 128, or 1,664 cycles at most (specification, section
-Holds). The worst latency is then that of streams of two or more blocks
-whose first symbol comes 128 symbol periods after the block before, 102,216
-to 102,238 ns in the cycle model and 103,721 ns at the pins in the bench's
-``follow_edge`` case (runs 27 and 36). Streams further apart take the
-two-pass rule, which the chain keeps up with from about 100 idle symbols in
-the cycle model.
+idle symbols together, and the start reaches the core fewer than 1,664 core
+cycles (12.48 us) after the last symbol of k. The last sweep of k waits for
+such a start until that count reaches 128 or those cycles have passed,
+whichever comes first (specification, section Holds). While ``sym_clk``
+runs at 10.762 MHz the count decides; after a stop of ``sym_clk`` in the
+gap, the cycles do. The worst latency is that of streams of two or more
+blocks whose first symbol comes just inside the 1,664 cycles after a stop,
+102,771 ns in the cycle model, and without a stop 128 symbol periods after
+the block before, 102,216 to 102,238 ns. At the pins the bench measures
+103,937 ns in its ``stop_follow`` case and 103,721 ns in ``follow_edge``
+(run 37). Streams further apart take the two-pass rule, which the chain
+keeps up with from about 100 idle symbols in the cycle model.
 
 Testbench
 =========
 
 The derivative runs revision B's testbench with ``+passes=3`` on every run,
 against the three-pass expected outputs of every case
-(``tests/cases/*.p3.llr``). The bench patch adds six tests on three-pass
+(``tests/cases/*.p3.llr``). The bench patch adds seven tests on three-pass
 cases of the case generator, each in a run of revision B's, since the bench
 takes twelve runs at most:
 
@@ -163,6 +168,9 @@ test                          run                  case
 ``follow_edge``               ``workload``         streams 127 and 128 idle symbols apart
 ``tail_follow``               ``reset_chip``       streams with a tail of up to 383 symbols before a
                                                    close start, on both sides of t + g = 128
+``stop_follow``               ``reset_chip``       streams whose ``sym_clk`` stops after three idle
+                                                   symbols, the next start before or after the
+                                                   1,664 cycles (below)
 ============================  ===================  ====================================================
 
 The overrun run keeps revision B's symbol period
@@ -185,9 +193,21 @@ and before its first transform (case summary: accepted in symbol cycle
 the test runs in the same run as ``reset_capture``. The case starts its
 middle stream after 400 idle symbols, because the cycle model times the SISO
 step shorter than the RTL and runs ahead of it while blocks queue (design
-review, row 31). In run 36 the bench measured ``block_cycles`` at 3,503
-(limit 4,745) and 103,721 ns in its worst block over every case (limit
-107,000 ns), and the workload alone gave 94,057 ns at the pins in run 28.
+review, row 31). In run 37 the bench measured ``block_cycles`` at 3,503
+(limit 4,745) and 103,937 ns in its worst block over every case
+(``stop_follow``; limit 107,000 ns), 103,721 ns in the run that plays the
+workload, and the workload alone gave 94,057 ns at the pins in run 28.
+
+The case ``stop_follow`` stops ``sym_clk`` low after the third idle symbol
+of each gap, as between time slices (integration notes, section Clocks),
+with ``LMS_STEP`` 0x4000 so that either sweep order changes the LLRs. It
+holds tails of 64 and 124 symbols whose next stream starts 12.38 and 12.40
+us after the first idle symbol, a tail of 99 with 9.0 us, starts 1,656
+core cycles after the last symbol of the block before for tails of 0, 64
+and 124 and 1,672 cycles after it for a tail of 64 (8 cycles inside and
+outside the limit, clear of the cycles where either order may occur), and a
+close stream without a complete block after a stop. The bench checks the length of each stop at the pins, and
+measures each block's latency from the edge it saw launch the last symbol.
 
 Layout
 ======
@@ -196,7 +216,8 @@ Outline, pad ring, pad slots, macro rows and band heights are release
 1.0's. Run 24's sign-off checks of timing and electrical limits found three
 faults in release 1.0's settings, the metal fill cost one path 0.32 ns, and
 run 28's first layout missed the hold of a scan input and the removal of
-the pad reset again. ``flow/mult3.tcl`` changes these settings:
+the pad reset again, and run 37's first layout missed hold on the routed
+wires. ``flow/mult3.tcl`` changes these settings:
 
 ==============================  ===========  ==========  =================================================
 setting                         release 1.0  derivative  reason (runs 24 and 28)
@@ -217,6 +238,11 @@ ECO setup margin                (no ECO)     0.40 ns     sign-off timed the ``z_
 setup paths to each endpoint    1            16          the flow ranked another path first into
 kept clear of the fill                                   ``unbiased_im``; sign-off's worst took 60 fF of
                                                          fill on a 305 fF net and lost 0.32 ns
+hold ECO on the routed          (none)       test modes  scan paths into the capture FIFO's symbol-clock
+database: scan data pins,                    0.08 ns,    flops read -0.071 ns on the routed wires and
+paths from ``sym_*``                         ``sym_*``   -0.110 ns at sign-off, where the tree had left
+                                             0.20 ns     +0.150 ns; ``sym_data[8]`` into its falling-edge
+                                                         flop read +0.114 ns and -0.001 ns (run 37)
 ==============================  ===========  ==========  =================================================
 
 The timing ECO gives a flop that the tree left far from its leaf a copy of
@@ -225,6 +251,16 @@ capture's falling-edge flop, first landed 457 um away, because the timing
 repair that follows moved it off the flop it overlapped, and its clock slew
 read 225 ps against 150 ps. The copy now takes a spot beside the flop,
 where only decap cells stand, before the repair.
+
+The hold ECO (``flow/eco_hold.tcl``) runs after the timing ECO, once in
+each of the functional mode and the two scan modes, on the extracted routed
+wires. A scan data pin under the mode's margin gets a delay cell
+(``sg13g2_dlygate4sd1_1``) in front of it, in up to three rounds, and an
+endpoint of a path from a ``sym_*`` input under 0.20 ns a buffer. Each new
+cell takes a spot where only decap cells stand, within 50 um, and its nets
+are routed again. A pin with less than 1.0 ns of setup stops the stage, and
+no other pin is touched: the macros' inputs keep the margin of the repairs
+before routing.
 
 The delay cells before the reset pins sit on nets whose functional
 recovery checks keep more than a nanosecond of slack. No timing exception
@@ -236,8 +272,8 @@ Power
 
 The derivative is the first build that runs the sustained three-pass
 workload, for which the requirements set the IR-drop limit. Its sign-off
-run (run 36) found 77.18 mW under that workload and a static drop of 0.79 %
-on VDD and 0.72 % on VSS against 1.6 %, below the hand-off reports' bound
+run (run 37) found 77.98 mW under that workload and a static drop of 0.76 %
+on VDD and 0.73 % on VSS against 1.6 %, below the hand-off reports' bound
 of 1.04 % (section Three passes), so the grid and pads stay release 1.0's.
-The idle power is 4.27 mW, 6.1 % of the power under load. All of these rest
+The idle power is 4.21 mW, 6.0 % of the power under load. All of these rest
 on the typical corner and are estimates.

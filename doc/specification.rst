@@ -231,8 +231,8 @@ channel ``u_chan``     Block k+1 follows block k when it has no zero history. Wi
                        passes it also follows when it is the first block of a stream, k is
                        the last complete block of the stream before it, fewer than 128
                        symbols lie between them (those of k's stream after k and the idle
-                       symbols), and the start reaches the core within 1,664 core cycles of
-                       the end of k's stream. Then X1(k+1) waits for the second-last sweep
+                       symbols), and the start reaches the core fewer than 1,664 core cycles
+                       after the last symbol of k. Then X1(k+1) waits for the second-last sweep
                        of k (X2, or X1 with two passes), X2(k+1) waits for the last sweep of
                        k, and the last sweep of k waits for X1(k+1) or for the news that
                        block k+1 will not come (it was dropped, a capture reset or the end of
@@ -251,23 +251,40 @@ apart would queue if each block waited for the last sweep of the block before
 it. At a stream end the capture therefore counts the symbols of the stream
 after its last complete block, its tail, and adds every idle symbol up to the
 128th, which the symbol clock passes to the core as idle entries of the
-capture FIFO. The last sweep of that block waits for the next stream's start
-until the count reaches 128, or for 1,664 core cycles (134 symbol periods)
-after the end reached the core. A block with a tail of 127 symbols or more
-does not wait. While ``sym_clk`` runs through the gap at 10.762 MHz, the
-count always ends the wait first, and a start with fewer than 128 symbols
-between it and block k reaches the core within 1,600 cycles, so the
-order of the sweeps follows from the symbols at the pins. ``sym_clk`` may stop
-in the gap (interface specification, section Symbol input), and no idle
-symbol is counted while it stands still. A start that reaches the core more
-than 1,664 cycles after the end, after such a stop or at a symbol period
-above about 98 ns, does not follow, the block before it ends its last sweep
-without it, and X1 of the new block waits for that sweep as after a long
-gap. The end and the start each cross into the core clock with an
-uncertainty of a cycle, so a start that reaches the core within a few cycles
-of that limit may take either order. With two passes the chain fits in a
-block period, and a block after a gap always waits for the last sweep of the
-block before it.
+capture FIFO. It also counts core cycles from the cycle in which the last
+symbol of each complete block reaches the core. The last sweep of the
+stream's last complete block k waits for the next stream's start until the
+symbol count reaches 128, or until 1,664 core cycles (12.48 us, 134 symbol
+periods) have passed since k's last symbol reached the core, whichever comes
+first. A block with a tail of 127 symbols or more does not wait. A close
+stream that holds no complete block ends the wait at its own end.
+
+While ``sym_clk`` runs through the gap at 10.762 MHz, the symbol count
+always ends the wait first: a start with fewer than 128 symbols between it
+and block k comes at most 128 symbol periods, 1,586 core cycles, after k's
+last symbol, so the order of the sweeps follows from the symbols at the
+pins. ``sym_clk`` may stop in the gap (interface specification, section
+Symbol input). No idle symbol is counted while it stands still, but the
+cycles are, so the time limit decides after a stop, and also at a symbol
+period above 97.5 ns, where 128 periods last longer than 1,664 cycles. Taken
+between the rising edges of ``sym_clk`` that launch the last symbol of k and
+the first symbol of the next stream, with fewer than 128 symbols between
+them:
+
+- a start at most 1,662 core cycles (12,465 ns) after k's last symbol
+  follows k;
+- a start 1,665 core cycles (12,487.5 ns) or more after it does not follow.
+  The wait of k's last sweep for the next stream ends 1,664 cycles after
+  k's last symbol reached the core, and X1 of the new block waits for that
+  sweep as after a long gap;
+- between the two, either order may occur. Each of the two symbols crosses
+  into the core clock through the capture FIFO's synchronizer with an
+  uncertainty of one cycle, so their distance in core cycles is that of the
+  edges, rounded either way, give or take one cycle. Either order meets the
+  latency limit (section Cycle budget).
+
+With two passes the chain fits in a block period, and a block after a gap
+always waits for the last sweep of the block before it.
 
 Slots
 -----
@@ -433,14 +450,21 @@ after its last complete block k (its tail, 0 to 383), and let the next stream
 start after g idle symbols. With three passes and t + g below 128, the next
 stream's first block follows k. It is ready 448 symbols after its first
 symbol, or at the end of its stream, so k waits t + g + 1 symbol periods
-longer than in one stream, 128 at most. A next stream that holds no complete
-block ends the wait at its own end, which comes before a block of it could
-be ready. With t + g of 128 or more, or with two passes, k waits for no later
-stream. The next stream's first block then waits for the last sweep of k,
-and k's steps from X1 to its last sweep, about 3,500 cycles with two passes
-and 5,600 with three, end before that block is ready. The worst case is
-therefore a stream of two or more blocks whose first symbol comes 128 symbol
-periods after the last symbol of the block before it (t + g = 127).
+longer than in one stream, 128 at most, while ``sym_clk`` runs at 10.762
+MHz. If ``sym_clk`` stops in the gap, the start follows k only when it comes
+fewer than 1,664 core cycles (12.48 us) after k's last symbol (section
+Holds), so k waits at most 12.48 us less one symbol period longer than in
+one stream, about 5 symbol periods more than at t + g = 127. A next stream
+that holds no complete block ends the wait at its own end, which comes
+before a block of it could be ready. With t + g of 128 or more, a later
+start after a stop, or two passes, k waits for no later stream. The next
+stream's first block then waits for the last sweep of k, and k's steps from
+X1 to its last sweep, about 3,500 cycles with two passes and 5,600 with
+three, end before that block is ready. The worst case is therefore a stream
+of two or more blocks whose first symbol comes just inside the time limit
+after a stop of ``sym_clk``, and without a stop one whose first symbol comes
+128 symbol periods after the last symbol of the block before it (t + g =
+127).
 
 The cycle model of the reference model (``model/fdeq/schedule.py``) applies
 the rules of this section cycle by cycle to a stream of contiguous blocks
@@ -509,16 +533,36 @@ one block     383      1 and 3       84,388          75,096
 two blocks    383      1             91,573          94,333
 ============  =======  ============  ==============  ==============
 
+The same command gives streams whose ``sym_clk`` stops after three idle
+symbols, so that the next stream starts the given number of core cycles
+after the last symbol of the block before it, rising edge to rising edge.
+1,656 and 1,672 cycles lie 8 cycles inside and outside the time limit of
+section Holds, and 2,456 cycles is a tail of 64 with the start 12.38 us after
+the first idle symbol.
+
+============  =======  ===============  ==============  ==============
+streams       tail t   start, cycles    NUM_MULT 3, ns  NUM_MULT 2, ns
+============  =======  ===============  ==============  ==============
+one block     0        1,656            96,778          67,753
+two blocks    0        1,656            102,771         88,318
+two blocks    64       1,656            102,771         94,266
+two blocks    124      1,656            102,771         94,333
+two blocks    64       1,672            91,528          94,266
+two blocks    64       2,456            91,528          94,266
+============  =======  ===============  ==============  ==============
+
 The testbench checks every block of every case at 10.762 MHz against the
 limit, the short streams included (cases ``short_streams``, ``short_gaps``,
 ``multi_block``, and for three passes ``follow_edge``, streams 127 and 128
-idle symbols apart, and ``tail_follow``, streams with tails of up to 383
-symbols on both sides of t + g = 128). Its figure ``llr_latency_ns`` is the
-worst block of the run, and the run named after the workload also plays the
-short-stream cases. The worst blocks came to 95,718 ns in release 1.0 and
-revision B (workload, run 27), 89,711 ns in the 150 MHz grade (``sync_mid``,
-run 27) and 103,721 ns in the three-multiplier derivative (``follow_edge``,
-runs 27 and 36; ``tail_follow``, 103,433 ns).
+idle symbols apart, ``tail_follow``, streams with tails of up to 383
+symbols on both sides of t + g = 128, and ``stop_follow``, streams whose
+``sym_clk`` stops in the gap, on both sides of the time limit). Its figure
+``llr_latency_ns`` is the worst block of the run, and the run named after
+the workload also plays the short-stream cases. The worst blocks came to
+95,718 ns in release 1.0 and revision B (workload, run 27), 89,711 ns in the
+150 MHz grade (``sync_mid``, run 27) and 103,937 ns in the three-multiplier
+derivative (``stop_follow``, run 37; ``follow_edge``, 103,721 ns, runs 27
+and 37; ``tail_follow``, 103,433 ns).
 
 Size and the number of multipliers
 ----------------------------------

@@ -28,10 +28,10 @@ for release 1.0 laid out again with the capture mend and for revision B's
 ECO on it (commit 9f2f50e), and both whole runs passed (record of run 32).
 Run 35 ran ``make signoff`` for all four designs on commit 546d9ea, after the
 window assertions changed and with the same netlists and layouts, and all
-four whole runs passed (record of run 35). Run 36 ran the derivative's part
+four whole runs passed (record of run 35). Run 37 ran the derivative's part
 of ``make signoff`` (``make signoff-mult3``) on its new layout with the
-close start that counts the stream's tail, and its whole run passed (record
-of run 36).
+close start bounded in core cycles from the block's last symbol and the
+hold ECO, and its whole run passed (record of run 37).
 
 The whole run writes ``runs/signoff.csv``, so its record item does not
 apply, and the release run then holds its figures to that file. No item is
@@ -99,7 +99,7 @@ the reference model that it equals, takes the blocks it skips as dropped
 holds their number to ``DROP_CNT``. In run 35 all 56 runs passed: 101 bursts
 matched and 23 blocks dropped at 51.9 ns on release 1.0, 100 and 24 at 46.1
 ns on the grade, 71 and 53 at 45 ns on the derivative. On the derivative's
-RTL of run 36 its 16 runs passed again, 71 and 53 at 45 ns. On revision B's
+RTL of run 37 its 16 runs passed again, 71 and 53 at 45 ns. On revision B's
 sources with the earlier ``window_kept``, which held a window until F0 ended,
 two of the eight runs at 51.9 ns failed on that assertion. ``make
 check-high-rate-tests`` holds the judge to ten bad inputs (an LLR
@@ -236,6 +236,13 @@ test                 case
                      section Holds), a close stream without a complete
                      block, and the first shape again after a datapath soft
                      reset; in the run of ``reset_chip``
+``stop_follow``      the derivative's streams whose ``sym_clk`` stops low
+                     after three idle symbols: tails of 64, 124 and 99 with
+                     the next start 12.38, 12.40 and 9.0 us after the first
+                     idle symbol, starts 8 core cycles inside and outside the
+                     1,664-cycle limit (specification, section Holds), and a
+                     close stream without a complete block after a stop; in
+                     the run of ``reset_chip``
 ===================  ==========================================================
 
 Every case at 10.762 MHz checks each block's latency against 107,000 ns,
@@ -284,7 +291,7 @@ mutated netlist, and to pass on the clean RTL. With them the derivative's
 mutant check catches 26 of 30 and 18 of 20, one more proved equivalent (the
 test command's function checks on a fresh clone of commit 2a49e5e), and the
 six of run 8 survive. The sign-off run of the derivative's new layout (run
-36) gave the same: 26 of 30, 18 of 20 with two proved equivalent, and the
+37) gave the same: 26 of 30, 18 of 20 with two proved equivalent, and the
 six of run 8 as survivors.
 
 Two weaknesses of the bench came up in the same probes. Started from all X

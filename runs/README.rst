@@ -14,7 +14,7 @@ that holds their stage scripts; their RTL is run 3's.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 design, as the sign-off command's ``--record`` option writes them (``make
 signoff``): run 35 for release 1.0, revision B and the grade, whose figures
-equal those of runs 32 and 34 on the same layouts, and run 36 for the
+equal those of runs 32 and 34 on the same layouts, and run 37 for the
 derivative's new layout (``make signoff-mult3``). Runs 9 to 23 wrote release 1.0's and revision
 B's figures of the released layouts.
 Rows B1 and B2 are trials of revision B's ECO in scratch folders.
@@ -24,7 +24,7 @@ their slack is against that period. Their cell area is taken from the start
 of placement's utilization over the core, less the macros. Rows T1 to T4 are
 trials of the grade in scratch folders or on uncommitted settings.
 
-Runs 24 to 26, 28 and 36 build the three-multiplier derivative at 7.5 ns
+Runs 24 to 26, 28, 36 and 37 build the three-multiplier derivative at 7.5 ns
 (``DERIVATIVE=mult3``), and run 29 the grade again at 6.666 ns. Their WNS
 and hold come from the sign-off command's slack check on the routed layout,
 or from the whole sign-off run where the row is one. Run 27 is a bench run
@@ -36,7 +36,9 @@ the macros. Trial T5 is run 34's clock step alone, in a scratch copy. Run 35
 changes the window assertions, whose netlists and layouts stay as they were,
 adds the highest-rate check and runs ``make signoff`` for all four designs;
 its row gives release 1.0's figures. Run 36 lays out the derivative again
-with the close start that counts the stream's tail.
+with the close start that counts the stream's tail, and run 37 with the
+close start bounded in core cycles from the block's last symbol and a hold
+ECO on the routed wires.
 
 .. list-table::
    :header-rows: 1
@@ -536,3 +538,17 @@ with the close start that counts the stream's tail.
      - 0
      - 1.452
      - ``r036_mult3_tail_follow.rst``
+   * - 37
+     - 302bdd3, 7ee0d50, 97562a1
+     - the derivative's close start bounded from the block's last symbol, to
+       the GDS: the first layout failed sign-off hold (-0.110 ns on scan
+       paths into the capture FIFO, -0.001 ns from ``sym_data[8]``); with
+       the hold ECO, ``make signoff-mult3``: SIGNOFF PASS
+       atyrau_fdeq_mult3, every own check, view check and fill timing passes
+     - +0.344
+     - 0
+     - +0.056
+     - none; 159 gcell edges over the adjusted capacity
+     - 0
+     - 1.452
+     - ``r037_mult3_stop_follow.rst``

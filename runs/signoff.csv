@@ -53,17 +53,17 @@ atyrau_fdeq_eco1,wire_length_um,5.78353e+06
 atyrau_fdeq_mult3,bench_block_cycles,3503
 atyrau_fdeq_mult3,bench_llr_latency_ns,103721
 atyrau_fdeq_mult3,bench_workload_end_ns,380080
-atyrau_fdeq_mult3,cell_area_um2,1.62585e+06
+atyrau_fdeq_mult3,cell_area_um2,1.62903e+06
 atyrau_fdeq_mult3,core_area_um2,4.60978e+06
 atyrau_fdeq_mult3,die_area_um2,8.22542e+06
-atyrau_fdeq_mult3,excepted_endpoints,1908
+atyrau_fdeq_mult3,excepted_endpoints,1876
 atyrau_fdeq_mult3,exceptions,18
-atyrau_fdeq_mult3,hold_slack_ns,0.032096
+atyrau_fdeq_mult3,hold_slack_ns,0.055857
 atyrau_fdeq_mult3,max_delays_ns,42.5
 atyrau_fdeq_mult3,multicycles,15
 atyrau_fdeq_mult3,period_ns,7.5
-atyrau_fdeq_mult3,power_mw,77.1816
-atyrau_fdeq_mult3,setup_slack_ns,0.1713
-atyrau_fdeq_mult3,synth_cells,90094
+atyrau_fdeq_mult3,power_mw,77.981
+atyrau_fdeq_mult3,setup_slack_ns,0.344119
+atyrau_fdeq_mult3,synth_cells,90107
 atyrau_fdeq_mult3,timed_endpoints,101833
-atyrau_fdeq_mult3,wire_length_um,6.00468e+06
+atyrau_fdeq_mult3,wire_length_um,6.1461e+06
