@@ -193,3 +193,9 @@ worst blocks: ``stop_follow`` 103,937 ns, ``follow_edge`` 103,721 ns,
 ``tail_follow`` 103,433 ns. The six surviving mutants are those of run 8.
 The own checks, the view check (GDS 7080876f05fd, DEF 3d1fa8e3c08a) and the
 worst-path tables passed. ``runs/signoff.csv`` holds the run's figures.
+
+The test command on a fresh clone of commit 302bdd3 ended ``17 passed, 1
+failed``: the highest-rate check's judge called the case generator's
+control lines without the stream that they take since that commit
+(commit eac7c20 mends the call). On a fresh clone of commit e6134a1 it
+ended ``18 passed, 0 failed`` in 19.3 minutes, beside the extra-rule DRC.
