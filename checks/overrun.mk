@@ -46,7 +46,7 @@ high-rate-release:
 high-rate-revision-b:
 	$(call overrun_streams,revision-b,eco/design.json,build/flow/mult2/eco1/src/tb,51.9)
 high-rate-grade:
-	$(call overrun_streams,grade,grade150/design.json,build/flow/mult2/eco1/src/tb,46.1 48.88)
+	$(call overrun_streams,grade,grade150/design.json,build/flow/mult2/eco1/src/tb,46.2 48.88)
 high-rate-derivative:
 	$(call overrun_streams,derivative,mult3/design.json,build/flow/atyrau_fdeq_mult3/src/tb,45 55)
 

@@ -287,7 +287,7 @@ core 12.5 % faster keeps up with release 1.0's 55 ns symbol period over that
 run's blocks, so the grade's design file gives it ``+overrun_ns=48.88``, the
 same ratio of symbol period to core period (55 ns x 6.666 / 7.5). That
 period lies within the grade's highest symbol rate, whose shortest period is
-46.1 ns (specification, section Capture, drops and discards).
+46.2 ns (specification, section Capture, drops and discards).
 
 Power
 =====

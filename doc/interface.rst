@@ -107,7 +107,7 @@ chip needs 4.5 ns of the setup.
 design                              highest rate    shortest period T   I and Q setup at T (budget)
 ==================================  ==============  ==================  =============================
 release 1.0, revision B             19.27 MHz       51.9 ns             7.9 ns (needs 4.5 ns)
-150 MHz grade                       21.69 MHz       46.1 ns             5.0 ns (needs 4.5 ns)
+150 MHz grade                       21.65 MHz       46.2 ns             5.1 ns (needs 4.5 ns)
 three-multiplier derivative         22.22 MHz       45 ns               4.5 ns (needs 4.5 ns)
 ==================================  ==============  ==================  =============================
 

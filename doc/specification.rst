@@ -196,12 +196,17 @@ step                                   cycles (3 mult.)   cycles (2 mult.)
 F0                                     547                799
 soft FFT (F2, F3)                      546                798
 IFFT (I steps)                         547                799
-engine step with an X sweep running    717                1,051
+engine step with an X sweep running    716 to 717         1,051 to 1,052
 X sweep                                539                539
 ``u_chan`` initialization              257                257
 S step                                 about 800          about 800
 read-out                               8 a data symbol    8 a data symbol
 =====================================  =================  =================
+
+With an X sweep running throughout, the soft FFT takes 716 cycles with three
+multipliers and F0 and the IFFT 717; with two, F0 and the soft FFT take
+1,051 and the IFFT 1,052. The engine's unit bench gave these figures for
+each of 30 random start phases of the sweep.
 
 The X sweep's length holds when its first bank cycle is granted in the cycle
 after ``x_start``, and grows by one cycle for every cycle that the grant comes
@@ -349,7 +354,7 @@ the block's first symbol (1,024 less 64). Between the block becoming ready
 (448 positions) and the drop deadline (768) lie 320 positions, 3,965 core
 cycles, for a slot to free. F0 reads the whole window in its first stage, as
 128 requests of two words. It starts within one engine step of the
-acceptance (717 cycles, or 1,051 with two multipliers, with a sweep running),
+acceptance (717 cycles, or 1,052 with two multipliers, with a sweep running),
 and the first stage then ends within 171 cycles (256 with two multipliers).
 At 10.762 MHz every block is accepted as it becomes ready (section Cycle
 budget). The writer is then at most 448 positions past the block's first
@@ -381,8 +386,8 @@ symbol period T, and the capture flops need 4.5 ns of it at the slow corner.
 design                              ``clk``    F0 wait and  shortest  highest    I and Q  overrun
                                                first stage  period    rate       setup    run
 ==================================  =========  ===========  ========  =========  =======  ========
-release 1.0, revision B             7.5 ns     1,051 + 256  51.9 ns   19.27 MHz  7.9 ns   55 ns
-150 MHz grade                       6.666 ns   1,051 + 256  46.1 ns   21.69 MHz  5.0 ns   48.88 ns
+release 1.0, revision B             7.5 ns     1,052 + 256  51.9 ns   19.27 MHz  7.9 ns   55 ns
+150 MHz grade                       6.666 ns   1,052 + 256  46.2 ns   21.65 MHz  5.1 ns   48.88 ns
 three-multiplier derivative         7.5 ns     717 + 171    45 ns     22.22 MHz  4.5 ns   55 ns
 ==================================  =========  ===========  ========  =========  =======  ========
 
@@ -390,7 +395,7 @@ The F0 figures are cycles from the step table: an engine step with an X
 sweep running, then F0's first stage with the sweep running. The shortest
 period T meets 192 T >= (wait + first stage + r) x ``clk``, where r, the
 cycles refused by the writer, is one for every two symbols of the first
-stage (20 cycles at these periods; 51.84 ns and 46.07 ns before rounding
+stage (20 cycles at these periods; 51.88 ns and 46.11 ns before rounding
 up). The derivative's own window would allow 35.5 ns, below what its inputs
 take, so its inputs set its highest rate. Each overrun run lies between the
 highest rate and the rate the core sustains, so it drops blocks while every
@@ -402,7 +407,9 @@ The highest-rate check (``make check-high-rate``; verification and own
 checks, section Own checks) plays random streams of two to four whole blocks,
 1 to 200 idle symbols apart, through each design's RTL at its shortest period
 and at its overrun run's. In run 35 no assertion failed in its 56 runs, and
-every block came out equal to the model's or was dropped whole and counted.
+every block came out equal to the model's or was dropped whole and counted;
+in run 37 the grade's 16 runs passed again at 46.2 and 48.88 ns, and the
+derivative's at 45 and 55 ns.
 The bound is a worst case. On release 1.0's RTL the same streams also passed
 the check at 30, 36, 40 and 44 ns (run 35), periods at which the I and Q
 inputs no longer keep the 4.5 ns of setup that the capture flops need, so no

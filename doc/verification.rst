@@ -91,15 +91,17 @@ The highest-rate check was added in run 35. It runs eight random cases of
 five streams, each of two to four whole blocks and 1 to 200 idle symbols
 after the one before, in the bench run ``overrun_streams``
 (``checks/overrun_streams_tb.patch`` on a copy of each design's bench): at
-51.9 and 55 ns on release 1.0, 51.9 ns on revision B, 46.1 and 48.88 ns on the
+51.9 and 55 ns on release 1.0, 51.9 ns on revision B, 46.2 and 48.88 ns on the
 grade and 45 and 55 ns on the derivative. The bench prints every burst, and
 ``checks/overrun_streams.py`` finds for each, in stream order, the block of
 the reference model that it equals, takes the blocks it skips as dropped
 (the model then starts the next block of their stream from zero history) and
 holds their number to ``DROP_CNT``. In run 35 all 56 runs passed: 101 bursts
 matched and 23 blocks dropped at 51.9 ns on release 1.0, 100 and 24 at 46.1
-ns on the grade, 71 and 53 at 45 ns on the derivative. On the derivative's
-RTL of run 37 its 16 runs passed again, 71 and 53 at 45 ns. On revision B's
+ns on the grade (its shortest period before the step table gave the IFFT
+with a sweep 1,052 cycles), 71 and 53 at 45 ns on the derivative. In run 37
+the derivative's 16 runs passed again on its new RTL, 71 and 53 at 45 ns,
+and the grade's 16 at 46.2 and 48.88 ns, 101 and 23 at 46.2 ns. On revision B's
 sources with the earlier ``window_kept``, which held a window until F0 ended,
 two of the eight runs at 51.9 ns failed on that assertion. ``make
 check-high-rate-tests`` holds the judge to ten bad inputs (an LLR

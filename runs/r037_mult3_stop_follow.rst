@@ -199,3 +199,18 @@ failed``: the highest-rate check's judge called the case generator's
 control lines without the stream that they take since that commit
 (commit eac7c20 mends the call). On a fresh clone of commit e6134a1 it
 ended ``18 passed, 0 failed`` in 19.3 minutes, beside the extra-rule DRC.
+
+Step table and the grade's highest rate
+=======================================
+
+The engine's unit bench (``tests/unit/fft/run.sh``, and with ``--grade
+150``) was run again with 30 random seeds, each of which starts the
+background sweep at another phase (10 for the grade). With two multipliers
+F0 and the soft FFT took 1,051 cycles and the IFFT 1,052 at every seed, in
+release 1.0's engine and in the grade's; with three, F0 and the IFFT 717 and
+the soft FFT 716. The step table gave 1,051 and 717 for every step. F0 can
+wait behind an IFFT, so the highest-rate bound takes 1,052: release 1.0's
+shortest period stays 51.9 ns (51.88 before rounding up), and the grade's
+becomes 46.2 ns (46.11), 21.65 MHz, with 5.1 ns of I and Q setup. The
+grade's highest-rate runs (``make high-rate-grade``) passed 16 of 16 at 46.2
+and 48.88 ns: 101 bursts matched and 23 blocks dropped at 46.2 ns.
