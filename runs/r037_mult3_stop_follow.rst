@@ -197,8 +197,9 @@ worst-path tables passed. ``runs/signoff.csv`` holds the run's figures.
 The test command on a fresh clone of commit 302bdd3 ended ``17 passed, 1
 failed``: the highest-rate check's judge called the case generator's
 control lines without the stream that they take since that commit
-(commit eac7c20 mends the call). On a fresh clone of commit e6134a1 it
-ended ``18 passed, 0 failed`` in 19.3 minutes, beside the extra-rule DRC.
+(commit eac7c20 mends the call). On fresh clones of commits e6134a1 and
+5e6a300 (the latter with the grade's highest-rate runs at 46.2 ns) it ended
+``18 passed, 0 failed`` in 19.3 and 19.4 minutes, beside the extra-rule DRC.
 
 Step table and the grade's highest rate
 =======================================
