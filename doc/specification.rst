@@ -460,8 +460,8 @@ symbol, or at the end of its stream, so k waits t + g + 1 symbol periods
 longer than in one stream, 128 at most, while ``sym_clk`` runs at 10.762
 MHz. If ``sym_clk`` stops in the gap, the start follows k only when it comes
 fewer than 1,664 core cycles (12.48 us) after k's last symbol (section
-Holds), so k waits at most 12.48 us less one symbol period longer than in
-one stream, about 5 symbol periods more than at t + g = 127. A next stream
+Holds), so k waits at most 12.39 us (12.48 us less one symbol period)
+longer than in one stream, about 5 symbol periods more than at t + g = 127. A next stream
 that holds no complete block ends the wait at its own end, which comes
 before a block of it could be ready. With t + g of 128 or more, a later
 start after a stop, or two passes, k waits for no later stream. The next
