@@ -380,8 +380,9 @@ The power figures are estimates at the typical corner. With the metal fill
 in the timing setup is +0.265 ns at the slow corner, and hold +0.086 ns at
 the fast corner and +0.036 ns at the slow one (run 37, ``make fill-timing``
 with the derivative's settings). The kit's extra DRC rules have not run on
-this GDS (``make drc-extra-mult3``); they passed on the derivative's GDS of
-run 36. Its tapeout checklist (``make doc-checklist-mult3``, run 37) has 9
+this GDS: ``make drc-extra-mult3`` ended without a verdict when the extra
+deck had not finished after 180 minutes (run 37, beside other runs); they
+passed on the derivative's GDS of run 36. Its tapeout checklist (``make doc-checklist-mult3``, run 37) has 9
 items met and the extra rules not yet run:
 
 .. include:: checklist_mult3.rst

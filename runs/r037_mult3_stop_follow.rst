@@ -215,3 +215,17 @@ shortest period stays 51.9 ns (51.88 before rounding up), and the grade's
 becomes 46.2 ns (46.11), 21.65 MHz, with 5.1 ns of I and Q setup. The
 grade's highest-rate runs (``make high-rate-grade``) passed 16 of 16 at 46.2
 and 48.88 ns: 101 bursts matched and 23 blocks dropped at 46.2 ns.
+
+Extra-rule DRC
+==============
+
+``make drc-extra-mult3`` ran on the GDS of this run (7080876f05fd) from
+15:26, beside two runs of the test command, and ended after 11,127 s with no
+verdict::
+
+    ERROR drc          2 of 3 items passed, 11126 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+The wells and front-end decks and density passed; the extra deck did not
+finish. On run 36's GDS it ran alone and passed in 9,873 s. The tapeout
+checklist reads the extra rules not yet run.
